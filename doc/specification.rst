@@ -1,0 +1,673 @@
+=============
+Specification
+=============
+
+Cortez-RBW is the chirp-matched resolution-bandwidth filter of the swept-analyzer IF ASIC, built in IHP SG13G2 with a 117.5 MHz main clock.
+It takes the decimated IQ stream of the downconverter, removes the quadratic phase of the sweep, convolves the result with a programmable 512-point kernel spectrum by overlap-save, and sends 384 filtered samples per block to the trace detector.
+The design is one level, the module ``rbw_filter``, of about 31,000 cells (estimate) and eight SRAM macros.
+Its ports, stream protocols and registers are given in the Interface.
+
+The parameter ``COEF_WIDTH`` (W below) sets the width of the sine table, the twiddle table and the reference operand of the dechirp multiplier.
+It is 16 by default and legal from 14 to 18, and it is chosen after the first synthesis to bring the design nearest 31,000 cells.
+Throughput does not depend on it.
+The engine's coefficient operand has the width ``ENGINE_COEF_WIDTH`` (C below), the larger of W and 16, because the kernel multiply uses the whole 16-bit kernel word at every W.
+
+
+Data path
+=========
+
+A sample passes through the units in the order of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - function
+   * - ``stream_in``
+     - Port registers of the input stream. Drops beats while the filter is disabled.
+   * - ``dechirp``
+     - Second-order phase accumulator, eighth-wave sine and cosine table, complex multiply by the conjugate reference, rounding and saturation. Every stage is gated by its own valid bit, so the pipeline empties without further beats.
+   * - ``block_writer``
+     - Writes each dechirped sample into the filling sample buffer and the overlap into the other, closes blocks, queues sweep-start positions and detects overrun.
+   * - ``fft_engine``
+     - Pass sequencer, address generators with the bank map, twiddle table, butterfly datapath, read and write crossbars, and the arbiter of the kernel bank.
+   * - ``stream_out``
+     - Reads the valid outputs in natural order from the output buffer and sends them through a skid buffer. Drives ``m_axis_tuser`` from the sweep-start queue and the loss mark.
+   * - ``reg_bridge``
+     - The ``cfg_clk`` side of the register port and its handshake synchronizers.
+   * - ``reg_file``
+     - The ``clk`` side of the register port. Control, status and coefficient registers, kernel access.
+
+The SRAMs, clock gates and synchronizers stand behind the wrappers ``sram_sp_512x32``, ``sram_sp_256x32``, ``sram_2p_512x32``, ``clock_gate``, ``sync_bit`` and ``reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - instance
+     - macro
+     - use
+   * - ``u_pp0``, ``u_pp1``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - Sample buffers, one block each, used in turn.
+   * - ``u_wb0`` to ``u_wb3``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - Working banks. Pair A is ``u_wb0`` (parity 0) and ``u_wb1`` (parity 1), pair B is ``u_wb2`` (parity 0) and ``u_wb3`` (parity 1).
+   * - ``u_kb``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - Kernel spectrum, word k at address k.
+   * - ``u_ob``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - Output buffer. Port A is written by the engine and port B is read by ``stream_out``. Output k is at address k.
+
+The BIST pins of every macro are tied inactive, the bit masks are all ones, and ``A_DLY`` and ``B_DLY`` are tied to 1.
+Each wrapper gates the macro clock with the port's enable.
+Read data is valid after the edge that took the read address and holds until the next read.
+The two-port macro has no collision logic, so the schedule must keep port A and port B off the same address in one cycle.
+
+
+Number formats and rounding
+===========================
+
+An IQ word holds I in bits 15:0 and Q in bits 31:16.
+Both are signed two's complement Q1.15, so the integer value v stands for v / 2\ :sup:`15`.
+The same word format is used on both streams, in every memory and in the kernel registers.
+
+Every arithmetic result that is stored or sent is rounded to nearest with ties to even and then saturated to 16 bits.
+With integers v and k (k at least 1) the two operations are defined as follows.
+
+::
+
+    RNE(v, k):
+        q = floor(v / 2**k)
+        r = v - q * 2**k
+        if r > 2**(k-1) or (r == 2**(k-1) and q is odd):
+            q = q + 1
+        return q
+
+    SAT16(q) = min(max(q, -32768), 32767)
+
+Complex operations apply RNE and SAT16 to the real and the imaginary part separately.
+
+
+Coefficient tables
+==================
+
+A table entry for a real value x is a W-bit signed integer.
+
+::
+
+    tab(x) = min(round(x * 2**(W-1)), 2**(W-1) - 1)
+
+For every entry of the tables below, x * 2\ :sup:`W-1` is at least 1.1 x 10\ :sup:`-4` away from a tie at every W from 14 to 18, so the rounding direction never matters and double-precision arithmetic gives the exact table.
+The upper clamp acts on the cosine of angle 0 and the sine of a quarter turn, and on the first one to four entries of the dechirp cosine table, depending on W.
+
+The dechirp table has 256 entries for one eighth of a turn, sampled at the centre of each step.
+
+::
+
+    S[i] = tab(sin(pi/4 * (i + 0.5) / 256))        i = 0 .. 255
+    C[i] = tab(cos(pi/4 * (i + 0.5) / 256))
+
+The twiddle table has 256 entries for half a turn.
+
+::
+
+    tr[m] = tab(cos(2*pi*m / 512))                  m = 0 .. 255
+    ti[m] = tab(sin(2*pi*m / 512))
+
+The engine multiplies by C-bit operands.
+Twiddles are widened by a left shift, and the kernel word H (Q1.15) likewise.
+
+::
+
+    tr'[m] = tr[m] * 2**(C - W)
+    ti'[m] = ti[m] * 2**(C - W)
+    H'[k]  = H[k]  * 2**(C - 16)        (real and imaginary part)
+
+
+Dechirp
+=======
+
+The reference phase is kept in three 32-bit unsigned accumulators: the phase P in units of 2\ :sup:`-32` turn, the frequency F in the same unit per sample, and the chirp rate R per sample squared.
+They change only on taken beats, on a sweep start and by the main reset, which clears them.
+For every taken beat, in order, with xi and xq the signed I and Q of ``s_axis_tdata``:
+
+::
+
+    if tuser == 1:
+        P, F, R = PHASE_PENDING, FREQ_PENDING, RATE_PENDING
+    o = P[31:29]
+    j = P[28:21]
+    e = 255 - j   if o is odd
+        j         otherwise
+    s = S[e]
+    c = C[e]
+    (sin, cos) from the octant table below
+    yi = SAT16(RNE(xi * cos + xq * sin, W - 1))
+    yq = SAT16(RNE(xq * cos - xi * sin, W - 1))
+    P = (P + F) mod 2**32
+    F = (F + R) mod 2**32
+
+======  ======  ======
+octant  sin     cos
+======  ======  ======
+0       s       c
+1       c       s
+2       c       -s
+3       s       -c
+4       -s      -c
+5       -c      -s
+6       -c      s
+7       -s      c
+======  ======  ======
+
+The sample y = x times the conjugate of (cos + j sin) is thus taken at the phase P rounded to the centre of its 1/2048-turn step.
+The first sample of a sweep uses PHASE exactly, the second PHASE + FREQ, and the third PHASE + 2 FREQ + RATE.
+The pipeline depth from the port register to the sample buffer write is the RTL's.
+
+
+Blocks
+======
+
+A block is 512 points: 128 overlap samples followed by up to 384 new samples.
+With d[0..F-1] the new dechirped samples of the block (F = 384 for a full block, 1 to 383 for a block closed by a flush), the points are:
+
+::
+
+    x[n] = d[n - 128]                               128 <= n < 128 + F
+    x[n] = 0                                        128 + F <= n < 512
+    x[n] = prev[256 + n]                            0 <= n < 128
+    x[n] = 0                                        0 <= n < 128, zero-overlap block
+
+Here prev[0..383] are the new samples of the previous block.
+A block takes its overlap from the previous block only when that block was kept and closed full, all its overlap writes were made, and no main reset, change of ``CTRL.ENABLE`` from 0 to 1, flush or loss came between the two.
+Every other block is zero-overlap.
+
+``block_writer`` fills one sample buffer at a time, ``u_pp0`` first after reset, and moves to the other buffer after every kept block.
+New sample c goes to address 128 + c.
+Samples 256 to 383 are also written to address c - 256 of the other buffer, as the next block's overlap.
+That second write is made only if the other buffer is free in that cycle, and a write that finds it not free makes the next block zero-overlap.
+A buffer is free unless it is being filled, or holds a closed block that waits for the engine or is in F1.
+A block closes when its 384th sample is written or when a flush reaches the writer.
+
+Kept blocks are counted from 0 after a main reset, and a block's tag is its count modulo 16.
+A flush that finds no new sample starts no block and takes no tag.
+
+
+Transform
+=========
+
+Both transforms are radix-2 decimation in time over 512 points, so every butterfly takes a registered SRAM read straight into the twiddle product.
+Point i of a working array lies in the bank of parity(i) of its pair, the exclusive OR of the nine bits of i, at address i[8:1].
+The two points of a butterfly differ in one bit, so they always lie in different banks of the pair.
+Each pass reads one pair and writes the other.
+
+The transform of one block, with bitrev9 the reversal of nine bits, is:
+
+::
+
+    A[i] = x[bitrev9(i)]                            i = 0 .. 511
+
+    F1, for m = 0 .. 255, a = A[2m], b = A[2m+1]:
+        A[2m]   = SAT16(RNE(a + b, 1))
+        A[2m+1] = SAT16(RNE(a - b, 1))
+
+    Fs, s = 2 .. 9, h = 2**(s-1), for every g = 0, 2h, 4h, .. and j = 0 .. h-1:
+        m  = j * 256 / h
+        a  = A[g+j]
+        b  = A[g+j+h]
+        p.re = b.re * tr'[m] + b.im * ti'[m]
+        p.im = b.im * tr'[m] - b.re * ti'[m]
+        A[g+j]   = SAT16(RNE(a * 2**(C-1) + p, C))
+        A[g+j+h] = SAT16(RNE(a * 2**(C-1) - p, C))
+
+    K, with X = A after F9, for n = 0 .. 511, k = bitrev9(n):
+        z.re = X[k].re * H'[k].re - X[k].im * H'[k].im
+        z.im = X[k].re * H'[k].im + X[k].im * H'[k].re
+        B[n] = SAT16(RNE(z, C-1))
+
+    Is, s = 1 .. 9, on B with h, g, j and m as in Fs:
+        p.re = b.re * tr'[m] - b.im * ti'[m]
+        p.im = b.im * tr'[m] + b.re * ti'[m]
+        B[g+j]   = SAT16(RNE(a * 2**(C-1) + p, C-1))
+        B[g+j+h] = SAT16(RNE(a * 2**(C-1) - p, C-1))
+
+    y = B after I9
+    output k = y[128 + k]                           k = 0 .. F-1
+
+In Fs and Is the scaled a and the product p are added and subtracted per part, real with real and imaginary with imaginary.
+Only F1 adds without a product, because all its twiddles are exactly 1.
+Every other pass with m = 0 multiplies by the table value tr'[0], which is not exactly 1, and that includes I1.
+The forward passes halve every result and the inverse passes do not scale.
+After F9, A[k] is the k-th bin of the DFT of x divided by 512, in natural order.
+An all-``0x00007FFF`` kernel therefore sends each new sample back as output, scaled by 1 - 2\ :sup:`-15` and rounded.
+
+The memories take part in the passes as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 38 27 10 14
+
+   * - pass
+     - reads
+     - writes
+     - cycles
+     - latency
+   * - F1
+     - the block's sample buffer at bitrev9(i), one word a cycle, with unfilled places and the overlap of a zero-overlap block read as zero
+     - pair A
+     - 512
+     - at most 8, product stages skipped
+   * - F2 to F9
+     - pair A for even s, pair B for odd s
+     - the other pair (F9 ends in pair A)
+     - 8 x 256
+     - at most 8
+   * - K
+     - pair A and ``u_kb``, both at k = bitrev9(n), one point a cycle
+     - pair B at n
+     - 512
+     - at most 8
+   * - I1 to I8
+     - pair B for odd s, pair A for even s
+     - the other pair (I8 ends in pair B)
+     - 8 x 256
+     - at most 8
+   * - I9
+     - pair B
+     - ``u_ob`` port A, y[n] at address n - 128, for n = 128 .. 511 only
+     - 384
+     - at most 8
+
+I9 always writes all 384 valid outputs, one a cycle.
+The order of butterflies within a pass is the RTL's.
+
+
+Block schedule
+==============
+
+The engine takes a block when a closed block waits and the engine is idle.
+Blocks are taken in the order they closed.
+It runs the 19 passes in the order F1 to F9, K, I1 to I9, and lets the pipeline drain after every pass before the next one reads.
+The sample buffer is freed when the last read of F1 has returned.
+I9 starts only when ``stream_out`` has read the whole previous block out of ``u_ob``, and ``stream_out`` starts to read a block only when its I9 is complete.
+The engine is idle again when I9 is complete.
+
+The butterfly pipeline has seven stages from the read address to the write-back.
+
+=====  =======================================================================
+edge   registered
+=====  =======================================================================
+0      read addresses, twiddle index
+1      memories take the address, twiddle value
+2      read data at each bank's pins
+3      partial products after the bank swap and operand isolation
+4      four real products
+5      complex product at full precision
+6      sum and difference, scaled, rounded and saturated
+7      memories take the write data
+=====  =======================================================================
+
+The 16 x 16 product alone takes 6.8 ns at the slow corner, so it is split over edges 3 and 4.
+F1 reads the sample buffers, which are far from the engine, through a register at their pins and a second one at the engine, and skips edges 3 to 5.
+Every pass, F1 included, must write back at most 8 cycles after its first read address.
+An assertion in the RTL checks this limit in every pass.
+
+The passes issue 512 + 8 x 256 + 512 + 8 x 256 + 384 = 5,504 cycles, and the 19 drains add at most 19 x 8 = 152.
+The engine's block processing time, from taking a block to the end of its I9 with ``u_ob`` free, must be at most 5,700 cycles.
+At 7.5 MS/s a block of 384 new samples arrives every 384 x 117.5 / 7.5 = 6,016 cycles, which leaves at least 316 cycles a block.
+The output latency must be at most 6,000 cycles, measured from the transfer of a block's last input beat to the transfer of its first output with ``m_axis_tready`` held high.
+The testbench reports the largest latency of its workload run as ``FIGURE block_cycles N``, and the exact processing time and latency are the RTL's as measured there.
+
+The overlap of block n + 1 is written into the buffer of block n - 1 from new sample 256 of block n on, which arrives 257 beats (4,027 cycles at 7.5 MS/s) after block n - 1 closed.
+Block n - 1 frees its buffer at most 520 cycles after it is taken, so without a stall the overlap writes find their buffer free.
+
+
+Flush
+=====
+
+A flush closes the open block before it is full.
+There are three sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - source
+     - takes effect
+   * - write of ``CTRL.FLUSH`` = 1
+     - at the ``clk`` edge at which the write is performed
+   * - ``CTRL.ENABLE`` written from 1 to 0
+     - at the ``clk`` edge at which the write is performed
+   * - idle timeout
+     - as described below, when the engine is idle and no closed block waits
+
+A flush that takes effect at edge e puts a flush marker into the dechirp pipeline behind the last beat taken at or before edge e.
+Every beat ahead of the marker lands in the block that the flush closes, and every beat taken after edge e lands in the next block.
+When the marker reaches ``block_writer``, the open block closes with F equal to its number of new samples.
+F1 reads its unfilled places as zero, ``stream_out`` sends only its F outputs, and the next block is zero-overlap.
+
+When the marker finds the open block without new samples, no block is started and no output is sent, but the next block is zero-overlap.
+This is the case for a flush just after a block closed full, for example at the end of a sweep whose length is a multiple of 384.
+
+The idle timeout is set by ``IDLE_TIMEOUT`` (N, in ``clk`` cycles, 0 for off).
+It is timed in ``block_writer``, at the end of the dechirp pipeline, which delays every beat by the same number of cycles and so passes the gaps of the input stream on unchanged.
+After each sample, a counter counts the following cycles in which no sample reaches the writer.
+When it reaches N, and at least one sample was written since the last flush, an idle flush is pending, once for that gap.
+At the port this means that the beat taken at edge t is followed by no beat at edges t + 1 to t + N + 1, and a beat at edge t + N + 1 or earlier always leaves the block open.
+A pending idle flush takes effect in the first cycle in which no sample and no flush marker reaches the writer, the engine is idle and no closed block waits.
+A sample that reaches the writer before that cancels it, and the open block continues with its overlap as if no gap had occurred.
+A ``FLUSH`` write or the clearing of ``ENABLE`` replaces a pending idle flush.
+
+The host sets the idle timeout above the longest beat interval at the narrowest span, and a retrace must outlast it.
+With ``m_axis_tready`` high, a pending idle flush waits at most two block processing times (11,400 cycles), so the last output of a sweep leaves at most N + 11,400 + 6,000 + 384 cycles after its last beat.
+
+Clearing ``ENABLE`` flushes the open block and stops taking beats at the next edge.
+Closed blocks, the block in the engine and the block in ``u_ob`` are completed and sent.
+
+
+Overrun and loss
+================
+
+The first sample of a block must go to a free buffer.
+If the buffer is not free, because it holds a closed block that waits or is in F1, the whole block is lost.
+Its new samples, up to 384 or fewer if a flush ends it, are dropped, ``STATUS.OVERRUN`` is set, and the writer keeps the same target buffer for the next block.
+The next kept block is zero-overlap and carries the loss mark, so its first output is sent with ``m_axis_tuser[1]`` = 1.
+The mark waits through flushes without samples and changes of ``ENABLE`` until a kept block carries it, and only a main reset clears it.
+
+A skipped overlap write is not a loss.
+The next block is zero-overlap and carries no mark.
+
+
+Sweep starts
+============
+
+A beat with ``s_axis_tuser`` = 1 starts a sweep.
+It reloads the accumulators at its own sample, and block framing runs on across it.
+Because sweeps can be far shorter than a block, ``block_writer`` passes each start to ``stream_out`` through a queue of 32 entries.
+An entry holds the tag of the block (4 bits) and the start's position in it (9 bits, the new-sample index 0 to 383).
+
+* A start in a kept block enqueues that block's tag and the position of its sample.
+* A start in a lost block enqueues the tag of the next kept block and position 0.
+* An entry equal to the last one enqueued is not enqueued again.
+* A start that finds 32 entries in the queue is dropped and sets ``STATUS.QUEUE_FULL``, even when an entry is taken out at the same edge.
+
+``stream_out`` sends ``m_axis_tuser[0]`` = 1 on the output whose tag and position equal the head entry, and then removes it.
+An entry whose position lies past the last output of a partial block is removed at that block's last output, which carries the mark.
+Output k of a block is computed around new sample k, so the mark stands on the output of the start sample.
+
+The queue carries every start of sweeps of 80 samples or more, which give at most 5 starts a block.
+It must hold the starts of every block from the one waiting in ``u_ob`` to the one being filled.
+During the longest absorbed stall (see Output stall) these are at most 3 x 384 + 170 = 1,322 samples, or 17 starts, so 16 entries overflow and 32 do not.
+
+
+Coefficient arming
+==================
+
+The host writes the start phase, frequency and chirp rate to the staging registers ``PHASE``, ``FREQ`` and ``RATE``.
+A write of ``CTRL.ARM`` = 1 copies all three to the pending registers in one cycle and sets ``ARMED``.
+Every sweep start loads the pending set into the accumulators and clears ``ARMED``.
+A sweep start without a new ``ARM`` therefore reloads the same set, and no sweep runs with a mixed set.
+
+A sweep start is counted at the edge at which the dechirp's accumulator stage takes the start beat, a fixed number of cycles after the port edge that took the beat.
+When an ``ARM`` write is performed at that same edge, the accumulators take the old pending set, the pending registers take the new set, and ``ARMED`` stays set.
+The new set is thus never lost and waits for the next sweep start.
+
+
+Kernel access
+=============
+
+The kernel bank ``u_kb`` is read by the K pass and by the host.
+The block is IDLE when ``CTRL.ENABLE`` is 0, the dechirp pipeline is empty (flush marker included), no open block holds a new sample, no closed block waits and the engine is idle.
+Kernel writes are performed only while the block is IDLE.
+Any other kernel write is acknowledged, dropped, and sets ``STATUS.KERNEL_DROPPED``.
+Kernel reads are served at any time, except that a read arriving during a K pass waits until the pass has made its last ``u_kb`` read, at most 520 cycles.
+The engine arbitrates ``u_kb`` and serves a host access in one cycle outside a K pass.
+
+
+Output stall
+============
+
+The trace detector may hold ``m_axis_tready`` low.
+A single stall of up to 9,000 ``clk`` cycles, starting at any time during a steady 7.5 MS/s input, is absorbed.
+The output is then the same as without the stall, only later, and no block is lost or loses its overlap.
+The figure is derived from the schedule as follows, with T = 6,016 cycles between blocks, the processing time P at most 5,700, I9 at most 392 cycles and F1 at most 520.
+
+Let block k close at time 0, so that block k + i closes at i T.
+A stall of S cycles that meets the output of block k delays the end of that output by S at most, so ``u_ob`` is free by P + 384 + S.
+I9 of block k + 1 then runs, and the engine is idle 392 cycles later.
+Block k + 2, closed at 2 T, is taken then, and its sample buffer is freed 520 cycles later.
+That buffer receives the overlap of block k + 4 from new sample 256 of block k + 3 on, at 2 T + 4,027.
+No overlap write is skipped while P + 384 + S + 392 + 520 <= 2 T + 4,027, which gives S <= 9,063 at P = 5,700 (9,103 at the planned 5,660).
+The margin of 63 cycles over the specified 9,000 covers the hand-over cycles between the units.
+The first sample of block k + 4, at 3 T + 16, needs the same buffer, so a block is lost only for S > 11,068.
+Between the two bounds block k + 4 is zero-overlap without a loss mark.
+Every later block is taken at least T - P = 316 cycles earlier in its period than the one before, until the engine has caught up.
+
+
+Resets
+======
+
+Each clock domain has its own reset pin, asserted asynchronously and released through a two-flop ``reset_sync`` on its own clock.
+Either reset can be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - main reset, ``rst_n``
+     - configuration reset, ``cfg_rst_n``
+   * - cleared
+     - Every ``clk`` flop: the dechirp pipeline and accumulators, the open and closed blocks, the block in the engine, in ``u_ob`` and in the skid buffer, the sweep-start queue and tag count, the loss mark, the idle counter, and every register at its reset value.
+     - The request and acknowledge control of ``reg_bridge``, and ``reg_ack``.
+   * - kept
+     - The contents of ``u_kb``. The read-data register of the ``clk`` side of the register port, which has no reset. Every ``cfg_clk`` flop. The other SRAMs keep their contents, which are never read before they are written again.
+     - The bridge's address, write-data, write-flag and read-data registers, which have no reset. Every ``clk`` flop.
+   * - during the reset
+     - No beat is taken, ``m_axis_tvalid`` is low, and register requests wait. A block being sent is cut short without ``m_axis_tlast``.
+     - ``reg_ack`` is low and ``reg_req`` is ignored. The streams are not affected.
+   * - register transfer in flight
+     - One whose acknowledge reached the bridge before the reset is complete and is not carried out again. Any other is carried out after the reset ends, on the reset state.
+     - Carried out or not, always with its own address and data. Its acknowledge never appears on ``reg_ack``.
+
+Edges are counted on each clock from the rise of its reset pin.
+Edge 1 is the first rising edge that meets the synchronizer's recovery time, and the internal reset is released after edge 2.
+
+On ``clk`` the port registers sample ``s_axis`` from edge 3 on.
+A beat sampled at edge t is taken when t is at least 3 and ``CTRL.ENABLE`` was 1 before edge t.
+``ENABLE`` resets to 0, so after a main reset every beat is dropped until ``CTRL`` is written with ``ENABLE`` = 1.
+The first beat taken is the one sampled at the edge after the one at which that write is performed.
+The write is performed between the rise of ``reg_req`` and the rise of ``reg_ack``, so every beat presented after ``reg_ack`` has risen is taken.
+The first block after the reset begins with that beat and is zero-overlap.
+
+On ``cfg_clk`` the port registers sample ``reg_req`` from edge 3 on.
+A request is taken only when ``reg_req`` is sampled high after it has been sampled low at an edge from edge 3 on, so the earliest request is the one sampled low at edge 3 and high at edge 4.
+A ``reg_req`` that is still high at edge 3 is ignored until it has been sampled low.
+
+Both reset pins must be held low for at least 100 ns, four periods of ``cfg_clk`` and 11.75 periods of ``clk``.
+The main reset needs this length for two reasons.
+First, the bridge must see the main domain's ready level low, which takes up to three ``cfg_clk`` edges, so that it forwards no request into the reset.
+Second, when an acknowledge crossed just before the reset, the bridge drops its request and captures the read data within three ``cfg_clk`` edges, so the main side, leaving the reset later, neither repeats the transfer nor loads its read-data register again before the capture.
+The configuration reset needs it because it holds the request level low for at least 11 ``clk`` edges, so the main side has settled any request that reached its synchronizer, by carrying it out or by never seeing it, before the bridge can take a new one.
+When both resets are asserted together each acts as above, and a transfer in flight is then either carried out before the resets or not at all.
+In the ``shift`` mode the synchronizers follow their pins.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - 117.5 MHz, 8.51 ns
+     - 25 MHz, 40 ns
+     - all datapath units, the memories, ``reg_file``
+   * - ``cfg_clk``
+     - 40 MHz, 25 ns
+     - 25 MHz, 40 ns
+     - ``reg_bridge`` only
+
+The two clocks are asynchronous.
+In ``func`` both ``scan_en`` and ``test_mode`` are 0.
+In ``shift`` both are 1, every clock gate is open through its test enable, and each reset synchronizer's output follows its reset pin.
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock in both modes.
+Setup is met at the slow corner (``slow_1p08V_125C``) with 5% OCV.
+Hold is met at the slow corner and at the fast corner, ``fast_1p32V_m40C`` for the standard cells and ``fast_1p32V_m55C`` for the SRAMs, which have no -40 C view.
+The SRAMs' input hold times are 0.92 to 1.04 ns at the slow corner against 0.36 to 0.40 ns at the fast one, so hold into the macros binds at the slow corner, and hold is repaired at both corners.
+The port budgets are given in the Interface.
+
+Only the register port crosses between the domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - signal
+     - direction
+     - crossing
+   * - request level
+     - ``cfg_clk`` to ``clk``
+     - ``sync_bit``
+   * - acknowledge level
+     - ``clk`` to ``cfg_clk``
+     - ``sync_bit``
+   * - main ready level
+     - ``clk`` to ``cfg_clk``
+     - ``sync_bit``
+   * - address, write flag, write data
+     - ``cfg_clk`` to ``clk``
+     - Held registers, loaded when the bridge takes a request, at least one ``cfg_clk`` cycle before the request level rises, and unchanged until the next request is taken.
+   * - read data
+     - ``clk`` to ``cfg_clk``
+     - Held register, loaded at the edge at which the acknowledge level of a read rises and unchanged until the next read. The bridge takes it one ``cfg_clk`` cycle after it sees the acknowledge.
+
+The main ready level is high while the main domain is out of reset.
+The bridge raises the request level only while it sees the ready level high and the acknowledge level low, and drops it when it sees the acknowledge.
+It ends a transfer, and drops ``reg_ack``, when it sees ``reg_req`` and the acknowledge level both low.
+The main side reads the held registers only in the cycle in which it starts a transfer, and copies what a kernel access needs, because that access can wait for a K pass.
+A kernel access whose request level falls while it waits, after a configuration reset, runs to its end without an acknowledge.
+The held registers are sampled only while stable, so their paths are constrained as a datapath delay of at most one ``clk`` period (8.51 ns) instead of being timed between the clocks.
+The reset pins are asynchronous inputs, and only the synchronizer outputs are timed, for recovery and removal.
+There are no multicycle paths.
+
+Clocks are gated finely by explicit ``clock_gate`` instances (``sg13g2_slgcp_1``), whose test enable is ``scan_en``.
+Every gate enable comes from a register, never from SRAM read data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - flops
+     - gate enable
+   * - each dechirp stage
+     - the stage's valid bit
+   * - ``block_writer`` address and data registers
+     - the write enable
+   * - each butterfly stage
+     - the stage's valid bit
+   * - multiplier operand registers
+     - load of a used product, or one load of zero
+   * - sequencer tables and address generators
+     - pass activity
+   * - ``reg_file`` registers
+     - the register's write enable
+   * - sweep-start queue entries
+     - the push into that entry
+   * - ``stream_out`` read and skid registers
+     - the load of a new word
+   * - each SRAM port
+     - the port's enable, inside its wrapper
+
+At least 90% of the flops must be behind clock gates.
+Valid bits, handshake and state flops, synchronizers and the idle counter stay on the free-running clock.
+
+
+Power
+=====
+
+The block idles through every LO retrace and runs at a fraction of its rate at narrow spans, so its power is measured in three cases.
+Multiplier operands are held in gated registers and loaded with zero where the product is unused: in all of F1, in idle cycles between passes, while the engine waits, and in the dechirp between beats.
+
+Power is measured on the routed design at the typical corner, as standard-cell power including the clock tree, with the activity of three testbench runs: ``workload`` (7.5 MS/s sustained), ``idle`` (clocks running, filter enabled, no samples) and ``quarter`` (1.875 MS/s).
+The idle power must be at most 15% and the quarter-rate power at most 40% of the workload's standard-cell power.
+Macro power is reported beside these figures.
+
+
+Test
+====
+
+Every flop becomes a ``sg13g2_sdfrbpq_1`` scan flop.
+The flops are swapped after the floorplan and stitched by location after global placement, into eight chains.
+Chains 0 to 6 shift on ``clk`` and chain 7 on ``cfg_clk``, so no chain crosses a clock domain and no lockup latch is needed.
+No chain ends on the first stage of a synchronizer, so that no first stage drives the route to a scan output.
+In the RTL ``scan_out`` is tied low until the chains are stitched.
+The SRAMs are not tested through the block, and their BIST ports stay inactive.
+
+
+Verification
+============
+
+The reference model implements this specification bit for bit, and the self-checking testbench of ``rbw_filter`` is written from it by someone other than the RTL's author.
+Every run compares each output beat, ``m_axis_tlast`` and ``m_axis_tuser`` included, with the model and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+The framing of flushed blocks depends on when the engine is idle, so the testbench may take the block ends from ``m_axis_tlast`` and check that they follow the rules of the Flush section.
+The testbench runs at the default ``COEF_WIDTH``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 87
+
+   * - run
+     - content
+   * - ``workload``
+     - 7.5 MS/s sustained with sweeps and retraces and ``m_axis_tready`` high. Prints ``FIGURE block_cycles N`` and gives the activity for power.
+   * - ``idle``
+     - Clocks running and the filter enabled, no samples. No output and no status bit. Activity for power.
+   * - ``quarter``
+     - 1.875 MS/s. Output latency within 6,000 cycles. Activity for power.
+   * - ``regs``
+     - Reset value, access type and width of every register, unused addresses, the handshake and its latency limits.
+   * - ``resets``
+     - Each reset alone and both together, at the minimum length, from a random start state, in mid-traffic and in each cycle of a register transfer. Beats at the first four edges after each reset, and a register access in the first cycle after each reset ends.
+   * - ``sweeps``
+     - Sweeps that end in retraces and a last sweep, with every output and ``m_axis_tlast`` checked. Short sweeps at 7.5 MS/s with a retrace after each, several starts per block, starts at positions 0 and 383, sweep lengths that are multiples of 384, idle flushes cancelled by a beat, ``FLUSH`` writes and ``ENABLE`` cleared with blocks in flight.
+   * - ``arm``
+     - ``ARM`` writes at every cycle offset around a sweep start. No sweep uses a mixed set and no armed set is lost.
+   * - ``kernel``
+     - Kernel writes during traffic and just after ``ENABLE`` is cleared (dropped, status set, output unchanged), kernel writes and reads while IDLE, and reads during K passes.
+   * - ``stall``
+     - A single 9,000-cycle stall at several start times, absorbed. A stall long enough to lose a block, with the loss mark, ``OVERRUN`` and the zero overlap that follows.
+   * - ``fullscale``
+     - Full-scale and extreme inputs, kernel words and chirp values, so that every saturation and rounding tie is reached.
+   * - ``queue``
+     - Sweeps of 80 samples with the 9,000-cycle stall at several start positions (every mark delivered, no ``QUEUE_FULL``), and shorter sweeps that overfill the queue.
+
+Sign-off runs these on the RTL and on the netlists, with coverage and mutants, and checks equivalence, crossings, timing, the electrical rules, the power grid and static IR drop (at most 3% per rail), DRC and LVS.
+The project's own scripts cover the rest:
+
+* the model against the RTL at ``COEF_WIDTH`` 14, 16 and 18,
+* the assertion on the write-back latency of every pass,
+* a scan shift simulation through every chain,
+* a short four-state simulation in which no control output is unknown after reset,
+* the utilization of the placed design and the floorplan and scan rules, in CI,
+* the share of flops behind clock gates,
+* the three power figures,
+* the clock slew on the final tree, at every corner and mode, if the constraints limit it.
+
+
+Floorplan
+=========
+
+The outline, macro placement, channels, halos, pin placement and the power grid are given in the Floorplan.
+The first estimate of the plan is an L-shaped core in a 2,048 x 1,280 um box, with the downconverter's notch at x > 1,024 um and y > 640 um, filled to 53% by the cells after scan replacement and the macros at the start of placement.
+The block uses Metal1 to Metal5 and TopMetal1.
+TopMetal2 is the chip's grid and the block draws nothing on it.
