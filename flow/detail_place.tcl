@@ -1,0 +1,29 @@
+source flow/setup.tcl
+load_stage 7_scan_stitch
+
+# port buffers, and one on test_mode, which case analysis hides from buffer_ports
+buffer_ports
+set test_net [[[ord::get_db_block] findBTerm test_mode] getNet]
+insert_buffer -net [$test_net getName] -buffer_cell sg13g2_buf_4 -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# untimed paths stop the flow
+with_output_to_variable gaps { check_setup -verbose }
+if {[string trim $gaps] ne ""} {
+    puts $gaps
+    error "constraints: paths left untimed"
+}
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/place_electrical.rpt
+
+write_verilog $::env(RESULTS_DIR)/8_detail_place.v
+save_stage 8_detail_place

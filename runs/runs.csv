@@ -1,0 +1,5 @@
+run,label,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
+synth-01,first synthesis of the complete RTL,uncommitted,synthesis,,,,,,294118,18472
+place-01,first placement of that netlist,uncommitted,8_detail_place,0.487,0.000,-0.416,,,,
+route-trial-01,trial global route of a later placement,uncommitted,global route (outside the flow),,,,8,,,
+place-02,input stream pins a routing cell long,uncommitted,8_detail_place,0.500,0.000,-0.415,0,,376838,23883
