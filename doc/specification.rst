@@ -377,8 +377,8 @@ Its new samples, up to 384 or fewer if a flush ends it, are dropped, ``STATUS.OV
 The next kept block is zero-overlap and carries the loss mark, so its first output is sent with ``m_axis_tuser[1]`` = 1.
 The mark waits through flushes without samples and changes of ``ENABLE`` until a kept block carries it, and only a main reset clears it.
 
-A skipped overlap write is not a loss.
-The next block is zero-overlap and carries no mark.
+A skipped overlap write is lost input too, because the next block cannot be filtered across its start.
+It sets ``STATUS.OVERRUN``, and the next kept block is zero-overlap and carries the loss mark.
 
 
 Sweep starts
@@ -391,7 +391,7 @@ An entry holds the tag of the block (4 bits) and the start's position in it (9 b
 
 * A start in a kept block enqueues that block's tag and the position of its sample.
 * A start in a lost block enqueues the tag of the next kept block and position 0.
-* An entry equal to the last one enqueued is not enqueued again.
+* An entry equal to the last one enqueued since the last kept block closed is not enqueued again. The tag comes round after 16 blocks, so a start at the same position there is a new sweep.
 * A start that finds 32 entries in the queue is dropped and sets ``STATUS.QUEUE_FULL``, even when an entry is taken out at the same edge.
 
 ``stream_out`` sends ``m_axis_tuser[0]`` = 1 on the output whose tag and position equal the head entry, and then removes it.
@@ -443,7 +443,7 @@ That buffer receives the overlap of block k + 4 from new sample 256 of block k +
 No overlap write is skipped while P + 384 + S + 392 + 520 <= 2 T + 4,027, which gives S <= 9,063 at P = 5,700 (9,103 at the planned 5,660).
 The margin of 63 cycles over the specified 9,000 covers the hand-over cycles between the units.
 The first sample of block k + 4, at 3 T + 16, needs the same buffer, so a block is lost only for S > 11,068.
-Between the two bounds block k + 4 is zero-overlap without a loss mark.
+Between the two bounds block k + 4 is zero-overlap and carries the loss mark.
 Every later block is taken at least T - P = 316 cycles earlier in its period than the one before, until the engine has caught up.
 
 

@@ -829,6 +829,15 @@ def run_stall(width):
         segment = last + 9000
     run.read(segment - 3000, ADDR_STATUS)
 
+    # a stall that costs one block its overlap but loses no block
+    count = 6 * model.NEW
+    last = run.stream(segment, count, jitter=3, starts=sweep_starts(count, first=50))
+    stall = output_start(run, segment)
+    run.stim.stalls.append((stall, stall + 9999))
+    cycle = run.read(last + 2000, ADDR_STATUS)
+    cycle = run.write(cycle, ADDR_STATUS, STATUS_OVERRUN)
+    segment = cycle + 12000
+
     # a stall long enough to lose a block
     count = 6 * model.NEW
     last = run.stream(segment, count, jitter=3, starts=sweep_starts(count, first=30))
@@ -847,6 +856,8 @@ def run_stall(width):
             raise model.ModelError("stall: a 9,000-cycle stall made a zero-overlap block")
         if result.lost_blocks != 1:
             raise model.ModelError(f"stall: {result.lost_blocks} blocks lost, not 1")
+        if sum(1 for b in result.blocks if b.lost_mark) < 2:
+            raise model.ModelError("stall: a skipped overlap left no loss mark")
     run.post_check = check
     return run
 
@@ -929,7 +940,7 @@ BUILDERS = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
-    parser.add_argument("--width", type=int, default=16, help="COEF_WIDTH of the design under test")
+    parser.add_argument("--width", type=int, default=18, help="COEF_WIDTH of the design under test")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--runs", default=",".join(RUNS))
     args = parser.parse_args()

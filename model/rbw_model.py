@@ -688,6 +688,7 @@ class Simulation:
         self.last_entry = entry
 
     def _close(self, block, full):
+        self.last_entry = None
         self.owner[block.buffer] = "closed"
         block.close_cycle = self.cycle
         self.closed.append(block)
@@ -696,6 +697,8 @@ class Simulation:
         self.open = None
         if not full or block.overlap_skipped:
             self.next_zero = True
+        if full and block.overlap_skipped:
+            self.loss_mark = True
         self.log.append((self.cycle, f"close block {block.index} fill {len(block.samples)}"))
 
     def _writer(self):
@@ -749,6 +752,7 @@ class Simulation:
                     self.overlap[other][position - (NEW - OVERLAP)] = sample
                 else:
                     block.overlap_skipped = True
+                    self.status |= STATUS_OVERRUN
             if position + 1 == NEW:
                 block.closing_beat = record["index"]
                 self._close(block, True)

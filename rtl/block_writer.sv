@@ -176,6 +176,7 @@ module block_writer (
                         write_address_next[!next_fill_buffer] = next_count - 9'd256;
                     end else begin
                         next_skipped = 1'b1;
+                        overrun = 1'b1;
                     end
                 end
             end
@@ -204,7 +205,7 @@ module block_writer (
                     next_buffer_state[next_fill_buffer] = CLOSED;
                     next_fill_buffer = !next_fill_buffer;
                     next_tag = next_tag + 4'd1;
-                    next_lost_mark = 1'b0;
+                    next_lost_mark = next_skipped;
                     next_last_valid = 1'b0;
                     next_overlap_valid = !next_skipped;
                 end else begin

@@ -1,5 +1,5 @@
 module rbw_filter #(
-    parameter int COEF_WIDTH = 16
+    parameter int COEF_WIDTH = 18
 ) (
     input  logic        clk,
     input  logic        rst_n,
