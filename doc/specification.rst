@@ -8,7 +8,8 @@ The design is one level, the module ``rbw_filter``, of about 31,000 cells (estim
 Its ports, stream protocols and registers are given in the Interface.
 
 The parameter ``COEF_WIDTH`` (W below) sets the width of the sine table, the twiddle table and the reference operand of the dechirp multiplier.
-It is 16 by default and legal from 14 to 18, and it is chosen after the first synthesis to bring the design nearest 31,000 cells.
+It is legal from 14 to 18 and was planned at 16.
+The first synthesis gave 17,805, 18,602 and 20,130 cells at 14, 16 and 18, so the default is 18, the width nearest the 31,000-cell estimate.
 Throughput does not depend on it.
 The engine's coefficient operand has the width ``ENGINE_COEF_WIDTH`` (C below), the larger of W and 16, because the kernel multiply uses the whole 16-bit kernel word at every W.
 
@@ -320,6 +321,7 @@ The engine's block processing time, from taking a block to the end of its I9 wit
 At 7.5 MS/s a block of 384 new samples arrives every 384 x 117.5 / 7.5 = 6,016 cycles, which leaves at least 316 cycles a block.
 The output latency must be at most 6,000 cycles, measured from the transfer of a block's last input beat to the transfer of its first output with ``m_axis_tready`` held high.
 The testbench reports the largest latency of its workload run as ``FIGURE block_cycles N``, and the exact processing time and latency are the RTL's as measured there.
+At ``COEF_WIDTH`` 18 the RTL takes 5,618 cycles from taking a block to the end of its I9 with ``u_ob`` free, frees the sample buffer 515 cycles after taking the block, and delivers a block's first output 5,632 cycles after its last input beat in both the ``workload`` and the ``quarter`` run.
 
 The overlap of block n + 1 is written into the buffer of block n - 1 from new sample 256 of block n on, which arrives 257 beats (4,027 cycles at 7.5 MS/s) after block n - 1 closed.
 Block n - 1 frees its buffer at most 520 cycles after it is taken, so without a stall the overlap writes find their buffer free.
@@ -629,7 +631,7 @@ The testbench runs at the default ``COEF_WIDTH``.
    * - run
      - content
    * - ``workload``
-     - 7.5 MS/s sustained with sweeps and retraces and ``m_axis_tready`` high. Prints ``FIGURE block_cycles N`` and gives the activity for power.
+     - 7.5 MS/s sustained, with random detector stalls that lose nothing in its first part and ``m_axis_tready`` held high in the rest, where it prints ``FIGURE block_cycles N``. Gives the activity for power.
    * - ``idle``
      - Clocks running and the filter enabled, no samples. No output and no status bit. Activity for power.
    * - ``quarter``
@@ -645,11 +647,11 @@ The testbench runs at the default ``COEF_WIDTH``.
    * - ``kernel``
      - Kernel writes during traffic and just after ``ENABLE`` is cleared (dropped, status set, output unchanged), kernel writes and reads while IDLE, and reads during K passes.
    * - ``stall``
-     - A single 9,000-cycle stall at several start times, absorbed. A stall long enough to lose a block, with the loss mark, ``OVERRUN`` and the zero overlap that follows.
+     - Sweeps of 80 samples with a single 9,000-cycle stall at several start times, absorbed with every start delivered and no ``QUEUE_FULL``. A 10,000-cycle stall that skips overlap writes, and a 14,000-cycle stall that loses a block, each with the loss mark, ``OVERRUN`` and the zero overlap that follows.
    * - ``fullscale``
      - Full-scale and extreme inputs, kernel words and chirp values, so that every saturation and rounding tie is reached.
    * - ``queue``
-     - Sweeps of 80 samples with the 9,000-cycle stall at several start positions (every mark delivered, no ``QUEUE_FULL``), and shorter sweeps that overfill the queue.
+     - Sweeps shorter than 80 samples that overfill the queue, with ``QUEUE_FULL`` and the dropped starts.
 
 Sign-off runs these on the RTL and on the netlists, with coverage and mutants, and checks equivalence, crossings, timing, the electrical rules, the power grid and static IR drop (at most 3% per rail), DRC and LVS.
 The project's own scripts cover the rest:
