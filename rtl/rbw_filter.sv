@@ -429,4 +429,8 @@ module rbw_filter #(
         .host_kb_rdata(host_kb_rdata)
     );
 
+    // kernel words change only while no block is open, waits or is in the engine
+    assert property (@(posedge clk) disable iff (!rst_n_sync)
+        (kb_en && kb_we) |-> (!enable && writer_idle && !blk_valid && !engine_busy));
+
 endmodule
