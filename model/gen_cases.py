@@ -614,6 +614,20 @@ def run_resets(width):
     run.stim.beats.sort()
     last = run.stream(enable + 20, 420, starts=(0, 200))
     cycle = run.read(last + 13000, ADDR_STATUS)
+
+    # rst_n cuts the first block after a reset once its sweep start at position 37 is queued, and
+    # the first block after that reset starts a sweep at the same position, which is marked again
+    for count in (130, 420):
+        reset = Reset(cycle=cycle + 300, kind=1, offset_ps=5300)
+        run.stim.resets.append(reset)
+        edge = beats_after_release(run, reset)
+        run.access(AFTER_MAIN_RESET, False, ADDR_STATUS)
+        run.configure(edge + 120, *run.random_set())
+        enable = schedule_of(run)[-1]["act"]
+        clear_beats(run, enable - 8, enable + 8)
+        run.stim.beats.sort()
+        cycle = run.stream(enable + 20, count, starts=(37,))
+    cycle = run.read(cycle + 13000, ADDR_STATUS)
     run.stim.end = cycle + 100
     return run
 
@@ -655,12 +669,38 @@ def run_sweeps(width):
     run.write(dropped + 100 - 6, ADDR_CTRL, CTRL_ENABLE)
     last = run.stream(dropped + 250, 300, starts=(0, 299))
 
+    # a FLUSH write that closes the block of tag 15, with a sweep start on the next beat, which
+    # reaches the writer together with the flush marker and is queued with the wrapped tag
+    first = last + 3000
+    last = run.stream(first, 3 * model.NEW + 260, starts=(0,))
+    run.stim.beats.sort()
+    segment = [k for k, beat in enumerate(run.stim.beats) if beat[0] >= first]
+    flush = run.access(run.stim.beats[segment[3 * model.NEW + 150]][0] - 20, True, ADDR_CTRL,
+                       CTRL_ENABLE | CTRL_FLUSH)
+    act = schedule_of(run)[flush]["act"]
+
+    # The write is held at the RTL's edge under the timing perturbations, because the case needs
+    # the start exactly one edge behind it.
+    run.stim.accesses[flush].act_override = act
+    behind = min(segment, key=lambda k: abs(run.stim.beats[k][0] - act - 1))
+    if not run.stim.beats[behind - 1][0] < act + 1 < run.stim.beats[behind + 1][0]:
+        raise model.ModelError("sweeps: no room for the beat behind the FLUSH write")
+    run.stim.beats[behind] = (act + 1, run.stim.beats[behind][1], 1)
+    cycle_later, word, _ = run.stim.beats[behind + 60]
+    run.stim.beats[behind + 60] = (cycle_later, word, 1)
+
     cycle = run.read(last + 14000, ADDR_STATUS)
     run.stim.end = cycle + 100
 
     def check(result):
         if result.lost_blocks:
             raise model.ModelError("sweeps: a block is lost")
+        closed = [b for b in result.blocks if b.close_cycle == act + CALIBRATED.dechirp_latency]
+        if len(closed) != 1 or closed[0].tag != 15:
+            raise model.ModelError("sweeps: the FLUSH write with a start behind it does not close tag 15")
+        opened = next(beat for beat in result.beats if beat.block == closed[0].index + 1)
+        if not opened.user & 1:
+            raise model.ModelError("sweeps: the start behind the FLUSH write is not marked")
     run.post_check = check
     return run
 
