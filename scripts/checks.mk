@@ -1,0 +1,87 @@
+BUILD ?= build
+LAYOUT_DIR ?= $(BUILD)/layout
+PDK_ROOT ?= /opt/pdk
+RTL ?= $(sort $(wildcard rtl/*.sv))
+
+CHECKS_DIR := $(BUILD)/checks
+PLACED_STAGE := 8_detail_place
+FINAL_STAGE := 11_detail_route
+CHECKED_STAGES := $(PLACED_STAGE) $(FINAL_STAGE)
+
+# the specification's limits
+GATED_SHARE_MIN := 90
+IDLE_POWER_MAX := 15
+QUARTER_POWER_MAX := 40
+
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(foreach model,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+	RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/$(model).v)
+GATE_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SRAM_MODELS)
+
+SCAN_TARGETS := $(CHECKED_STAGES:%=check-scan-%)
+RESET_TARGETS := check-reset-rtl $(CHECKED_STAGES:%=check-reset-%)
+CHECKS := check-scan check-reset check-gating check-topmetal2 power
+
+.PHONY: checks $(CHECKS) $(SCAN_TARGETS) $(RESET_TARGETS)
+
+# Every check runs, and the target fails at the end if any of them failed.
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+# scan shift through every chain, with lengths and clocks traced in the database
+check-scan: $(SCAN_TARGETS)
+
+$(SCAN_TARGETS): check-scan-%: $(LAYOUT_DIR)/%.odb
+	@mkdir -p $(CHECKS_DIR)/scan
+	@echo "scan shift $*: $(CHECKS_DIR)/scan/$*.log"
+	@DATABASE=$< OUTPUT=$(CHECKS_DIR)/scan/$*.args $(QUERY) scripts/scan_chains.tcl > $(CHECKS_DIR)/scan/$*.chains.log 2>&1 \
+		|| { tail -5 $(CHECKS_DIR)/scan/$*.chains.log; exit 1; }
+	@grep '^scan chain' $(CHECKS_DIR)/scan/$*.chains.log
+	@$(call simulate_gates,scan_shift_tb,$(LAYOUT_DIR)/$*.v $(GATE_MODELS) scripts/scan_shift_tb.sv,$(call argument_file,$(CHECKS_DIR)/scan/$*.args)) \
+		> $(CHECKS_DIR)/scan/$*.log 2>&1 || { grep '^scan shift' $(CHECKS_DIR)/scan/$*.log | head -30; exit 1; }
+	@grep '^scan shift: every chain passed' $(CHECKS_DIR)/scan/$*.log || { echo "scan shift $*: no verdict"; exit 1; }
+
+# outputs after both resets, from an unknown start, on the RTL and the netlists
+check-reset: $(RESET_TARGETS)
+
+check-reset-rtl: $(RTL)
+	@mkdir -p $(CHECKS_DIR)/reset
+	@echo "reset rtl: $(CHECKS_DIR)/reset/rtl.log"
+	@$(call simulate,reset_tb,$(RTL) tb/models/sg13g2_slgcp_1.sv $(SRAM_MODELS) scripts/reset_tb.sv,) \
+		> $(CHECKS_DIR)/reset/rtl.log 2>&1 || { grep '^reset' $(CHECKS_DIR)/reset/rtl.log; exit 1; }
+	@grep '^reset' $(CHECKS_DIR)/reset/rtl.log
+	@grep -q '^reset: control outputs known' $(CHECKS_DIR)/reset/rtl.log || { echo "reset rtl: no verdict"; exit 1; }
+
+$(CHECKED_STAGES:%=check-reset-%): check-reset-%: $(LAYOUT_DIR)/%.odb
+	@mkdir -p $(CHECKS_DIR)/reset
+	@echo "reset $*: $(CHECKS_DIR)/reset/$*.log"
+	@$(call simulate_gates,reset_tb,$(LAYOUT_DIR)/$*.v $(GATE_MODELS) scripts/reset_tb.sv,) \
+		> $(CHECKS_DIR)/reset/$*.log 2>&1 || { grep '^reset' $(CHECKS_DIR)/reset/$*.log; exit 1; }
+	@grep '^reset' $(CHECKS_DIR)/reset/$*.log
+	@grep -q '^reset: control outputs known' $(CHECKS_DIR)/reset/$*.log || { echo "reset $*: no verdict"; exit 1; }
+
+# share of flops behind clock gates
+check-gating: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+	@mkdir -p $(CHECKS_DIR)
+	@DATABASE=$< OUTPUT=$(CHECKS_DIR)/gating.txt LIMIT=$(GATED_SHARE_MIN) $(QUERY) scripts/clock_gating.tcl \
+		> $(CHECKS_DIR)/gating.log 2>&1 || { tail -3 $(CHECKS_DIR)/gating.log; exit 1; }
+	@grep '^clock gating' $(CHECKS_DIR)/gating.log
+
+# nothing on the chip's grid layer
+check-topmetal2: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(PLACED_STAGE).odb
+	@$(PYTHON_EXE) scripts/check_topmetal2.py --def $(LAYOUT_DIR)/$(PLACED_STAGE).def $(LAYOUT_DIR)/final.def \
+		--gds $(LAYOUT_DIR)/final.gds --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --map $(PLATFORM_DIR)/sg13g2.map
+
+# standard-cell power of the workload, idle and quarter-rate runs at the typical corner
+power: $(LAYOUT_DIR)/final.def
+	@SIMULATE='$(SIMULATE_GATES_TEMPLATE)' DUMP='$(DUMP_TEMPLATE)' ANALYSE='$(QUERY_ONE)' python3 scripts/power.py \
+		--layout $(LAYOUT_DIR) \
+		--models $(GATE_MODELS) --bench tb/rbw_filter_tb.sv --runs workload idle quarter \
+		--limits idle=$(IDLE_POWER_MAX) quarter=$(QUARTER_POWER_MAX) \
+		--work $(CHECKS_DIR)/power --summary $(CHECKS_DIR)/power.txt

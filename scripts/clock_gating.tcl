@@ -1,0 +1,56 @@
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# What drives a clock pin once buffers and inverters are passed: a clock gate, a port or other logic.
+proc clock_driver {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} { return port }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return open }
+        if {[[$driver getMTerm] getName] eq "GCLK"} { return gate }
+        set inputs {}
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        }
+        if {[llength $inputs] != 1} { return logic }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return open
+}
+
+set flops 0
+set gated 0
+set ungated {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$master findMTerm GCLK] ne "NULL"} continue
+    incr flops
+    set driver [clock_driver [$clock getNet]]
+    if {$driver eq "gate"} {
+        incr gated
+    } else {
+        # group by the register's name, without bit index and cell suffix
+        regsub {(\\?\[[0-9]+\\?\])*\$.*$} [$inst getName] "" register
+        dict incr ungated "$register ($driver)"
+    }
+}
+if {$flops == 0} { error "clock gating: no flops in $::env(DATABASE)" }
+
+set share [expr {100.0 * $gated / $flops}]
+set output [open $::env(OUTPUT) w]
+puts $output [format "flops %d gated %d share %.1f%%" $flops $gated $share]
+foreach {register count} [lsort -stride 2 -index 0 $ungated] {
+    puts $output [format "ungated %4d %s" $count $register]
+}
+close $output
+puts [format "clock gating: %d of %d flops behind clock gates, %.1f%% (limit %s%%)" $gated $flops $share $::env(LIMIT)]
+if {$share < $::env(LIMIT)} { error "clock gating: share of gated flops under the limit" }
