@@ -14,7 +14,7 @@ export RESULTS_DIR := $(CURDIR)/$(LAYOUT_DIR)
 export REPORTS_DIR := $(CURDIR)/$(LAYOUT_DIR)/reports
 export SYNTH_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan place check-place equivalence clean FORCE
+.PHONY: all synth floorplan place clock-tree global-route route gds picture views signoff check-place equivalence clean FORCE
 all: place check-place
 
 # A stamp holds the hash of its inputs and is rewritten only when that changes, so a stage reruns
@@ -60,8 +60,15 @@ $(eval $(call layout_stage,6_global_place,global_place,$(LAYOUT_DIR)/5_power_gri
 $(eval $(call layout_stage,7_scan_stitch,scan_stitch,$(LAYOUT_DIR)/6_global_place.odb))
 $(eval $(call layout_stage,8_detail_place,detail_place,$(LAYOUT_DIR)/7_scan_stitch.odb))
 
+$(eval $(call layout_stage,9_clock_tree,clock_tree,$(LAYOUT_DIR)/8_detail_place.odb $(CLOCK_TREE_HOOK)))
+$(eval $(call layout_stage,10_global_route,global_route,$(LAYOUT_DIR)/9_clock_tree.odb))
+$(eval $(call layout_stage,11_detail_route,detail_route,$(LAYOUT_DIR)/10_global_route.odb))
+
 floorplan: $(LAYOUT_DIR)/5_power_grid.odb
 place: $(LAYOUT_DIR)/8_detail_place.odb
+clock-tree: $(LAYOUT_DIR)/9_clock_tree.odb
+global-route: $(LAYOUT_DIR)/10_global_route.odb
+route: $(LAYOUT_DIR)/11_detail_route.odb
 
 # checks of the placed design
 check-place: place
@@ -70,9 +77,73 @@ check-place: place
 equivalence: place
 	$(EQUIVALENCE) $(BUILD)/equivalence $(LAYOUT_DIR)/8_detail_place.v $(SYNTH_DIR)/stages $(RTL)
 
-# clock tree, routing, sign-off and hand-off targets follow the placed database
+# final layout
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+PYTHON_EXE ?= python3
+
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/11_detail_route.odb
+	cp $(LAYOUT_DIR)/11_detail_route.odb $(LAYOUT_DIR)/final.odb
+	cp $(LAYOUT_DIR)/11_detail_route.spef $(LAYOUT_DIR)/final.spef
+	cp $(LAYOUT_DIR)/11_detail_route.def $@
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $< $@ --top $(TOP) --map $(PLATFORM_DIR)/sg13g2.map \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef) \
+		--cells $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAMS:%=$(KIT)/sg13g2_sram/gds/%.gds) \
+		> $(LAYOUT_DIR)/logs/stream.log 2>&1 || { tail -5 $(LAYOUT_DIR)/logs/stream.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/logs/stream.log
+
+picture: $(LAYOUT_DIR)/final.png
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
+	$(PICTURE) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -5 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+# hand-off views
+export VIEWS_DIR := $(CURDIR)/$(BUILD)/views
+CORNERS := slow typical fast
+
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).spef $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).spef: $(LAYOUT_DIR)/final.def
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/final.spef $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_DIR)/final.def flow/abstract.tcl scripts/abstract_lef.py
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	$(PYTHON_EXE) scripts/abstract_lef.py $(VIEWS_DIR)/$(TOP)_box.lef $(LAYOUT_DIR)/final.def $@ --free TopMetal2
+
+# Each corner's view is written in a session of its own.
+$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.def flow/timing_view.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(LAYOUT) flow/timing_view.tcl > $(VIEWS_DIR)/timing_view_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_view_$*.log; exit 1; }
+
+# sign-off of the routed block, then the project's own checks
+# Every check runs, and the target fails at the end if any of them failed.
+SIGNOFF_DIR := $(BUILD)/signoff/full
+
+signoff: $(LAYOUT_DIR)/final.gds views
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	echo "sign-off: $(SIGNOFF_DIR).log"; \
+	signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
+	grep -v "^ *note:" $(SIGNOFF_DIR).log; \
+	$(MAKE) --no-print-directory check-place || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(BUILD)/equivalence
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(BUILD)/equivalence $(VIEWS_DIR)
 
 FORCE:
+
+include tools/sim.mk
+include scripts/checks.mk
+include tests/tests.mk

@@ -186,7 +186,8 @@ On the turned working banks the Metal4 bars run east to west, along Metal5, so n
 The TopMetal1 straps cross them instead and reach them through stacked vias, about four straps over each bank.
 ``VDDARRAY!`` joins VDD.
 The grid is checked for unconnected pins when it is built, and the flow stops on one.
-Static IR drop has not yet been analysed.
+Sign-off's static analysis feeds each rail over all of its TopMetal1 pin shapes, as the chip grid on TopMetal2 would, and reads a drop of 0.04% (0.52 mV) at the workload's 10.4 mW.
+Fed only at the two ends of each strap, as by a chip grid that ran along the block's north and south edges alone, the same analysis reads 0.06% (0.78 mV), so the drop stays far inside the specification's 3% for any pitch of the chip grid.
 
 
 Clocks
@@ -195,7 +196,120 @@ Clocks
 ``clk`` and ``cfg_clk`` enter on the south edge.
 The placer puts the register bridge beside these pins (its cells lie within 120 um of the south edge), so the ``cfg_clk`` tree and the register port's paths stay short.
 Every gate of the design is an explicit ``sg13g2_slgcp_1`` from the RTL, and 2,786 of the 2,923 flops (95%) lie behind one.
-The clock trees are built after placement.
+Each memory wrapper gates its macro's clock with a gate of its own, so the nine SRAM clock pins (two on ``u_ob``) are leaves of the tree like the flops.
+
+
+Clock trees
+===========
+
+The trees are built after detailed placement, from each clock port through the clock gates to the flops and the SRAM clock pins.
+IHP's Liberty limits every net to a fanout of 8, clock nets included, so no leaf buffer drives more than eight sinks.
+The skew is bounded at 0.25 ns, because the port budgets count from the registers' mean clock arrival and the registers at the ports must stay near it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``clk``
+     - ``cfg_clk``
+   * - sinks (flops and SRAM clock pins)
+     - 2,898
+     - 89
+   * - buffers
+     - 641
+     - 19
+   * - levels from the port to a sink
+     - 8 to 10
+     - 3
+   * - mean arrival at the registers, slow corner
+     - 1.47 ns
+     - 0.50 ns
+
+Sign-off reads 0.132 ns of skew between registers that share a path, 0.067 ns between the registers at the ports and their clock's mean, and at most 64 ps of slew at a register's clock pin at the typical corner.
+
+Once the trees stand, the constraints are read again so that every port delay refers to the register nearest the mean arrival.
+``scan_en`` has a delay on each of the two clocks, and the first line of a second reading would replace the other clock's, so both are removed before it.
+
+
+Timing repair
+=============
+
+Setup and hold are repaired in one session with both corners loaded: the slow corner (``slow_1p08V_125C``) and the fast one (``fast_1p32V_m40C`` for the cells, ``fast_1p32V_m55C`` for the SRAMs, which have no -40 C view).
+Hold into the SRAMs binds at the slow corner, where their input hold time is 0.92 to 1.04 ns against 0.36 to 0.40 ns at the fast one.
+Hold is therefore repaired at both corners and with margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - stage
+     - setup margin
+     - hold margin
+     - hold buffers added
+   * - clock tree
+     - 0.10 ns
+     - 0.10 ns
+     - 193
+   * - global route
+     - 0.05 ns
+     - 0.15 ns
+     - 434
+
+The extracted wires took about 0.1 ns of hold from the SRAM inputs that the global routes had promised, which is why the margin rises at global route.
+The functional constraints leave ``scan_en`` free, so the shift paths from each flop to the next one's scan input are repaired with the rest.
+``scan_en`` itself is buffered as a tree of fanout 8 by the electrical repair of the placement stage, like any other net of high fanout.
+
+
+Routing
+=======
+
+Signals are routed on Metal2 to Metal5.
+Metal1 holds the rails, TopMetal1 the supply straps, and TopMetal2 is left to the chip.
+
+The global router keeps part of each layer's capacity in reserve for the detailed router: half of Metal2, which carries the pin access of every row, half of Metal3, which carries the turns out of the macro channels, and 15% of Metal4 and Metal5.
+With 35% to 45% of Metal2 available, one or two routing cell edges overflowed by a track, in the dechirp's multipliers (near x 1,224 um, y 450 um) and in the engine (near x 479 um, y 594 um), and with half of it no edge overflows.
+The routes then use 21% of Metal2's capacity and 13 to 26% of the other layers'.
+Any overflow stops the flow, after the first global route and after the incremental route that follows the repair.
+
+Antennas are repaired on the global routes with 30% in hand below the kit's ratios, and the detailed router cures the rest as it routes.
+The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because the decap cells break the Metal1 spacing rule M1.b beside some neighbours.
+
+The detailed route has 1,341,333 um of wire and 191,862 vias, with no violation by sign-off's router check and no antenna violation.
+The router itself counts the notch as an obstruction and puts a marker of no area on the notch edge at each of the 34 input stream pins, which end there by design.
+The flow sets those markers aside and stops on any other.
+
+
+Final layout and views
+======================
+
+The routed database is saved as ``final.odb``, ``final.def`` and ``final.spef`` (nominal extraction).
+The GDS is streamed from the DEF by KLayout's Python module with the kit's layer map, and the layouts of the kit's cells and SRAMs take the place of their abstracts.
+The LEF files are named with their full paths, because a reader that looks for them beside the DEF leaves the vias out with only a warning, and the stream script stops if any kind of via of the DEF is missing from the GDS.
+Pins are drawn on datatype 2 of their metal with their labels on datatype 25, as the kit's LVS expects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - content
+   * - ``rbw_filter.gds``
+     - the merged layout
+   * - ``rbw_filter.lef``
+     - abstract with the L outline as a polygon on the overlap layer, obstructions on the L alone on every layer up to TopMetal1, supply pins on the TopMetal1 straps
+   * - ``rbw_filter_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views, each written in a session with only its own corner loaded
+   * - ``rbw_filter.v``, ``rbw_filter_power.v``
+     - netlist without and with supply pins
+   * - ``rbw_filter.spef``
+     - extracted parasitics
+   * - ``rbw_filter.sdc``
+     - functional constraints with the port delays resolved against the built trees
+
+The timing views are written from the functional constraints without their ``set_driving_cell`` lines, because a driving cell would be counted into every arc of the view.
+With several corners loaded, the fast view would take the slow corner's clock-to-output delays and hide hold misses at the top.
+``make views`` writes them under ``build/views``.
 
 
 Scan chains
@@ -260,6 +374,16 @@ Each stage reads the database of the one before and saves its own database and D
    * - ``8_detail_place``
      - ``flow/detail_place.tcl``
      - port buffers, electrical repair, legal placement, timing report, netlist
+   * - ``9_clock_tree``
+     - ``flow/clock_tree.tcl``
+     - clock trees, constraints read again, setup and hold repair
+   * - ``10_global_route``
+     - ``flow/global_route.tcl``
+     - global routes, repair on them, antenna repair
+   * - ``11_detail_route``
+     - ``flow/detail_route.tcl``
+     - filler, detailed routes, netlist, extracted parasitics
 
-The flow stops on a constraint that prints a complaint when read, such as a pattern that matches nothing, on a path left untimed, on an illegal placement and on an unconnected supply pin.
+``make gds`` copies the last stage to ``final.odb``, ``final.def`` and ``final.spef`` and streams ``final.gds``, ``make picture`` draws ``final.png``, ``make views`` writes the hand-off views, and ``make signoff`` runs the sign-off command on the final layout and then the placement check.
+The flow stops on a constraint that prints a complaint when read, such as a pattern that matches nothing, on a path left untimed, on an illegal placement, on an unconnected supply pin, on global-route overflow and on a router or antenna violation.
 ``scripts/check_place.py`` then holds the placed design to this document: the L outline and its utilization, the empty notch, halos and channels, macro orientation and pin edges, pin edges by interface, scan flops and chains, and the routing and grid layers.

@@ -27,6 +27,19 @@ proc load_stage {name} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# worst setup and hold slack by corner, for the run table
+proc report_corners {name} {
+    set file [open $::env(REPORTS_DIR)/${name}_slack.txt w]
+    foreach corner {slow fast} {
+        set line [format "%s setup %.3f tns %.3f hold %.3f hold_tns %.3f" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+        puts $line
+        puts $file $line
+    }
+    close $file
+}
+
 proc save_stage {name} {
     write_db $::env(RESULTS_DIR)/$name.odb
     write_def $::env(RESULTS_DIR)/$name.def
