@@ -5,9 +5,9 @@ BENCH_RUNS := workload idle quarter regs resets sweeps arm kernel stall fullscal
 
 .PHONY: bench model-float model-cases model-rtl signoff-function signoff-early ci
 
-# bench, mutants and coverage as sign-off judges them
+# bench, coverage and mutants as sign-off judges them
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # the fixed-point model against a floating-point convolution
 model-float:
