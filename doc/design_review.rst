@@ -5,6 +5,7 @@ Design review
 The architecture plan was reviewed before design work, and every fault was reported with a failing case worked through the plan.
 Rows R1 to R11 are the findings of the plan's review, and rows C1 to C5 the cases of a second review of the plan.
 Every fix is part of the Specification, the Interface or the Floorplan.
+The status column gives the result of the testbench runs, the project's own scripts and the sign-off run route-03 recorded in runs/.
 
 The plan's review also checked and found sound the parity bank map in every pass, the pass order and the overlap-save result, the block schedule against 6,000 and 6,016 cycles, the timing of the overlap write, the hand-over through the two-port output buffer, the SRAM read paths at the slow corner, the port budgets, the pin counts on each edge, macro and cell area against the outline, the estimated power ratios and gated-flop share, IR drop with the planned grid, and the scan plan by clock domain.
 
@@ -23,94 +24,129 @@ The plan's review also checked and found sound the parity bank map in every pass
      - serious
      - A flush closes the partial block. Its sources are the ``FLUSH`` bit, the clearing of ``ENABLE`` and an input gap longer than ``IDLE_TIMEOUT``. Unfilled places read as zero, only the filled places are sent with ``m_axis_tlast`` on the last, and the next block is zero-overlap. Every dechirp stage is gated by its own valid bit.
      - ``sweeps``, ``quarter``
-     - test planned
+     - passes
    * - R2
      - Sweeps of 167 samples put two or three starts into the 384 new samples of one block. With one recorded position per block the others are lost, and the detector joins sweeps.
      - serious
      - ``block_writer`` passes the block tag and position of every start to ``stream_out`` through a queue. A start that finds it full is dropped and sets ``QUEUE_FULL``. The queue was planned at 16 entries and has 32 (C4).
      - ``sweeps``, ``queue``
-     - test planned
+     - passes
    * - R3
      - A sweep start falls between the writes of the frequency and the chirp rate, and a whole sweep runs with the new phase and frequency and the old rate.
      - serious
      - Coefficients are written to a staging set that an ``ARM`` write copies to a pending set in one cycle. The next sweep start loads the pending set and clears ``ARMED``. An ``ARM`` write that meets a sweep start on one edge leaves the old set in use and ``ARMED`` set.
      - ``arm``
-     - test planned
+     - passes
    * - R4
      - Reloading the 512 kernel words takes 51 to 64 us at 7.5 MS/s, while a K pass starts every 51.2 us, so some block always uses a spliced kernel.
      - minor
      - Kernel writes are carried out only while the block is IDLE (narrowed by C3). Other kernel writes are dropped and set ``KERNEL_DROPPED``. Kernel reads wait while a K pass runs.
      - ``kernel``
-     - test planned
+     - passes
    * - R5
      - A beat at the first or second ``clk`` edge after ``rst_n`` rises is lost in the reset synchronizer, though the plan said every beat is taken, so a testbench counts block 0 one sample off.
      - minor
      - The Specification numbers the edges after the reset. Beats are sampled from edge 3, and since ``ENABLE`` resets to 0 none is taken until it is written.
      - ``resets``
-     - test planned
+     - passes
    * - R6
      - At ``COEF_WIDTH`` 14 the kernel word 0x3FFF enters the shared product as 0x3FFC, and every bin differs from a model that uses the 16-bit kernel.
      - serious
      - The engine's coefficient operand is ``ENGINE_COEF_WIDTH`` bits wide, the larger of ``COEF_WIDTH`` and 16.
      - model against RTL at ``COEF_WIDTH`` 14, 16 and 18 (own script)
-     - test planned
+     - passes (30 of 30 runs)
    * - R7
      - A detector stall long enough for the writer to lose a block leaves the detector with the blocks before and after the gap and nothing to mark it, so it places the rest of the sweep 384 samples early.
      - serious
      - ``m_axis_tuser[1]`` marks the first output after lost input, ``OVERRUN`` is set, and a start in the lost block is carried to that output.
      - ``stall``
-     - test planned
+     - passes
    * - R8
      - F1, read one word a cycle through two registers and then through the product stages, writes back nine cycles after its first read address, over the limit of eight. A twiddle of 1 is also not exact in Q1.15.
      - minor
      - F1 skips the product stages, since all its twiddles are 1, and adds exactly.
      - RTL assertion on pass latency
-     - test planned
+     - holds in every run
    * - R9
      - SRAM input hold is 0.92 to 1.04 ns at the slow corner against 0.36 to 0.40 ns at the fast one. A write-data path repaired for fast hold only, with a flop and one delay cell, has -0.04 ns at the slow corner. The SRAMs have no -40 C view.
      - serious
      - Hold is met and repaired at both corners with 5% OCV, and the SRAMs' fast view is ``fast_1p32V_m55C``.
      - sign-off slack at both corners in both modes
-     - test planned
+     - met: hold 0.292 ns slow, 0.090 ns fast
    * - R10
      - Sizing the outline before the scan swap leaves out 14.5 um2 per flop, about 35,000 um2 for 2,400 flops, which takes the utilization from 53% to about 55%.
      - minor
      - The outline is sized at RTL freeze from the cell area after scan replacement.
      - utilization script on the placed design
-     - test planned
+     - 53.0% at the start of placement
    * - R11
      - ``u_kb`` faced the back of the ``u_wb0`` and ``u_wb1`` strip, so its 76 signals and the engine's write bus to ``u_ob`` had to cross the banks, where only TopMetal1, the supply layer, runs north to south.
      - minor
      - The working banks stand in two columns, turned so that their pins face the engine. ``u_kb`` lies above the engine and ``u_ob`` below it, both facing it.
      - floorplan script and its CI check, and the global-route congestion map
-     - test planned
+     - passes, no overflow
    * - C1
      - Every retrace flush cost a full engine run, so short sweeps overran at a legal input rate.
      - serious
      - The idle flush waits until the engine is idle and no closed block waits. A beat that comes first cancels it, and the block continues.
      - ``sweeps``
-     - test planned
+     - passes
    * - C2
      - An asynchronous reset of one domain could corrupt a register access that was already crossing between the clocks.
      - serious
      - Address, write data, write flag and read data are held in registers without reset that change only while no transfer is outstanding. Only the request and acknowledge control is reset.
      - ``resets``
-     - test planned
+     - passes
    * - C3
      - Kernel writes were accepted between two blocks that were still to be filtered.
      - minor
      - Kernel writes are carried out, and ``IDLE`` is shown, only when the filter is disabled, the dechirp is empty, no block is open or closed and the engine is idle.
-     - ``kernel``
-     - test planned
+     - ``kernel``, and an RTL assertion that checks every kernel write in every run
+     - passes
    * - C4
      - The 16-entry sweep-start queue overflows within the stall that the block absorbs.
      - serious
      - The queue has 32 entries. The test runs sweeps of 80 samples with the longest absorbed stall at several start positions.
-     - ``queue``
-     - test planned
+     - ``stall``
+     - passes
    * - C5
      - A flush with no new samples had two conflicting outcomes.
      - minor
      - It starts no block and sends no output, but makes the next block zero-overlap. The test uses sweep lengths that are multiples of 384.
      - ``sweeps``
-     - test planned
+     - passes
+
+
+Found during design
+===================
+
+These faults were found while the specification, the RTL and the tests were written, and are kept here with the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 12 10
+
+   * - id
+     - failing case
+     - severity
+     - fix or the reason for none
+     - test or run
+     - status
+   * - D1
+     - A detector stall of about 9,100 to 11,000 cycles at 7.5 MS/s makes the writer skip the overlap writes of one block. That block was filtered with zero overlap and carried no mark, so the detector could not see the error.
+     - serious
+     - A skipped overlap write counts as lost input. It sets ``OVERRUN``, and the next kept block carries the loss mark.
+     - ``stall`` (a 10,000-cycle stall)
+     - passes
+   * - D2
+     - The test-mode bypass of each reset synchronizer is a multiplexer built of gates, which can glitch while ``test_mode`` changes.
+     - minor
+     - None. ``test_mode`` is static in operation and changes only with the block in reset or in test.
+     - none
+     - open
+   * - D3
+     - A simulator that applies an asynchronous reset only at its falling edge leaves flops behind stopped clock gates at their power-up values when the reset is low from time zero.
+     - minor
+     - None in the design, where the reset acts on its level. The testbench raises ``test_mode`` and then asserts both resets after time zero, so the reset reaches every flop in simulation.
+     - every testbench run from random start states
+     - passes
