@@ -94,6 +94,10 @@ module block_writer (
     logic idle_flush;
     logic flush;
     logic idle_counting;
+    logic idle_expiry;
+    logic [1:0] write_enable;
+    logic [1:0] read_taken;
+    logic unit_clk;
 
     assign idle_flush = idle_pending & !engine_busy & (buffer_state[0] != CLOSED) & (buffer_state[1] != CLOSED)
                         & !sample_valid & !sample_flush;
@@ -231,7 +235,21 @@ module block_writer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The unit gate opens for every event that can change a register below, and in reset. The idle
+    // counter counts in every cycle between beats, so it keeps its own gate on the free clock, and the
+    // unit gate opens only for the expiry that sets idle_pending.
+    assign idle_expiry = idle_counting & (next_idle_count >= idle_timeout);
+
+    clock_gate u_unit_gate (
+        .clk(clk),
+        .enable(!rst_n | sample_valid | sample_flush | idle_pending | idle_expiry
+                | blk_take | pp_release | pp_rd_en | (read_taken != 2'b00) | (write_enable != 2'b00)
+                | overrun_event | queue_full_event | queue_pop),
+        .test_enable(scan_en),
+        .gclk(unit_clk)
+    );
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_state <= {FREE, FREE};
             fill_buffer <= 1'b0;
@@ -294,7 +312,7 @@ module block_writer (
 
     for (genvar i = 0; i < 2; i++) begin : g_descriptor
         clock_gate u_gate (
-            .clk(clk),
+            .clk(unit_clk),
             .enable(close && close_buffer == i[0]),
             .test_enable(scan_en),
             .gclk(descriptor_clk[i])
@@ -326,13 +344,12 @@ module block_writer (
     assign blk_tag = descriptor_tag[take_buffer];
 
     // write requests at the sample buffers
-    logic [1:0] write_enable;
     logic [1:0][8:0] write_address;
     logic [31:0] write_data;
     logic [1:0] address_clk;
     logic data_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_enable <= 2'b00;
         end else begin
@@ -342,7 +359,7 @@ module block_writer (
 
     for (genvar i = 0; i < 2; i++) begin : g_address
         clock_gate u_gate (
-            .clk(clk),
+            .clk(unit_clk),
             .enable(write[i]),
             .test_enable(scan_en),
             .gclk(address_clk[i])
@@ -354,7 +371,7 @@ module block_writer (
     end
 
     clock_gate u_data_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(write != 2'b00),
         .test_enable(scan_en),
         .gclk(data_clk)
@@ -382,13 +399,12 @@ module block_writer (
 
     // The sample buffers answer about 6.5 ns after the clock, so their read data goes straight into
     // a register at their pins and is selected only after it.
-    logic [1:0] read_taken;
     logic read_select;
     logic [1:0] read_clk;
     logic [31:0] read_data0;
     logic [31:0] read_data1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_taken <= 2'b00;
             read_select <= 1'b0;
@@ -401,14 +417,14 @@ module block_writer (
     end
 
     clock_gate u_read_gate0 (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(read_taken[0]),
         .test_enable(scan_en),
         .gclk(read_clk[0])
     );
 
     clock_gate u_read_gate1 (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(read_taken[1]),
         .test_enable(scan_en),
         .gclk(read_clk[1])
@@ -431,7 +447,7 @@ module block_writer (
 
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
         clock_gate u_gate (
-            .clk(clk),
+            .clk(unit_clk),
             .enable(push && queue_write_pointer == 5'(i)),
             .test_enable(scan_en),
             .gclk(entry_clk[i])
@@ -447,7 +463,7 @@ module block_writer (
     end
 
     clock_gate u_last_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(push),
         .test_enable(scan_en),
         .gclk(last_clk)
@@ -457,7 +473,7 @@ module block_writer (
         last_entry <= next_last_entry;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_write_pointer <= 5'd0;
             queue_read_pointer <= 5'd0;

@@ -26,7 +26,8 @@ module butterfly #(
     input  logic [31:0]           kernel_word,
     input  logic [31:0]           sample_data,
     output logic                  write_5,
-    output logic [31:0]           result [2]
+    output logic [31:0]           result [2],
+    output logic                  clock_request
 );
 
     localparam int SUM = WIDTH + 18;
@@ -125,6 +126,10 @@ module butterfly #(
     end
 
     assign write_5 = valid_5;
+
+    // the enables of every gate below
+    assign clock_request = active | (|bank_read_taken) | twiddle_1 | twiddle_2 | first_2 | multiply_2
+                           | multiply_3 | first_b_3 | valid_4 | valid_5;
 
     // edge 2: bank read data, registered at the engine's input and nowhere else
     for (genvar i = 0; i < 4; i++) begin : g_bank

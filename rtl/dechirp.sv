@@ -26,6 +26,7 @@ module dechirp #(
     localparam int SUM_WIDTH = COEF_WIDTH + 16;
     localparam int QUOTIENT = SUM_WIDTH - MAGNITUDE;
 
+    logic unit_clk;
     logic accumulate_clk;
     logic rate_clk;
     logic phase_clk;
@@ -47,8 +48,16 @@ module dechirp #(
     logic sum_valid;
     logic sum_flush;
 
+    // unit clock, open while a beat or marker is in the pipeline and in reset
+    clock_gate u_unit_gate (
+        .clk(clk),
+        .enable(!rst_n | !empty | operand_live),
+        .test_enable(scan_en),
+        .gclk(unit_clk)
+    );
+
     // control bits of every stage
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase_valid <= 1'b0;
             phase_flush <= 1'b0;
@@ -98,7 +107,7 @@ module dechirp #(
     assign rate_now = beat_start ? rate_pending : rate_accumulator;
 
     clock_gate u_accumulate_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(beat_valid),
         .test_enable(scan_en),
         .gclk(accumulate_clk)
@@ -115,7 +124,7 @@ module dechirp #(
     end
 
     clock_gate u_rate_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(start_taken),
         .test_enable(scan_en),
         .gclk(rate_clk)
@@ -135,7 +144,7 @@ module dechirp #(
     logic phase_start;
 
     clock_gate u_phase_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(beat_valid),
         .test_enable(scan_en),
         .gclk(phase_clk)
@@ -173,7 +182,7 @@ module dechirp #(
     );
 
     clock_gate u_table_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(phase_valid),
         .test_enable(scan_en),
         .gclk(table_clk)
@@ -211,7 +220,7 @@ module dechirp #(
 
     // Operands are loaded once with zero after the last beat, so the multipliers stay quiet between beats.
     clock_gate u_operand_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(table_valid | operand_live),
         .test_enable(scan_en),
         .gclk(operand_clk)
@@ -249,7 +258,7 @@ module dechirp #(
     assign sine_high = operand_sine[COEF_WIDTH-1:8];
 
     clock_gate u_partial_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(operand_valid),
         .test_enable(scan_en),
         .gclk(partial_clk)
@@ -278,7 +287,7 @@ module dechirp #(
     assign high_q = SUM_WIDTH'(partial_q_cosine_high) - SUM_WIDTH'(partial_i_sine_high);
 
     clock_gate u_sum_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(partial_valid),
         .test_enable(scan_en),
         .gclk(sum_clk)
@@ -309,7 +318,7 @@ module dechirp #(
     endfunction
 
     clock_gate u_sample_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(sum_valid),
         .test_enable(scan_en),
         .gclk(sample_clk)

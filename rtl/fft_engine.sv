@@ -89,9 +89,23 @@ module fft_engine #(
     logic [7:0] write_address [2];
     logic [1:0] write_used;
     logic [8:0] kernel_address;
+    logic       twiddle_0;
+    logic       sequencer_request;
+    logic       kernel_request;
+    logic       butterfly_request;
+    logic       unit_clk;
+
+    // The unit gate opens whenever a gate or register below may load, and also in reset, so that every
+    // register below takes its reset value in simulation even when the reset has no falling edge.
+    clock_gate u_unit_gate (
+        .clk(clk),
+        .enable(!rst_n | sequencer_request | kernel_request | butterfly_request | twiddle_0),
+        .test_enable(scan_en),
+        .gclk(unit_clk)
+    );
 
     fft_sequencer u_sequencer (
-        .clk(clk),
+        .clk(unit_clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
         .blk_valid(blk_valid),
@@ -119,7 +133,8 @@ module fft_engine #(
         .pass_forward(pass_forward),
         .pass_kernel(pass_kernel),
         .pass_last(pass_last),
-        .source_b(source_b)
+        .source_b(source_b),
+        .clock_request(sequencer_request)
     );
 
     assign out_fill = block_fill;
@@ -162,7 +177,6 @@ module fft_engine #(
     logic [8:0] sample_place;
     logic       sample_zero;
     logic       multiply_0;
-    logic       twiddle_0;
     logic       first_0;
     logic       first_b_0;
     logic       zero_0;
@@ -186,7 +200,7 @@ module fft_engine #(
     logic       cosine_negate_1;
 
     clock_gate u_clock_gate_control (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(busy),
         .test_enable(scan_en),
         .gclk(control_clk)
@@ -248,7 +262,7 @@ module fft_engine #(
     end
 
     clock_gate u_clock_gate_sample_address (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(issue & pass_first),
         .test_enable(scan_en),
         .gclk(sample_address_clk)
@@ -262,7 +276,7 @@ module fft_engine #(
     assign octant = twiddle_index[7:6];
 
     clock_gate u_clock_gate_twiddle_index (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(issue & ~pass_first & ~pass_kernel),
         .test_enable(scan_en),
         .gclk(twiddle_index_clk)
@@ -281,7 +295,7 @@ module fft_engine #(
     twiddle_rom #(
         .COEF_WIDTH(COEF_WIDTH)
     ) u_twiddle_rom (
-        .clk(clk),
+        .clk(unit_clk),
         .scan_en(scan_en),
         .enable(twiddle_0),
         .index(octant_index_0),
@@ -309,7 +323,7 @@ module fft_engine #(
         assign bank_write[i] = write_5 & (source_b != PAIR_B) & write_used[BANK];
 
         clock_gate u_clock_gate_address (
-            .clk(clk),
+            .clk(unit_clk),
             .enable((issue & ~pass_first & (source_b == PAIR_B)) | (write_5 & (source_b != PAIR_B))),
             .test_enable(scan_en),
             .gclk(bank_address_clk[i])
@@ -367,7 +381,7 @@ module fft_engine #(
     end
 
     clock_gate u_clock_gate_output_address (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(write_5 & pass_last),
         .test_enable(scan_en),
         .gclk(output_address_clk)
@@ -385,7 +399,7 @@ module fft_engine #(
     assign kernel_address = {<<{count}};
 
     fft_kernel_port u_kernel_port (
-        .clk(clk),
+        .clk(unit_clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
         .kernel_slot(issue & pass_kernel),
@@ -402,7 +416,8 @@ module fft_engine #(
         .kb_addr(kb_addr),
         .kb_wdata(kb_wdata),
         .kb_rdata(kb_rdata),
-        .kernel_word(kernel_word)
+        .kernel_word(kernel_word),
+        .clock_request(kernel_request)
     );
 
     // edges 2 to 6
@@ -410,7 +425,7 @@ module fft_engine #(
         .COEF_WIDTH(COEF_WIDTH),
         .WIDTH(WIDTH)
     ) u_butterfly (
-        .clk(clk),
+        .clk(unit_clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
         .active(busy),
@@ -434,7 +449,8 @@ module fft_engine #(
         .kernel_word(kernel_word),
         .sample_data(pp_rd_data),
         .write_5(write_5),
-        .result(result)
+        .result(result),
+        .clock_request(butterfly_request)
     );
 
     // latency bound: the write of index w in a pass, which the memory takes at the

@@ -16,7 +16,8 @@ module fft_kernel_port (
     output logic [8:0]  kb_addr,
     output logic [31:0] kb_wdata,
     input  logic [31:0] kb_rdata,
-    output logic [31:0] kernel_word
+    output logic [31:0] kernel_word,
+    output logic        clock_request
 );
 
     typedef enum logic [1:0] {
@@ -68,6 +69,10 @@ module fft_kernel_port (
             read_taken <= kb_en & ~kb_we;
         end
     end
+
+    // every cycle in which a register or gate here may load
+    assign clock_request = kernel_slot | host_kb_req | (host_state != HOST_IDLE) | host_kb_ack
+                           | kb_en | kb_we | read_taken;
 
     clock_gate u_clock_gate_address (
         .clk(clk),

@@ -27,7 +27,8 @@ module fft_sequencer (
     output logic       pass_forward,
     output logic       pass_kernel,
     output logic       pass_last,
-    output logic       source_b
+    output logic       source_b,
+    output logic       clock_request
 );
 
     localparam logic [4:0] PASS_KERNEL = 5'd9;
@@ -158,6 +159,9 @@ module fft_sequencer (
     end
 
     assign issue = (state == ISSUE);
+
+    // every cycle in which a register or gate here may load
+    assign clock_request = busy | (state != IDLE) | blk_valid | blk_take | out_valid;
 
     // pass and its decoded flags change only between passes, with the pipeline empty
     clock_gate u_clock_gate_pass (

@@ -175,8 +175,19 @@ module rbw_filter #(
         .writer_idle(writer_idle)
     );
 
-    sram_sp_512x32 u_pp0 (
+    // Each group of memories has a gate ahead of the gates in its wrappers, opened by any of their enables,
+    // so that the free-running clock stops short of the macros.
+    logic sample_buffer_clk;
+
+    clock_gate u_sample_buffer_gate (
         .clk(clk),
+        .enable(pp0_enable | pp1_enable),
+        .test_enable(scan_en),
+        .gclk(sample_buffer_clk)
+    );
+
+    sram_sp_512x32 u_pp0 (
+        .clk(sample_buffer_clk),
         .scan_en(scan_en),
         .enable(pp0_enable),
         .write(pp0_write),
@@ -186,7 +197,7 @@ module rbw_filter #(
     );
 
     sram_sp_512x32 u_pp1 (
-        .clk(clk),
+        .clk(sample_buffer_clk),
         .scan_en(scan_en),
         .enable(pp1_enable),
         .write(pp1_write),
@@ -281,8 +292,17 @@ module rbw_filter #(
         .busy(engine_busy)
     );
 
-    sram_sp_256x32 u_wb0 (
+    logic bank_clk;
+
+    clock_gate u_bank_gate (
         .clk(clk),
+        .enable((wb_en != 4'b0000) | kb_en),
+        .test_enable(scan_en),
+        .gclk(bank_clk)
+    );
+
+    sram_sp_256x32 u_wb0 (
+        .clk(bank_clk),
         .scan_en(scan_en),
         .enable(wb_en[0]),
         .write(wb_we[0]),
@@ -292,7 +312,7 @@ module rbw_filter #(
     );
 
     sram_sp_256x32 u_wb1 (
-        .clk(clk),
+        .clk(bank_clk),
         .scan_en(scan_en),
         .enable(wb_en[1]),
         .write(wb_we[1]),
@@ -302,7 +322,7 @@ module rbw_filter #(
     );
 
     sram_sp_256x32 u_wb2 (
-        .clk(clk),
+        .clk(bank_clk),
         .scan_en(scan_en),
         .enable(wb_en[2]),
         .write(wb_we[2]),
@@ -312,7 +332,7 @@ module rbw_filter #(
     );
 
     sram_sp_256x32 u_wb3 (
-        .clk(clk),
+        .clk(bank_clk),
         .scan_en(scan_en),
         .enable(wb_en[3]),
         .write(wb_we[3]),
@@ -322,7 +342,7 @@ module rbw_filter #(
     );
 
     sram_sp_512x32 u_kb (
-        .clk(clk),
+        .clk(bank_clk),
         .scan_en(scan_en),
         .enable(kb_en),
         .write(kb_we),
@@ -336,8 +356,17 @@ module rbw_filter #(
     logic [8:0] ob_rd_addr;
     logic [31:0] ob_rd_data;
 
-    sram_2p_512x32 u_ob (
+    logic output_buffer_clk;
+
+    clock_gate u_output_buffer_gate (
         .clk(clk),
+        .enable(ob_wr_en | ob_rd_en),
+        .test_enable(scan_en),
+        .gclk(output_buffer_clk)
+    );
+
+    sram_2p_512x32 u_ob (
+        .clk(output_buffer_clk),
         .scan_en(scan_en),
         .write_enable(ob_wr_en),
         .write_addr(ob_wr_addr),

@@ -28,6 +28,7 @@ module reg_bridge (
     logic acknowledge_sync;
     logic main_ready_sync;
     logic [1:0] state;
+    logic unit_clk;
     logic hold_clk;
     logic read_clk;
     logic capture;
@@ -37,9 +38,23 @@ module reg_bridge (
     always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             request_port <= 1'b1;
-            request_previous <= 1'b1;
         end else begin
             request_port <= reg_req;
+        end
+    end
+
+    // unit clock, open from a change of the request until the transfer ends, and in reset
+    clock_gate u_unit_gate (
+        .clk(cfg_clk),
+        .enable(!cfg_rst_n | (state != IDLE) | (request_port != request_previous)),
+        .test_enable(scan_en),
+        .gclk(unit_clk)
+    );
+
+    always_ff @(posedge unit_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            request_previous <= 1'b1;
+        end else begin
             request_previous <= request_port;
         end
     end
@@ -63,7 +78,7 @@ module reg_bridge (
     // handshake
     assign capture = (state == FORWARD) & acknowledge_sync;
 
-    always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    always_ff @(posedge unit_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             state <= IDLE;
             bus_request <= 1'b0;
@@ -101,7 +116,7 @@ module reg_bridge (
     // Address, data and direction have no reset and change only between transfers, so a reset
     // of either side never alters what the other side is reading.
     clock_gate u_hold_gate (
-        .clk(cfg_clk),
+        .clk(unit_clk),
         .enable((state == IDLE) & request_rise),
         .test_enable(scan_en),
         .gclk(hold_clk)
@@ -114,7 +129,7 @@ module reg_bridge (
     end
 
     clock_gate u_read_gate (
-        .clk(cfg_clk),
+        .clk(unit_clk),
         .enable(capture & !bus_write),
         .test_enable(scan_en),
         .gclk(read_clk)

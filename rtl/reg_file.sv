@@ -64,7 +64,9 @@ module reg_file (
     logic queue_full;
     logic kernel_dropped;
     logic idle_status;
+    logic idle_next;
     logic [31:0] read_value;
+    logic unit_clk;
 
     sync_bit u_request_sync (
         .clk(clk),
@@ -73,7 +75,16 @@ module reg_file (
         .q(request_sync)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // unit clock, open through each transfer, for events and status changes, and in reset
+    clock_gate u_unit_gate (
+        .clk(clk),
+        .enable(!rst_n | !main_ready | request_sync | (state != IDLE) | flush_request | start_taken
+                | overrun_event | queue_full_event | (idle_status != idle_next)),
+        .test_enable(scan_en),
+        .gclk(unit_clk)
+    );
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             main_ready <= 1'b0;
         end else begin
@@ -99,7 +110,7 @@ module reg_file (
 
     // A kernel access abandoned by the configuration side still runs to its end, but is not
     // acknowledged, so a later request can never take its answer.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             abandoned <= 1'b0;
@@ -145,7 +156,7 @@ module reg_file (
     logic kernel_clk;
 
     clock_gate u_kernel_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(start & kernel_access & !kernel_drop),
         .test_enable(scan_en),
         .gclk(kernel_clk)
@@ -158,7 +169,7 @@ module reg_file (
     end
 
     // control
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             enable <= 1'b0;
             flush_request <= 1'b0;
@@ -171,7 +182,7 @@ module reg_file (
     end
 
     // An arm on the edge of a sweep start wins, so ARMED stays set while the start takes the old set.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             armed <= 1'b0;
         end else if (arm) begin
@@ -182,7 +193,9 @@ module reg_file (
     end
 
     // sticky status, events win over clears
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign idle_next = !enable & pipeline_empty & writer_idle & !engine_busy;
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             overrun <= 1'b0;
             queue_full <= 1'b0;
@@ -192,13 +205,12 @@ module reg_file (
             overrun <= overrun_event | (overrun & !(write_status & bus_write_data[0]));
             queue_full <= queue_full_event | (queue_full & !(write_status & bus_write_data[1]));
             kernel_dropped <= (start & kernel_drop) | (kernel_dropped & !(write_status & bus_write_data[2]));
-            idle_status <= !enable & pipeline_empty & writer_idle & !engine_busy;
+            idle_status <= idle_next;
         end
     end
 
-    // The idle timeout resets to a nonzero value, so it stays on the free clock, where a cycle-based
-    // simulator also applies the reset when the reset is low from time zero.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // idle timeout
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             idle_timeout <= 16'd1024;
         end else if (write_idle_timeout) begin
@@ -216,21 +228,21 @@ module reg_file (
     logic pending_clk;
 
     clock_gate u_phase_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(write_phase),
         .test_enable(scan_en),
         .gclk(phase_clk)
     );
 
     clock_gate u_frequency_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(write_frequency),
         .test_enable(scan_en),
         .gclk(frequency_clk)
     );
 
     clock_gate u_rate_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(write_rate),
         .test_enable(scan_en),
         .gclk(rate_clk)
@@ -262,7 +274,7 @@ module reg_file (
 
     // pending set
     clock_gate u_pending_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(arm),
         .test_enable(scan_en),
         .gclk(pending_clk)
@@ -300,7 +312,7 @@ module reg_file (
 
     // Read data has no reset, so a main reset cannot change it while the other side takes it.
     clock_gate u_read_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable((register_access & !bus_write) | (kernel_done & !host_kb_we)),
         .test_enable(scan_en),
         .gclk(read_clk)

@@ -26,12 +26,26 @@ module stream_out (
     localparam logic [2:0] CAPACITY = 3'd5;
     localparam int BUFFER_DEPTH = 4;
 
+    logic unit_clk;
+    logic sending;
+    logic memory_valid;
+    logic pin_valid;
+    logic [2:0] buffer_count;
+
+    // unit clock, open from the block's hand-over until its last beat leaves, and in reset
+    clock_gate u_unit_gate (
+        .clk(clk),
+        .enable(!rst_n | out_valid | sending | ob_rd_en | memory_valid | pin_valid | (buffer_count != 3'd0)
+                | m_axis_tvalid),
+        .test_enable(scan_en),
+        .gclk(unit_clk)
+    );
+
     // block being sent
     logic descriptor_clk;
     logic [8:0] block_fill;
     logic [3:0] block_tag;
     logic block_lost_mark;
-    logic sending;
     logic [8:0] index;
     logic index_clk;
     logic [2:0] occupancy;
@@ -41,7 +55,7 @@ module stream_out (
     logic transfer;
 
     clock_gate u_descriptor_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(out_valid),
         .test_enable(scan_en),
         .gclk(descriptor_clk)
@@ -60,7 +74,7 @@ module stream_out (
     assign queue_pop = issue & mark;
     assign transfer = m_axis_tvalid & m_axis_tready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             sending <= 1'b0;
             occupancy <= 3'd0;
@@ -75,7 +89,7 @@ module stream_out (
     end
 
     clock_gate u_index_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(out_valid | issue),
         .test_enable(scan_en),
         .gclk(index_clk)
@@ -94,7 +108,7 @@ module stream_out (
     logic request_last;
     logic [1:0] request_user;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             ob_rd_en <= 1'b0;
         end else begin
@@ -103,7 +117,7 @@ module stream_out (
     end
 
     clock_gate u_request_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(issue),
         .test_enable(scan_en),
         .gclk(request_clk)
@@ -117,7 +131,7 @@ module stream_out (
 
     // The memory has taken the last read of the block once the request has been on its pins for
     // one edge, so the engine may write the next block from then on.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             ob_free <= 1'b1;
         end else if (out_valid) begin
@@ -128,15 +142,13 @@ module stream_out (
     end
 
     // read data at the memory pins
-    logic memory_valid;
     logic memory_last;
     logic [1:0] memory_user;
     logic memory_clk;
-    logic pin_valid;
     logic pin_clk;
     logic [34:0] pin_item;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             memory_valid <= 1'b0;
             pin_valid <= 1'b0;
@@ -147,7 +159,7 @@ module stream_out (
     end
 
     clock_gate u_memory_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(ob_rd_en),
         .test_enable(scan_en),
         .gclk(memory_clk)
@@ -159,7 +171,7 @@ module stream_out (
     end
 
     clock_gate u_pin_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(memory_valid),
         .test_enable(scan_en),
         .gclk(pin_clk)
@@ -174,7 +186,6 @@ module stream_out (
     logic [BUFFER_DEPTH-1:0][34:0] buffer_item;
     logic [1:0] buffer_write_pointer;
     logic [1:0] buffer_read_pointer;
-    logic [2:0] buffer_count;
     logic buffer_empty;
     logic output_load;
     logic take_buffer;
@@ -192,7 +203,7 @@ module stream_out (
 
     for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_buffer
         clock_gate u_gate (
-            .clk(clk),
+            .clk(unit_clk),
             .enable(pin_valid && buffer_write_pointer == 2'(i)),
             .test_enable(scan_en),
             .gclk(buffer_clk[i])
@@ -207,7 +218,7 @@ module stream_out (
         assign buffer_item[i] = item;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_write_pointer <= 2'd0;
             buffer_read_pointer <= 2'd0;
@@ -230,7 +241,7 @@ module stream_out (
     // The gate opens whenever a beat could move, and the ready input only chooses between holding and
     // loading, so no gate enable comes from a port.
     clock_gate u_output_gate (
-        .clk(clk),
+        .clk(unit_clk),
         .enable(!buffer_empty | pin_valid),
         .test_enable(scan_en),
         .gclk(output_clk)
