@@ -96,7 +96,9 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/stream_gds.py
 		> $(LAYOUT_DIR)/logs/stream.log 2>&1 || { tail -5 $(LAYOUT_DIR)/logs/stream.log; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/logs/stream.log
 
+# the README's picture is this one, committed as doc/layout.png
 picture: $(LAYOUT_DIR)/final.png
+	cp $(LAYOUT_DIR)/final.png doc/layout.png
 
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
 	$(PICTURE) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -5 $(LAYOUT_DIR)/logs/picture.log; exit 1; }

@@ -590,8 +590,13 @@ Every gate enable comes from a register, never from SRAM read data.
    * - each SRAM port
      - the port's enable, inside its wrapper
 
+The gates stand on two levels.
+Each unit that idles (``fft_engine``, ``dechirp``, ``block_writer``, ``stream_out``, ``reg_file`` and the ``cfg_clk`` side of ``reg_bridge``) has one unit gate, which feeds the unit's fine gates and its state, valid and handshake flops.
+The unit gate's enable is the OR of the enables of the fine gates below it and of the conditions under which a flop behind it can change, and it is open while the main reset is asserted, so every flop sees exactly the edges that it would see on the free-running clock.
+The memories are gated in three groups ahead of their wrappers' gates: the sample buffers, the working and kernel banks, and the output buffer.
+The idle counter of ``block_writer`` has a gate of its own on ``clk``, because it counts every cycle of an input gap.
+Only the synchronizers, the reset synchronizers, the port flops of ``stream_in`` and ``reg_req``, and the unit gates themselves stay on the free-running clocks, so the clock tree that runs while the block idles has few sinks.
 At least 90% of the flops must be behind clock gates.
-Valid bits, handshake and state flops, synchronizers and the idle counter stay on the free-running clock.
 
 
 Power

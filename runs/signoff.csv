@@ -5,12 +5,12 @@ rbw_filter,bench_traffic_start_ns,196100
 rbw_filter,cell_area_um2,415616
 rbw_filter,core_area_um2,2.40555e+06
 rbw_filter,die_area_um2,2.45905e+06
-rbw_filter,excepted_endpoints,8286
+rbw_filter,excepted_endpoints,8318
 rbw_filter,exceptions,14
 rbw_filter,hold_slack_ns,0.089688
 rbw_filter,max_delays_ns,28.51
 rbw_filter,period_ns,8.51
-rbw_filter,power_mw,10.4105
+rbw_filter,power_mw,8.75821
 rbw_filter,setup_slack_ns,0.93483
 rbw_filter,synth_cells,20152
 rbw_filter,timed_endpoints,17223

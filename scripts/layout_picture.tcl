@@ -6,4 +6,4 @@ foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 read_def $::env(RESULTS_DIR)/final.def
-save_image -resolution 2.0 $::env(RESULTS_DIR)/final.png
+save_image -resolution 3.0 $::env(RESULTS_DIR)/final.png
