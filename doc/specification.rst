@@ -644,7 +644,7 @@ The testbench runs at the default ``COEF_WIDTH``.
    * - ``regs``
      - Reset value, access type and width of every register, unused addresses, the handshake and its latency limits.
    * - ``resets``
-     - Each reset alone and both together, at the minimum length, from a random start state, in mid-traffic and in each cycle of a register transfer. Beats at the first four edges after each reset, and a register access in the first cycle after each reset ends.
+     - Each reset alone and both together, at the minimum length, from a random start state, in mid-traffic and in each cycle of a register transfer. Beats at the first four edges after each reset, and a register access in the first cycle after each reset ends. Main resets with a beat in each stage of the dechirp pipeline, and one during a detector stall in the middle of a block, after which no output is offered until a new beat arrives.
    * - ``sweeps``
      - Sweeps that end in retraces and a last sweep, with every output and ``m_axis_tlast`` checked. Short sweeps at 7.5 MS/s with a retrace after each, several starts per block, starts at positions 0 and 383, sweep lengths that are multiples of 384, idle flushes cancelled by a beat, ``FLUSH`` writes and ``ENABLE`` cleared with blocks in flight.
    * - ``arm``

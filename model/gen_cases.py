@@ -628,8 +628,70 @@ def run_resets(width):
         run.stim.beats.sort()
         cycle = run.stream(enable + 20, count, starts=(37,))
     cycle = run.read(cycle + 13000, ADDR_STATUS)
+
+    # rst_n with the last beat at each stage of the dechirp pipeline, and once just written. The block
+    # after each reset is sent whole, so a sample left over from the pipeline would show in it.
+    settle = model.IDLE_TIMEOUT_RESET + 5700 + 600     # idle flush, block time and the outputs
+    checked = []
+    for depth in range(8):
+        cycle = run.configure(cycle, *run.random_set())
+        enable = schedule_of(run)[-1]["act"]
+        last = run.stream(enable + 20, 24, starts=(0,))
+        checked.append(last)
+        last = run.stream(last + settle, 24, starts=(0, 10))
+        reset = reset_at(last + depth, 1500 if depth % 2 else 6000)
+        run.stim.resets.append(reset)
+        cycle = release_edge(reset) + 40
+
+    # rst_n while the detector stalls a block after 120 of its beats, with the next block in the engine
+    cycle = run.configure(cycle, *run.random_set())
+    enable = schedule_of(run)[-1]["act"]
+    first = enable + 20
+    run.stream(first, model.NEW + 300, starts=(0, 200, 500))
+    sent = output_start(run, first)
+    run.stim.stalls.append((sent - 30, sent + 40))
+    stalled = Reset(cycle=sent + 200, kind=1, offset_ps=2000)
+    run.stim.resets.append(stalled)
+    release = release_edge(stalled)
+    run.stim.stalls.append((sent + 161, release + 150))
+    cycle = run.configure(release + 200, *run.random_set())
+    enable = schedule_of(run)[-1]["act"]
+    last = run.stream(enable + 20, model.NEW + 50, starts=(0, 383))
+    cycle = run.read(last + 13000, ADDR_STATUS)
     run.stim.end = cycle + 100
+
+    def check(result):
+        before = [b for b in result.beats if b.cycle < reset_edge(stalled)]
+        cut = [b for b in before if b.block == before[-1].block]
+        if len(cut) != 120 or cut[-1].last:
+            raise model.ModelError("resets: the stalled block is not cut after 120 beats")
+        for last in checked:
+            block = next(b for b in result.blocks if b.close_cycle > last)
+            beats = [b for b in result.beats if b.block == block.index]
+            if len(block.samples) != 24 or len(beats) != 24 or not beats[-1].last:
+                raise model.ModelError("resets: a block after a reset in the dechirp pipeline is not sent whole")
+    run.post_check = check
     return run
+
+
+def reset_at(edge, delay_ps, kind=1):
+    """A reset that falls delay_ps after rising clk edge number edge."""
+    clocks = model.Clocks()
+    fall = clocks.edge(edge) + delay_ps
+    cycle = fall // clocks.clk_ps
+    return Reset(cycle=cycle, kind=kind, offset_ps=fall - clocks.falling(cycle))
+
+
+def reset_edge(reset):
+    """First rising clk edge inside a reset."""
+    clocks = model.Clocks()
+    return clocks.edge_after(clocks.falling(reset.cycle) + reset.offset_ps)
+
+
+def release_edge(reset):
+    """First rising clk edge after a reset pin rises."""
+    clocks = model.Clocks()
+    return clocks.edge_after(clocks.falling(reset.cycle) + reset.offset_ps + reset.length_ps)
 
 
 def sweep(run, first, length, retrace, mean=FULL_RATE, jitter=3):
@@ -843,7 +905,7 @@ def sweep_starts(count, length=80, first=0):
 
 def output_start(run, after, nth=1):
     """First output cycle of the nth block that closes after cycle, without further stalls."""
-    stim = copy.deepcopy(run.stim)
+    stim = run.variant(0)
     stim.beats = sorted((c, 0 if w is None else w, u) for c, w, u in stim.beats)
     stim.end = stim.beats[-1][0] + 20000
     result = run.simulate(stim)
