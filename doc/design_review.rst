@@ -150,3 +150,9 @@ These faults were found while the specification, the RTL and the tests were writ
      - None in the design, where the reset acts on its level. The testbench raises ``test_mode`` and then asserts both resets after time zero, so the reset reaches every flop in simulation.
      - every testbench run from random start states
      - passes
+   * - D4
+     - The clock tree that ran while the block idled reached every fine clock gate and the flops on the free-running clocks across the die, so idle power came to 19.1% and quarter-rate power to 43.7% of the workload's on the first routed layout.
+     - serious
+     - One gate in each unit that idles stands ahead of its fine gates, with the OR of their enables and of the change conditions of the flops moved under it as its enable, and the memories are gated in three groups. The change to the clock structure was reviewed before it was accepted: its enables were read against every moved flop, and 27 random co-simulations of up to a million cycles against the design with the unit gates held open matched at every port in every cycle.
+     - ``make checks`` (power), run power-01
+     - passes: 4.1% and 33.3%

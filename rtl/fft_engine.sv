@@ -95,8 +95,8 @@ module fft_engine #(
     logic       butterfly_request;
     logic       unit_clk;
 
-    // The unit gate opens whenever a gate or register below may load, and also in reset, so that every
-    // register below takes its reset value in simulation even when the reset has no falling edge.
+    // The unit gate opens whenever a gate or register below may load, and also in reset, so that the
+    // registers directly behind it see the same edges as on the free-running clock.
     clock_gate u_unit_gate (
         .clk(clk),
         .enable(!rst_n | sequencer_request | kernel_request | butterfly_request | twiddle_0),
