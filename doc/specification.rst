@@ -671,6 +671,13 @@ The project's own scripts cover the rest:
 * the clock slew on the final tree, at every corner and mode, if the constraints limit it.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit d624f7c.
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and the outline joins the specification's limits as a die-area goal.
+
+
 Floorplan
 =========
 
