@@ -201,7 +201,7 @@ Output stream
 The output is an AXI4-Stream master.
 A beat is transferred at a rising ``clk`` edge at which ``m_axis_tvalid`` and ``m_axis_tready`` are both high.
 ``m_axis_tvalid`` never depends on ``m_axis_tready``, and once it is high the beat's ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` hold until it is transferred.
-``m_axis_tready`` is registered at the port and a skid buffer holds the beats already read, so the detector may drop ``m_axis_tready`` in any cycle for as long as it likes.
+``m_axis_tready`` drives only the hold or load of the output and skid registers, so no path runs from it to an output, and the detector may drop it in any cycle for as long as it likes.
 While a block is being sent, a beat is offered in every cycle, so a block leaves in 384 cycles while ``m_axis_tready`` stays high.
 
 Blocks are sent in the order their input arrived.
