@@ -14,22 +14,22 @@ The engine sits between two columns of working banks in the west half, the outpu
    * - figure
      - value
    * - box
-     - 1,959.36 x 1,224.72 um
+     - 1,983.36 x 1,239.84 um
    * - notch
-     - x > 979.68 um and y > 612.36 um
+     - x > 991.68 um and y > 619.92 um
    * - core margin
      - 9.6 um at the sides, 7.56 um at the top and bottom
    * - L core
-     - 1,746,901 um2
+     - 1,790,784 um2
    * - standard cells after scan replacement
-     - 337,177 um2 (18,579 cells, 2,923 of them flops)
+     - 356,444 um2 (20,240 cells, 2,978 of them flops)
    * - macros
      - 587,764 um2
    * - utilization at the start of placement
-     - 52.9%
+     - 52.7%
 
-The figures are those of the netlist of the current RTL.
-Until RTL freeze the floorplan script sizes the outline from the synthesized netlist, and the outline is then fixed.
+The figures are those of the netlist of the frozen RTL (commit d624f7c).
+The floorplan script sizes the outline from the synthesized netlist, and with the RTL frozen the outline is fixed at this box.
 
 
 Outline
@@ -186,7 +186,7 @@ On the turned working banks the Metal4 bars run east to west, along Metal5, so n
 The TopMetal1 straps cross them instead and reach them through stacked vias, about four straps over each bank.
 ``VDDARRAY!`` joins VDD.
 The grid is checked for unconnected pins when it is built, and the flow stops on one.
-Sign-off's static analysis feeds each rail over all of its TopMetal1 pin shapes, as the chip grid on TopMetal2 would, and reads a drop of 0.04% (0.52 mV) at the workload's 10.4 mW.
+Sign-off's static analysis feeds each rail over all of its TopMetal1 pin shapes, as the chip grid on TopMetal2 would, and reads a drop of 0.04% (0.50 mV) at the workload's 8.8 mW in run signoff-03.
 Fed only at the two ends of each strap, as by a chip grid that ran along the block's north and south edges alone, the same analysis reads 0.06% (0.78 mV), so the drop stays far inside the specification's 3% for any pitch of the chip grid.
 
 
@@ -275,7 +275,7 @@ Any overflow stops the flow, after the first global route and after the incremen
 Antennas are repaired on the global routes with 30% in hand below the kit's ratios, and the detailed router cures the rest as it routes.
 The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because the decap cells break the Metal1 spacing rule M1.b beside some neighbours.
 
-The detailed route has 1,341,333 um of wire and 191,862 vias, with no violation by sign-off's router check and no antenna violation.
+The detailed route of the frozen RTL has 1,360,895 um of wire and 192,026 vias, with no violation by sign-off's router check and no antenna violation.
 The router itself counts the notch as an obstruction and puts a marker of no area on the notch edge at each of the 34 input stream pins, which end there by design.
 The flow sets those markers aside and stops on any other.
 
@@ -328,7 +328,7 @@ After global placement the flops are traced to their clock port through the cloc
      - flops
    * - 0 to 6
      - ``clk``
-     - 404 or 405 each, in seven stripes of equal count from west to east
+     - 412 or 413 each, in seven stripes of equal count from west to east
    * - 7
      - ``cfg_clk``
      - 89
