@@ -78,5 +78,5 @@ Flat timing across a hierarchy does not apply, because the block is a single lev
 | `scripts/` | the project's own checks, GDS stream, abstract and picture |
 | `tools/` | everything that names the team's tools, with their versions |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, floorplan, design review |
+| `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | run table, sign-off figures and run records |
