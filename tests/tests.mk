@@ -5,6 +5,22 @@ BENCH_RUNS := workload idle quarter regs resets sweeps arm kernel stall fullscal
 
 .PHONY: bench model-float model-cases model-rtl signoff-function signoff-early ci
 
+# every bench run in the simulator, beside the sign-off's own runs
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+    RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+BENCH_FILES := tb/rbw_filter_tb.sv $(RTL) tb/models/sg13g2_slgcp_1.sv $(SRAM_MODELS)
+
+bench:
+	@mkdir -p $(BUILD)/bench
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+	    $(call simulate,rbw_filter_tb,$(BENCH_FILES),+test=$$run +period_ns=8.51) > $(BUILD)/bench/$$run.log 2>&1; \
+	    last=$$(tail -1 $(BUILD)/bench/$$run.log); echo "$$run: $$last"; \
+	    [ "$$last" = "BENCH PASS" ] || failed="$$failed $$run"; \
+	done; \
+	[ -z "$$failed" ] || { echo "bench failed:$$failed"; exit 1; }
+
 # bench, coverage and mutants as sign-off judges them
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
@@ -28,7 +44,7 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def --out $(BUILD)/signoff/early
 
 # Every step runs even after a failure, so the log shows them all; the last line counts them.
-CI_STEPS := signoff-function model-float model-cases model-rtl place check-place equivalence signoff-early
+CI_STEPS := signoff-function bench model-float model-cases model-rtl place check-place equivalence signoff-early
 
 ci:
 	@passed=0; failed=0; failures=""; \

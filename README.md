@@ -56,6 +56,7 @@ The project needs the installed `signoff` command (the sign-off), the synthesis,
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through sign-off, the model checks, the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout |
+| `make bench` | every bench run in the project's simulator (sign-off runs them in Verilator) |
 | `make place` | synthesis, floorplan, scan swap, macros, pins, power grid, global placement, scan stitching and legalization |
 | `make gds` | clock tree, routing and the merged GDS |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC |
