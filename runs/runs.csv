@@ -7,3 +7,4 @@ route-01,first routed layout and whole sign-off run,uncommitted,sign-off,0.878,0
 route-02,Metal2 at half capacity and 0.15 ns of hold margin at global route,uncommitted,sign-off,0.777,0.000,0.048,0,0,394088,25115
 route-03,the RTL at COEF_WIDTH 18 through the same flow,eca8cc6,sign-off,0.935,0.000,0.090,0,0,415616,27022
 route-04,unit clock gates ahead of the fine gates (RTL 2f17d8b),2f17d8b,sign-off,0.931,0.000,0.068,0,0,417185,27138
+drc-01,DRC with the kit's extra rules on the GDS of signoff-03,d624f7c,drc,,,,,0,,

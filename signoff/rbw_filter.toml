@@ -85,7 +85,6 @@ to = ["u_rst_sync_cfg.stage1", "u_rst_sync_cfg.stage2"]
 modes = ["func"]
 reason = "register port reset asserts at once and is released through the two-flop reset synchronizer on cfg_clk"
 
-# The extra rules run on one core and take most of an hour at this size, and a release of over
-# 10,000 cells leaves them out as well.
+# the kit's extra rules too, about 18 minutes at this size
 [decks]
-extra_rules = false
+extra_rules = true
