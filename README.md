@@ -41,7 +41,7 @@ Open:
 
 - The cell count is 20,240 against the estimate of about 31,000, although `COEF_WIDTH` is at the top of its range. The estimate does not match the design as built; nothing is padded or cut.
 - DRC in signoff-03 ran the kit's main rules. The extra rules passed on the same GDS in their own run (drc-01) and are now part of the configuration, so the next `make signoff` runs them in the whole sign-off. Density was not checked, and the block has no metal fill.
-- The project's equivalence job lets an x that synthesis reports in the reference take any value (`golden_x: dont_care`). Sign-off's own `equiv` and `rtl` checks, which do not use that job, pass.
+- The project's equivalence job lets an x that synthesis reports in the reference take any value. Sign-off's own `equiv` and `rtl` checks, which do not use that job, pass.
 - Two of the 30 drawn mutants survive, within the bar of four: `u_fft_engine.u_sequencer.block_tag` never reset, which is loaded at every take before its only use, and `u_dechirp.partial_valid` never reset, which the unit gate, open during reset, loads with the reset value of the stage before it at the first edge of any reset. Neither shows at a port in any run.
 - The hand-off SDC covers the functional mode, the SPEF is one nominal extraction, and the Liberty views were not checked against flat timing at a top level.
 - A formal proof of the two-level clock gating against the RTL before it was inconclusive; the placed netlist is proved equal to the current RTL, and the port traces of every bench run are unchanged.
