@@ -8,3 +8,4 @@ route-02,Metal2 at half capacity and 0.15 ns of hold margin at global route,unco
 route-03,the RTL at COEF_WIDTH 18 through the same flow,eca8cc6,sign-off,0.935,0.000,0.090,0,0,415616,27022
 route-04,unit clock gates ahead of the fine gates (RTL 2f17d8b),2f17d8b,sign-off,0.931,0.000,0.068,0,0,417185,27138
 drc-01,DRC with the kit's extra rules on the GDS of signoff-03,d624f7c,drc,,,,,0,,
+signoff-04,whole sign-off with the extra DRC rules,f04c6bb,sign-off,0.931,0.000,0.068,0,0,417185,27138

@@ -40,14 +40,14 @@ Closed: the full-size RTL at `COEF_WIDTH` 18, its bit-exact model and the self-c
 Open:
 
 - The cell count is 20,240 against the estimate of about 31,000, although `COEF_WIDTH` is at the top of its range. The estimate does not match the design as built; nothing is padded or cut.
-- DRC in signoff-03 ran the kit's main rules. The extra rules passed on the same GDS in their own run (drc-01) and are now part of the configuration, so the next `make signoff` runs them in the whole sign-off. Density was not checked, and the block has no metal fill.
+- DRC runs the kit's main and extra rules (signoff-04), but not density, and the block has no metal fill. The SRAM macros are checked only at their boundary.
 - The project's equivalence job lets an x that synthesis reports in the reference take any value. Sign-off's own `equiv` and `rtl` checks, which do not use that job, pass.
 - Two of the 30 drawn mutants survive, within the bar of four: `u_fft_engine.u_sequencer.block_tag` never reset, which is loaded at every take before its only use, and `u_dechirp.partial_valid` never reset, which the unit gate, open during reset, loads with the reset value of the stage before it at the first edge of any reset. Neither shows at a port in any run.
 - The hand-off SDC covers the functional mode, the SPEF is one nominal extraction, and the Liberty views were not checked against flat timing at a top level.
 - A formal proof of the two-level clock gating against the RTL before it was inconclusive; the placed netlist is proved equal to the current RTL, and the port traces of every bench run are unchanged.
 - The rows of [doc/design_review.rst](doc/design_review.rst) marked open.
 
-`make signoff` at commit d624f7c rebuilt the block from synthesis and gave SIGNOFF PASS rbw_filter: 30 passed (run signoff-03 in [runs/](runs/signoff-03.rst)), and every check of the project's own passed.
+`make signoff` at commit f04c6bb, with the kit's extra DRC rules on, rebuilt the block from synthesis and gave SIGNOFF PASS rbw_filter: 30 passed (run signoff-04 in [runs/](runs/signoff-04.rst)), and every check of the project's own passed. The RTL and the layout are those of the freeze at d624f7c (signoff-03).
 
 ## Building and testing
 
