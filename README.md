@@ -45,6 +45,7 @@ Open:
 - Two of the 30 drawn mutants survive, within the bar of four: `u_fft_engine.u_sequencer.block_tag` never reset, which is loaded at every take before its only use, and `u_dechirp.partial_valid` never reset, which the unit gate, open during reset, loads with the reset value of the stage before it at the first edge of any reset. Neither shows at a port in any run.
 - The hand-off SDC covers the functional mode, the SPEF is one nominal extraction, and the Liberty views were not checked against flat timing at a top level.
 - A formal proof of the two-level clock gating against the RTL before it was inconclusive; the placed netlist is proved equal to the current RTL, and the port traces of every bench run are unchanged.
+- The `arm` run accepts either the old or the new coefficient set for each trial near an ARM write, checks that it agrees with ARMED and that no set is mixed, but does not pin which trial meets the ARM write on the same edge.
 - The rows of [doc/design_review.rst](doc/design_review.rst) marked open.
 
 `make signoff` at commit f04c6bb, with the kit's extra DRC rules on, rebuilt the block from synthesis and gave SIGNOFF PASS rbw_filter: 30 passed (run signoff-04 in [runs/](runs/signoff-04.rst)), and every check of the project's own passed. The RTL and the layout are those of the freeze at d624f7c (signoff-03).
