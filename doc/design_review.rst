@@ -141,9 +141,9 @@ These faults were found while the specification, the RTL and the tests were writ
    * - D2
      - The test-mode bypass of each reset synchronizer is a multiplexer built of gates, which can glitch while ``test_mode`` changes.
      - minor
-     - None. ``test_mode`` is static in operation and changes only with the block in reset or in test.
-     - none
-     - open
+     - The bypass is one kit multiplexer cell in the wrapper, kept whole by synthesis and layout, and ``test_mode`` may change only while both resets are asserted, when both multiplexer inputs are low.
+     - the reset check of ``make checks``, which finds one ``sg13g2_mux2_1`` as each bypass in the placed and routed netlists, and the ``resets`` run
+     - closed
    * - D3
      - A simulator that applies an asynchronous reset only at its falling edge leaves flops behind stopped clock gates at their power-up values when the reset is low from time zero.
      - minor

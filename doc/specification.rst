@@ -521,6 +521,7 @@ Clocks and modes
 The two clocks are asynchronous.
 In ``func`` both ``scan_en`` and ``test_mode`` are 0.
 In ``shift`` both are 1, every clock gate is open through its test enable, and each reset synchronizer's output follows its reset pin.
+``test_mode`` changes only while ``rst_n`` and ``cfg_rst_n`` are both asserted. Both inputs of each reset synchronizer's bypass multiplexer are then low, so its output cannot pulse.
 
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock in both modes.
 Setup is met at the slow corner (``slow_1p08V_125C``) with 5% OCV.
@@ -676,6 +677,21 @@ RTL freeze
 
 The RTL is frozen at commit d624f7c.
 After the freeze an RTL change needs a reason from a report, a review or a failing test, and the outline joins the specification's limits as a die-area goal.
+The changes made since are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - unit
+     - change
+     - reason
+   * - ``reg_bridge``, ``reg_file``
+     - The request level, the kernel request and the abandon flag are written from one load condition each, outside the state machines' case statements. Behavior is unchanged.
+     - The equivalence reference held an undefined value in the case logic of these three flops, which let the netlist take any value there. The equivalence job now fails on any such finding.
+   * - ``reset_sync``
+     - The test-mode bypass is one kit multiplexer cell (``sg13g2_mux2_1``), instantiated in the wrapper and kept unsized by synthesis and layout.
+     - Design review row D2.
 
 
 Floorplan

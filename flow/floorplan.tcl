@@ -9,6 +9,9 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design rbw_filter
 read_constraints
 
+# the reset synchronizers' test-mode multiplexers stay one cell each, unsized
+set_dont_touch [get_cells {u_rst_sync_clk.u_bypass u_rst_sync_cfg.u_bypass}]
+
 # cell area after scan replacement
 set db [ord::get_db]
 set block [ord::get_db_block]

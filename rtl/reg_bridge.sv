@@ -32,6 +32,7 @@ module reg_bridge (
     logic hold_clk;
     logic read_clk;
     logic capture;
+    logic forward_start;
 
     // A request counts only when reg_req is seen low and then high, so a request already high
     // when the reset ends waits until it falls.
@@ -76,12 +77,21 @@ module reg_bridge (
     );
 
     // handshake
+    assign forward_start = (state == WAIT) & main_ready_sync & !acknowledge_sync;
     assign capture = (state == FORWARD) & acknowledge_sync;
+
+    // request level: set on entering FORWARD, cleared on leaving it, with a defined value in every state
+    always_ff @(posedge unit_clk or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            bus_request <= 1'b0;
+        end else if (forward_start | capture) begin
+            bus_request <= forward_start;
+        end
+    end
 
     always_ff @(posedge unit_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             state <= IDLE;
-            bus_request <= 1'b0;
             reg_ack <= 1'b0;
         end else begin
             case (state)
@@ -91,15 +101,13 @@ module reg_bridge (
                     end
                 end
                 WAIT: begin
-                    if (main_ready_sync && !acknowledge_sync) begin
+                    if (forward_start) begin
                         state <= FORWARD;
-                        bus_request <= 1'b1;
                     end
                 end
                 FORWARD: begin
                     if (acknowledge_sync) begin
                         state <= DONE;
-                        bus_request <= 1'b0;
                         reg_ack <= 1'b1;
                     end
                 end

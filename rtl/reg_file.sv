@@ -67,6 +67,8 @@ module reg_file (
     logic idle_next;
     logic [31:0] read_value;
     logic unit_clk;
+    logic kernel_start;
+    logic kernel_abandon;
 
     sync_bit u_request_sync (
         .clk(clk),
@@ -113,9 +115,7 @@ module reg_file (
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            abandoned <= 1'b0;
             bus_acknowledge <= 1'b0;
-            host_kb_req <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -124,16 +124,10 @@ module reg_file (
                         bus_acknowledge <= 1'b1;
                     end else if (start) begin
                         state <= KERNEL;
-                        abandoned <= 1'b0;
-                        host_kb_req <= 1'b1;
                     end
                 end
                 KERNEL: begin
-                    if (!request_sync) begin
-                        abandoned <= 1'b1;
-                    end
                     if (host_kb_ack) begin
-                        host_kb_req <= 1'b0;
                         if (abandoned || !request_sync) begin
                             state <= IDLE;
                         end else begin
@@ -149,6 +143,24 @@ module reg_file (
                     end
                 end
             endcase
+        end
+    end
+
+    // kernel access flags, each with a defined value in every state
+    assign kernel_start = start & !register_access;
+    assign kernel_abandon = (state == KERNEL) & !request_sync;
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            abandoned <= 1'b0;
+            host_kb_req <= 1'b0;
+        end else begin
+            if (kernel_start | kernel_abandon) begin
+                abandoned <= kernel_abandon;
+            end
+            if (kernel_start | kernel_done) begin
+                host_kb_req <= kernel_start;
+            end
         end
     end
 

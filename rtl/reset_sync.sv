@@ -18,7 +18,12 @@ module reset_sync (
         end
     end
 
-    // scan controls the reset from the pin
-    assign rst_out_n = test_mode ? rst_in_n : stage2;
+    // scan controls the reset from the pin, through one kit multiplexer that synthesis and layout keep whole
+    sg13g2_mux2_1 u_bypass (
+        .A0(stage2),
+        .A1(rst_in_n),
+        .S(test_mode),
+        .X(rst_out_n)
+    );
 
 endmodule

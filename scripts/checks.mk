@@ -53,7 +53,7 @@ check-reset: $(RESET_TARGETS)
 check-reset-rtl: $(RTL)
 	@mkdir -p $(CHECKS_DIR)/reset
 	@echo "reset rtl: $(CHECKS_DIR)/reset/rtl.log"
-	@$(call simulate,reset_tb,$(RTL) tb/models/sg13g2_slgcp_1.sv $(SRAM_MODELS) scripts/reset_tb.sv,) \
+	@$(call simulate,reset_tb,$(RTL) $(CELL_MODELS) $(SRAM_MODELS) scripts/reset_tb.sv,) \
 		> $(CHECKS_DIR)/reset/rtl.log 2>&1 || { grep '^reset' $(CHECKS_DIR)/reset/rtl.log; exit 1; }
 	@grep '^reset' $(CHECKS_DIR)/reset/rtl.log
 	@grep -q '^reset: control outputs known' $(CHECKS_DIR)/reset/rtl.log || { echo "reset rtl: no verdict"; exit 1; }
@@ -61,6 +61,10 @@ check-reset-rtl: $(RTL)
 $(CHECKED_STAGES:%=check-reset-%): check-reset-%: $(LAYOUT_DIR)/%.odb
 	@mkdir -p $(CHECKS_DIR)/reset
 	@echo "reset $*: $(CHECKS_DIR)/reset/$*.log"
+	@for sync in u_rst_sync_clk u_rst_sync_cfg; do \
+		grep -qF "sg13g2_mux2_1 \\$$sync.u_bypass " $(LAYOUT_DIR)/$*.v \
+			|| { echo "reset $*: the bypass of $$sync is not one sg13g2_mux2_1"; exit 1; }; \
+	done; echo "reset $*: each bypass is one sg13g2_mux2_1"
 	@$(call simulate_gates,reset_tb,$(LAYOUT_DIR)/$*.v $(GATE_MODELS) scripts/reset_tb.sv,) \
 		> $(CHECKS_DIR)/reset/$*.log 2>&1 || { grep '^reset' $(CHECKS_DIR)/reset/$*.log; exit 1; }
 	@grep '^reset' $(CHECKS_DIR)/reset/$*.log

@@ -9,7 +9,8 @@ BENCH_RUNS := workload idle quarter regs resets sweeps arm kernel stall fullscal
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
     RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
     RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
-BENCH_FILES := tb/rbw_filter_tb.sv $(RTL) tb/models/sg13g2_slgcp_1.sv $(SRAM_MODELS)
+CELL_MODELS := $(sort $(wildcard tb/models/*.sv))
+BENCH_FILES := tb/rbw_filter_tb.sv $(RTL) $(CELL_MODELS) $(SRAM_MODELS)
 
 bench:
 	@mkdir -p $(BUILD)/bench
