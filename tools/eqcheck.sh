@@ -19,11 +19,12 @@ gatesyn ref --top rbw_filter --threads 8 $(for lib in $libs; do printf -- '--lib
 python3 "$(dirname "$0")/scanless_netlist.py" "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
-# An x that the RTL leaves (a read past the end of a table, say) may take any value in the netlist, as
-# the reference's findings tell, and the job then says so instead of failing on it.
-golden_x=free
-if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
-    golden_x=dont_care
+[ -s "$work/in/findings.txt" ] || { echo "equivalence: no findings from the reference" >&2; exit 1; }
+# An x, z, undriven net or full or parallel case in the reference would let the netlist take any value
+# there, so any such finding stops the job; the RTL is mended at its source instead.
+if grep -E '^(x|z|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    echo "equivalence: the reference has the findings above; mend them in the RTL" >&2
+    exit 1
 fi
 
 {
@@ -35,7 +36,7 @@ fi
     printf "liberty_files: ["
     printf "'%s', " $libs | sed 's/, $//'
     echo "]"
-    echo "golden_x: $golden_x"
+    echo "golden_x: free"
     sed -n 's/^@//p' "$(dirname "$0")/eqcheck.yaml"
 } > "$work/job.yaml"
 

@@ -29,6 +29,8 @@ read_rtl -top rbw_filter $sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+# the reset synchronizers' test-mode multiplexers stay one kit cell each
+set_dont_touch {u_rst_sync_clk.u_bypass u_rst_sync_cfg.u_bypass}
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages
