@@ -22,14 +22,15 @@ The engine sits between two columns of working banks in the west half, the outpu
    * - L core
      - 1,790,784 um2
    * - standard cells after scan replacement
-     - 356,444 um2 (20,240 cells, 2,978 of them flops)
+     - 356,172 um2 (20,242 cells, 2,978 of them flops)
    * - macros
      - 587,764 um2
    * - utilization at the start of placement
      - 52.7%
 
-The figures are those of the netlist of the frozen RTL (commit d624f7c).
-The floorplan script sizes the outline from the synthesized netlist, and with the RTL frozen the outline is fixed at this box.
+The figures are those of the synthesized netlist of the current RTL.
+The floorplan script sizes the outline from the synthesized netlist.
+The height for 53%, 1,236.4 um, is rounded up to 1,239.84 um, so the start is 52.7%, and the box of 2,459,049 um2 meets the specification's die-area goal of at most 2,490,000 um2.
 
 
 Outline
@@ -129,6 +130,8 @@ Pins
 
 Signal pins are 0.2 um wide, on Metal2 on the south edge and the notch edge and on Metal3 on the west edge, at least two tracks apart.
 The notch edge need not fall on a boundary of the global router's 7.2 um cells, so the input stream pins reach 7.2 um into the die, or the router would find them in the blocked cell above the edge.
+The router counts the notch as an obstruction, so a pin that touches the notch edge, or stands closer to it than the Metal2 spacing, is a violation that no wire can mend.
+The input stream pins therefore end 0.21 um (the Metal2 spacing) below the notch edge, and the abstract leaves that gap open to the parent on Metal2.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +279,7 @@ Antennas are repaired on the global routes with 30% in hand below the kit's rati
 The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because the decap cells break the Metal1 spacing rule M1.b beside some neighbours.
 
 The detailed route of the frozen RTL has 1,360,895 um of wire and 192,026 vias, with no violation by sign-off's router check and no antenna violation.
-The router itself counts the notch as an obstruction and puts a marker of no area on the notch edge at each of the 34 input stream pins, which end there by design.
-The flow sets those markers aside and stops on any other.
+Any marker that the router leaves stops the flow.
 
 
 Final layout and views

@@ -4,12 +4,13 @@ Specification
 
 Cortez-RBW is the chirp-matched resolution-bandwidth filter of the swept-analyzer IF ASIC, built in IHP SG13G2 with a 117.5 MHz main clock.
 It takes the decimated IQ stream of the downconverter, removes the quadratic phase of the sweep, convolves the result with a programmable 512-point kernel spectrum by overlap-save, and sends 384 filtered samples per block to the trace detector.
-The design is one level, the module ``rbw_filter``, of about 31,000 cells (estimate) and eight SRAM macros.
+The design is one level, the module ``rbw_filter``, with eight SRAM macros and a planned size of 40,000 cells, twice the 20,152 that the first synthesis at ``COEF_WIDTH`` 18 gave.
+The plan's first estimate of about 31,000 cells did not match the design as built, and nothing was added or cut to reach it.
 Its ports, stream protocols and registers are given in the Interface.
 
 The parameter ``COEF_WIDTH`` (W below) sets the width of the sine table, the twiddle table and the reference operand of the dechirp multiplier.
 It is legal from 14 to 18 and was planned at 16.
-The first synthesis gave 17,805, 18,602 and 20,130 cells at 14, 16 and 18, so the default is 18, the width nearest the 31,000-cell estimate.
+The first synthesis gave 17,805, 18,602 and 20,130 cells at 14, 16 and 18, so the default is 18, the width nearest the first estimate of 31,000 cells.
 Throughput does not depend on it.
 The engine's coefficient operand has the width ``ENGINE_COEF_WIDTH`` (C below), the larger of W and 16, because the kernel multiply uses the whole 16-bit kernel word at every W.
 

@@ -17,14 +17,17 @@ proc sram_box {owner} {
 set halo 10.0
 set channel 40.0
 
-# Input stream on the notch's south edge, beside the inner corner, four tracks apart. The notch edge need
-# not fall on a boundary of the global router's 7.2 um cells, so each pin reaches a whole cell into the die,
-# or the router finds it in the blocked cell above the edge.
+# Input stream on the notch's south edge, beside the inner corner, four tracks apart. The router takes the
+# notch for an obstruction, so each pin stands one Metal2 spacing inside the edge, and the abstract leaves
+# that gap open to the parent. The notch edge need not fall on a boundary of the global router's 7.2 um
+# cells, so each pin reaches a whole cell into the die, or the router finds it in the blocked cell above.
 set pin_length 7.2
+set pin_gap [ord::dbu_to_microns [[[ord::get_db_tech] findLayer Metal2] getSpacing]]
 set x [expr {$half_width + 20.16}]
 set data [lsort -dictionary [lmap port [get_ports s_axis_tdata*] { get_full_name $port }]]
 foreach name [concat s_axis_tvalid s_axis_tuser $data] {
-    place_pin -pin_name $name -layer Metal2 -location [list $x [expr {$half_height - $pin_length / 2.0}]] -pin_size [list 0.2 $pin_length]
+    place_pin -pin_name $name -layer Metal2 -location [list $x [expr {$half_height - $pin_gap - $pin_length / 2.0}]] \
+        -pin_size [list 0.2 $pin_length]
     set x [expr {$x + 1.92}]
 }
 

@@ -215,10 +215,16 @@ for place, names in intruders.items():
     fail(f"{len(names)} cells in {place}, such as {', '.join(names[:3])}")
 
 # pins by interface
+# The router takes the notch for an obstruction, so a pin there stands one spacing of its layer inside the edge.
+def notch_gap(layer):
+    return placed.getTech().findLayer(layer).getSpacing()
+
+
 sides = {
-    "south": lambda b: b[1] == 0,
-    "west": lambda b: b[0] == 0,
-    "notch": lambda b: (b[3] == half_height and b[0] >= half_width) or (b[2] == half_width and b[1] >= half_height),
+    "south": lambda b, layer: b[1] == 0,
+    "west": lambda b, layer: b[0] == 0,
+    "notch": lambda b, layer: (b[3] == half_height - notch_gap(layer) and b[0] >= half_width)
+    or (b[2] == half_width - notch_gap(layer) and b[1] >= half_height),
 }
 interfaces = [
     (r"s_axis_.*", "notch"),
@@ -240,7 +246,7 @@ for term in placed.getBTerms():
         fail(f"port {name} has {len(shapes)} pin shapes")
     else:
         layer, shape = shapes[0]
-        if not sides[edge](shape):
+        if not sides[edge](shape, layer):
             fail(f"port {name} is not on the {edge} edge")
         if edge == "notch" and abs(shape[0] - half_width) + abs(shape[1] - half_height) > corner_reach:
             fail(f"port {name} is over 150 um from the inner corner")
