@@ -1,10 +1,14 @@
 source flow/setup.tcl
 load_stage 7_scan_stitch
 
-# port buffers, and one on test_mode, which case analysis hides from buffer_ports
+# port buffers
+# buffer_ports leaves out test_mode, which case analysis hides, and the resets, whose nets reach the
+# untouchable bypass multiplexers, so those get theirs by name.
 buffer_ports
-set test_net [[[ord::get_db_block] findBTerm test_mode] getNet]
-insert_buffer -net [$test_net getName] -buffer_cell sg13g2_buf_4 -buffer_name test_mode_buffer -net_name test_mode_buffered
+foreach port {test_mode rst_n cfg_rst_n} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 
 estimate_parasitics -placement
 repair_design
