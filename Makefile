@@ -105,27 +105,51 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
 
 # hand-off views
 export VIEWS_DIR := $(CURDIR)/$(BUILD)/views
+export VIEW_WORK := $(VIEWS_DIR)/work
 CORNERS := slow typical fast
+MODES := func shift
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _power.v .spef $(MODES:%=_%.sdc) $(CORNERS:%=_%.lib)) \
+	$(VIEWS_DIR)/clock_insertion.txt
 
-views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).spef $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+views: $(VIEWS)
 
 $(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The kit's default extraction rules, which the flow uses, give one nominal corner.
 $(VIEWS_DIR)/$(TOP).spef: $(LAYOUT_DIR)/final.def
 	@mkdir -p $(@D)
 	cp $(LAYOUT_DIR)/final.spef $@
 
-$(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_DIR)/final.def flow/abstract.tcl scripts/abstract_lef.py
-	@mkdir -p $(@D)
-	$(LAYOUT) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
-	$(PYTHON_EXE) scripts/abstract_lef.py $(VIEWS_DIR)/$(TOP)_box.lef $(LAYOUT_DIR)/final.def $@ --free TopMetal2
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v &: $(LAYOUT_DIR)/final.def flow/abstract.tcl scripts/abstract_lef.py
+	@mkdir -p $(VIEW_WORK)
+	$(LAYOUT) flow/abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
+	$(PYTHON_EXE) scripts/abstract_lef.py $(VIEW_WORK)/$(TOP)_box.lef $(LAYOUT_DIR)/final.def \
+		$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(VIEWS_DIR)/$(TOP).lef --free TopMetal2
+
+# constraints of each mode with the port delays resolved against the built tree
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.def flow/setup.tcl flow/constraints_view.tcl constraints/%.sdc
+	@mkdir -p $(VIEW_WORK)
+	VIEW_MODE=$* $(LAYOUT) flow/constraints_view.tcl > $(VIEW_WORK)/constraints_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/constraints_$*.log; exit 1; }
 
 # Each corner's view is written in a session of its own.
-$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.def flow/timing_view.tcl constraints/func.sdc
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* $(LAYOUT) flow/timing_view.tcl > $(VIEWS_DIR)/timing_view_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_view_$*.log; exit 1; }
+$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_view.tcl
+	@mkdir -p $(VIEW_WORK)
+	VIEW_CORNER=$* $(LAYOUT) flow/timing_view.tcl > $(VIEW_WORK)/timing_view_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/timing_view_$*.log; exit 1; }
+
+# insertion delay of each clock at each corner, one corner a session
+$(VIEWS_DIR)/clock_insertion.txt: $(LAYOUT_DIR)/final.def scripts/clock_insertion.tcl constraints/func.sdc
+	@mkdir -p $(VIEW_WORK)
+	@rm -f $@.new
+	@for corner in $(CORNERS); do \
+		log=$(VIEW_WORK)/clock_insertion_$$corner.log; \
+		DATABASE=$(LAYOUT_DIR)/final.odb PARASITICS=$(LAYOUT_DIR)/final.spef CLOCK_CORNER=$$corner \
+			$(QUERY) scripts/clock_insertion.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+		grep -q '^Clock clk$$' $$log && grep -q '^Clock cfg_clk$$' $$log || { echo "clock insertion $$corner: no report"; exit 1; }; \
+		{ echo "corner $$corner"; sed -n '/^Clock /,/ skew$$/p' $$log; echo; } >> $@.new; \
+	done
+	@mv $@.new $@
 
 # sign-off of the routed block, then the project's own checks
 # Every check runs, and the target fails at the end if any of them failed.

@@ -299,17 +299,19 @@ Pins are drawn on datatype 2 of their metal with their labels on datatype 25, as
    * - ``rbw_filter.gds``
      - the merged layout
    * - ``rbw_filter.lef``
-     - abstract with the L outline as a polygon on the overlap layer, obstructions on the L alone on every layer up to TopMetal1, supply pins on the TopMetal1 straps
+     - abstract with the L outline as a polygon on the overlap layer, obstructions on the L alone on every layer up to TopMetal1 with an opening on Metal2 from each input stream pin to the notch edge, supply pins on the TopMetal1 straps
    * - ``rbw_filter_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing views, each written in a session with only its own corner loaded
    * - ``rbw_filter.v``, ``rbw_filter_power.v``
      - netlist without and with supply pins
    * - ``rbw_filter.spef``
      - extracted parasitics
-   * - ``rbw_filter.sdc``
-     - functional constraints with the port delays resolved against the built trees
+   * - ``rbw_filter_func.sdc``, ``rbw_filter_shift.sdc``
+     - constraints of both modes with the port delays resolved against the built trees
+   * - ``clock_insertion.txt``
+     - insertion delay of both clocks at each corner
 
-The timing views are written from the functional constraints without their ``set_driving_cell`` lines, because a driving cell would be counted into every arc of the view.
+The timing views are written from the functional constraints without their ``set_driving_cell`` lines, because a timer may count a driving cell into every arc of the view while the parent counts its own.
 With several corners loaded, the fast view would take the slow corner's clock-to-output delays and hide hold misses at the top.
 ``make views`` writes them under ``build/views``.
 

@@ -13,19 +13,18 @@ foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
 }
 read_lef $platform/lef/sg13g2_tech.lef
 read_db $::env(RESULTS_DIR)/final.odb
-read_spef $::env(RESULTS_DIR)/final.spef
+read_spef $views/rbw_filter.spef
 
-# The driving cells of the inputs would be counted into every arc of the view, so the constraints are
-# read without them.
-set source [open constraints/func.sdc]
-set constraints [open $views/func_$corner.sdc w]
+# A timer may count the driving cells of the inputs into every arc of the view, and the parent counts
+# its own, so the functional constraints of the hand-off are read without them.
+set source [open $views/rbw_filter_func.sdc]
+set constraints [open $::env(VIEW_WORK)/func_$corner.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* $line]} { puts $constraints $line }
 }
 close $source
 close $constraints
-set ::clock_tree_built 1
-read_sdc $views/func_$corner.sdc
+read_sdc $::env(VIEW_WORK)/func_$corner.sdc
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

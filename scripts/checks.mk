@@ -22,6 +22,7 @@ GATE_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERI
 SCAN_TARGETS := $(CHECKED_STAGES:%=check-scan-%)
 RESET_TARGETS := check-reset-rtl $(CHECKED_STAGES:%=check-reset-%)
 CHECKS := check-scan check-reset check-gating check-topmetal2 power
+CHECKS += check-view-timing check-abstract
 
 .PHONY: checks $(CHECKS) $(SCAN_TARGETS) $(RESET_TARGETS)
 
@@ -89,3 +90,15 @@ power: $(LAYOUT_DIR)/final.def
 		--models $(GATE_MODELS) --bench tb/rbw_filter_tb.sv --runs workload idle quarter \
 		--limits idle=$(IDLE_POWER_MAX) quarter=$(QUARTER_POWER_MAX) \
 		--work $(CHECKS_DIR)/power --summary $(CHECKS_DIR)/power.txt
+
+# timing views in a wrapper against flat timing of the routed block, at the slow and fast corners
+check-view-timing: $(VIEWS_DIR)/rbw_filter_slow.lib $(VIEWS_DIR)/rbw_filter_fast.lib $(VIEWS_DIR)/rbw_filter_func.sdc \
+		$(VIEWS_DIR)/rbw_filter.v $(VIEWS_DIR)/rbw_filter.spef $(VIEWS_DIR)/rbw_filter.lef scripts/view_timing.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@ANALYSE='$(QUERY)' $(PYTHON_EXE) scripts/check_view_timing.py --views $(VIEWS_DIR) --work $(CHECKS_DIR)/view_timing \
+		--corners slow fast
+
+# the abstract against the routed layout
+check-abstract: $(VIEWS_DIR)/rbw_filter.lef $(LAYOUT_DIR)/final.def
+	@$(PYTHON_EXE) scripts/check_abstract.py --lef $(VIEWS_DIR)/rbw_filter.lef --def $(LAYOUT_DIR)/final.def \
+		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
