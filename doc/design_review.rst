@@ -35,7 +35,7 @@ The plan's review also checked and found sound the parity bank map in every pass
      - A sweep start falls between the writes of the frequency and the chirp rate, and a whole sweep runs with the new phase and frequency and the old rate.
      - serious
      - Coefficients are written to a staging set that an ``ARM`` write copies to a pending set in one cycle. The next sweep start loads the pending set and clears ``ARMED``. An ``ARM`` write that meets a sweep start on one edge leaves the old set in use and ``ARMED`` set.
-     - ``arm``
+     - ``arm``, which also steps the sweep start one edge at a time from three edges before the ``ARM`` write's arrival to three after it and checks the one outcome at each step
      - passes
    * - R4
      - Reloading the 512 kernel words takes 51 to 64 us at 7.5 MS/s, while a K pass starts every 51.2 us, so some block always uses a spliced kernel.

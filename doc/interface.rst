@@ -409,7 +409,7 @@ The table gives the outcome wherever two requests can meet on one address, one m
    * - ``block_writer`` and F1 on ``u_pp0`` or ``u_pp1``
      - Never on one buffer in one cycle. A buffer is written only while it is filled or free, and it is read only while the engine holds it in F1.
    * - an ``ARM`` write and a sweep start on one ``clk`` edge
-     - The sweep uses the pending set that was there before the write, the pending registers take the new set, and ``ARMED`` stays set. The new set is used from the next sweep start. At every other timing the sweep uses either the old set with ``ARMED`` left set or the new set with ``ARMED`` cleared.
+     - The sweep uses the pending set that was there before the write, the pending registers take the new set, and ``ARMED`` stays set. The new set is used from the next sweep start. A start counted after the write's edge uses the new set and clears ``ARMED``, and a start counted before it uses the old set and leaves ``ARMED`` set.
    * - a flush and a beat
      - The flush marker orders them. A beat taken at or before the edge at which the flush takes effect lands in the closed block, and a later beat lands in the next block.
    * - a pending idle flush and a beat

@@ -414,7 +414,7 @@ A write of ``CTRL.ARM`` = 1 copies all three to the pending registers in one cyc
 Every sweep start loads the pending set into the accumulators and clears ``ARMED``.
 A sweep start without a new ``ARM`` therefore reloads the same set, and no sweep runs with a mixed set.
 
-A sweep start is counted at the edge at which the dechirp's accumulator stage takes the start beat, a fixed number of cycles after the port edge that took the beat.
+A sweep start is counted at the edge at which the dechirp's accumulator stage takes the start beat, one ``clk`` edge after the port edge that took the beat.
 When an ``ARM`` write is performed at that same edge, the accumulators take the old pending set, the pending registers take the new set, and ``ARMED`` stays set.
 The new set is thus never lost and waits for the next sweep start.
 
@@ -522,6 +522,7 @@ Clocks and modes
 The two clocks are asynchronous.
 In ``func`` both ``scan_en`` and ``test_mode`` are 0.
 In ``shift`` both are 1, every clock gate is open through its test enable, and each reset synchronizer's output follows its reset pin.
+For scan capture ``test_mode`` is 1 and ``scan_en`` 0, so each reset synchronizer still passes its reset pin and the clock gates follow their functional enables.
 ``test_mode`` changes only while ``rst_n`` and ``cfg_rst_n`` are both asserted. Both inputs of each reset synchronizer's bypass multiplexer are then low, so its output cannot pulse.
 
 Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns on every clock in both modes.
