@@ -37,8 +37,9 @@ def bench_copy(width, folder):
 def build(width, folder, jobs):
     rtl = sorted(os.path.join(ROOT, "rtl", name) for name in os.listdir(os.path.join(ROOT, "rtl"))
                  if name.endswith(".sv"))
-    sources = [bench_copy(width, folder), *rtl, os.path.join(ROOT, "tb", "models", "sg13g2_slgcp_1.sv"),
-               *(os.path.join(SRAM, name) for name in SRAM_MODELS)]
+    models = sorted(os.path.join(ROOT, "tb", "models", name) for name in os.listdir(os.path.join(ROOT, "tb", "models"))
+                    if name.endswith(".sv"))
+    sources = [bench_copy(width, folder), *rtl, *models, *(os.path.join(SRAM, name) for name in SRAM_MODELS)]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", f"-j", str(jobs), "-DFUNCTIONAL",
                "--top-module", "rbw_filter_tb", "--Mdir", os.path.join(folder, "obj"), "-o", "bench", *sources]
     with open(os.path.join(folder, "build.log"), "w") as log:
