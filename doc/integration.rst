@@ -2,47 +2,118 @@
 Integration
 ===========
 
-Cortez-RBW is handed over as one hard block, ``rbw_filter``, with the views that ``make views`` writes under ``build/views``: the merged GDS, an abstract (LEF), timing views for the slow, typical and fast corners, the netlist with and without supply pins, the extracted parasitics and the functional constraints.
-The ports, registers and their timing are described in the Interface, and the outline, pins and grid in the Floorplan.
+Cortez-RBW is handed over as one hard block, ``rbw_filter``, in IHP SG13G2.
+It is an L-shaped block with eight SRAM macros, full scan and two asynchronous clocks, ``clk`` at 117.5 MHz and ``cfg_clk`` at 40 MHz.
+Its ports, registers and stream protocols are described in the Interface, and its outline, pins and grid in the Floorplan.
+The figures below are those of the release run release-01 (commit 7f32f7e), recorded in runs/.
+
+
+Views
+=====
+
+``make views`` writes the views of the routed block into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``rbw_filter.gds``
+     - The merged layout, with the kit's cells and SRAMs in place of their abstracts.
+   * - ``rbw_filter.lef``
+     - The abstract: the L as a polygon on the overlap layer, signal pins with their layers, the TopMetal1 straps as supply pins, and obstructions over the L on Metal1 to TopMetal1. TopMetal2 is left free.
+   * - ``rbw_filter.v``, ``rbw_filter_power.v``
+     - The routed netlist without and with supply pins.
+   * - ``rbw_filter.spef``
+     - Parasitics of the routed block, one nominal extraction with the platform's extraction rules, which give one corner. The kit's separate minimum, nominal and maximum rule set gave 430 to 545 pF of net capacitance on this layout against 196 pF from those rules, so it was not used (run views-01).
+   * - ``rbw_filter_slow.lib``, ``rbw_filter_typical.lib``, ``rbw_filter_fast.lib``
+     - Timing views at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each written in a session of its own from the nominal parasitics. The SRAMs have no -40 C view, so the fast view uses their -55 C one.
+   * - ``rbw_filter_func.sdc``, ``rbw_filter_shift.sdc``
+     - The constraints of both modes, with each port delay written against the clock pin of a register at the mean clock arrival. They read no other file.
+   * - ``clock_insertion.txt``
+     - The insertion delay of each clock at each corner, read from the routed tree.
+
+The timing views were compared with flat timing of the routed block, and the abstract with the routed layout, by the project's own checks in ``make checks`` (run views-01).
 
 
 Placement in the chip
 =====================
 
-The block is an L in a 1,983.36 x 1,239.84 um box whose northeast quarter (x > 991.68 um, y > 619.92 um) is left for the downconverter.
-The abstract states the L as a polygon on the overlap layer and obstructs only the L, so the downconverter can be placed in the notch.
-The block draws nothing in the notch, not even its grid.
+The block is an L in a 1,983.36 x 1,239.84 um box whose northeast quarter (x > 991.68 um, y > 619.92 um) is left to the downconverter.
+The block draws nothing in the notch, not even its grid, and its abstract obstructs only the L, so the downconverter can be placed in the notch.
 
-The input stream pins lie on the notch's south edge, next to the inner corner, so the downconverter should abut the block there.
-The output stream leaves on the west edge towards the trace detector, and the register port, clocks, resets and test pins lie on the south edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - interface
+     - edge
+     - note
+   * - input stream ``s_axis_*``
+     - notch's south edge, from 20.16 um east of the inner corner, 1.92 um apart
+     - Metal2, 0.2 x 7.2 um, ending 0.21 um below the notch edge. The abstract leaves that gap open on Metal2, and the downconverter should abut the block here.
+   * - output stream ``m_axis_*``
+     - west edge
+     - Metal3, towards the trace detector
+   * - register port, clocks, resets, test
+     - south edge, between ``u_ob`` and ``u_pp0``
+     - Metal2
+
+The input stream pins stand one Metal2 spacing inside the notch edge because a router counts the notch as an obstruction, and a pin on its edge is then a violation that no wire can mend.
+A wire from the downconverter reaches each pin by running 0.21 um into the block's outline on Metal2, through the opening in the abstract.
 
 
-Supply
+Clocks
 ======
 
-The block's supply pins are its TopMetal1 straps (4 um wide, 60 um pitch, VDD and VSS alternating), which run over the whole L.
-The chip's grid on TopMetal2 must drop vias onto them.
-The block draws nothing on TopMetal2.
-Where the chip's TopMetal2 lines are wider than 5 um and run side by side for over 50 um, they must keep 5 um apart (the kit's rule TM2.bR), power straps included.
+Both clocks enter on the south edge and are buffered inside the block.
+The insertion delay is the arrival at the clock pins of the registers, clock gates and SRAMs, from the block's clock pin, without derates, from the routed tree with its extracted parasitics.
 
-The block's own static drop is 0.04% of the supply at its workload power, with every strap fed from above.
-The chip's grid adds its own drop to this, so the 3% limit per rail is shared between the two levels.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
 
+   * - corner
+     - ``clk`` min
+     - ``clk`` max
+     - ``clk`` spread
+     - ``cfg_clk`` min
+     - ``cfg_clk`` max
+     - ``cfg_clk`` spread
+   * - slow
+     - 1.438 ns
+     - 1.722 ns
+     - 0.284 ns
+     - 0.731 ns
+     - 0.768 ns
+     - 0.037 ns
+   * - typical
+     - 0.916 ns
+     - 1.100 ns
+     - 0.184 ns
+     - 0.466 ns
+     - 0.493 ns
+     - 0.027 ns
+   * - fast
+     - 0.607 ns
+     - 0.732 ns
+     - 0.124 ns
+     - 0.309 ns
+     - 0.326 ns
+     - 0.018 ns
 
-Clocks, resets and test
-=======================
-
-``clk`` (117.5 MHz) and ``cfg_clk`` (40 MHz) are asynchronous to each other and need no phase relation.
-The timing views contain the block's clock trees, whose insertion delay on ``clk`` is about 1.6 ns by sign-off's clock latency figure.
-``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and must each stay low for at least 100 ns.
-In the functional mode ``scan_en`` and ``test_mode`` must be held at 0.
-For scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` at 1, and the eight chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 6 on ``clk`` (412 or 413 flops each) and chain 7 on ``cfg_clk`` (89 flops).
+The spread includes the clock gates, whose pins the tree reaches early on purpose.
+Between registers joined by a path the skew is smaller, and sign-off gives it as 0.192 ns at the slow corner.
+The timing views include these delays in their arcs.
+The two clocks are asynchronous and need no phase relation.
 
 
 Timing budgets
 ==============
 
-The block meets its port budgets against the mean clock arrival at its registers.
+Every port budget counts from the mean arrival of the block's clock at its registers, not from the clock pin.
+The hand-off SDC writes each port delay against the clock pin of a register at that mean arrival (``-reference_pin``), so the reference follows the corner.
 
 .. list-table::
    :header-rows: 1
@@ -60,13 +131,134 @@ The block meets its port budgets against the mean clock arrival at its registers
    * - ``reg_*`` (register port, on ``cfg_clk``)
      - 11 ns
      - 11 ns
+   * - scan ports in the functional mode
+     - 4.25 ns
+     - 4.25 ns
 
 Each input is budgeted as driven by ``sg13g2_buf_4``, and each output as loaded with 10 fF.
+Hold is checked with 0.1 ns of input delay and 0 ns of output delay.
+
+The timing views are written without the input drivers, so the parent's own drivers count once.
+The view's check arcs already hold the block's 5% derate for variation, and its delay arcs take the parent's derate.
+A cell that drives ``clk`` sees the view's clock pin as one load of 60 fF and arrives about 4 ps later than in flat timing of the block (run views-01).
+The resets are false paths for hold, so the views have no removal arcs for them.
+
+
+Resets and modes
+================
+
+``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the register bridge on ``cfg_clk``.
+Each is asserted asynchronously, must stay low for at least 100 ns, and is released through a two-flop synchronizer on its own clock.
+They may be asserted in any order and either alone.
+The Specification gives what each reset clears and keeps, and from which edge the block takes input again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 117.5 MHz, ``cfg_clk`` 40 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both 25 MHz
+
+``test_mode`` may change only while both resets are asserted.
+In ``shift`` every clock gate is open through its test enable and each reset synchronizer passes its reset pin straight through one kit multiplexer cell.
+
+
+Scan
+====
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``), 2,978 in eight chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - clock
+     - flops
+     - ports
+   * - 0 to 6
+     - ``clk``
+     - 412 or 413 each
+     - ``scan_in[k]`` to ``scan_out[k]``
+   * - 7
+     - ``cfg_clk``
+     - 89
+     - ``scan_in[7]`` to ``scan_out[7]``
+
+To shift, hold both resets low while ``test_mode`` rises, then raise ``scan_en`` and both resets, and clock both clocks at 25 MHz.
+The chains are ordered by position and have no lockup latch, because each chain stays on one clock.
+No chain ends on the first stage of a synchronizer.
+``make checks`` shifts a pattern through every chain of the placed and routed netlists.
+
+
+Supply
+======
+
+The block's supply pins are its TopMetal1 straps (4 um wide, 60 um pitch, VDD and VSS alternating), which run over the whole L.
+The chip's grid on TopMetal2 must drop vias onto them, and the block draws nothing on TopMetal2.
+Where the chip's TopMetal2 lines are wider than 5 um and run side by side for over 50 um, they must keep 5 um apart (the kit's rule TM2.bR), power straps included.
+
+The block's own static drop at its workload power, with every strap fed from above, is 0.039% of the supply (0.46 mV).
+The chip's grid adds its own drop, so the 3% limit per rail is shared between the two levels.
+
+The block carries 600 pF of decoupling between VDD and VSS in 17,915 decap cells (15,870 ``sg13g2_decap_8`` at 35.5 fF and 2,045 ``sg13g2_decap_4`` at 17.9 fF, by the kit's SPICE models at the typical corner), placed where the grid drops most.
+That is about ten times the capacitance that the workload switches in a cycle.
+
+
+Density and fill
+================
+
+The block has no metal fill, and DRC of the block does not check density.
+Density is a rule over windows of the whole die, which a block alone cannot meet or judge, so fill and its density check are left to the chip.
+The block's empty areas are the SRAM halos and channels and the rows' filler cells, which the chip's fill can use on every metal above Metal1.
 
 
 Power
 =====
 
-Standard-cell power at the typical corner, with the clock trees, is 10.2 mW for the sustained workload at 7.5 MS/s, 0.42 mW while idle with the clocks running and 3.4 mW at a quarter of the rate.
-The memories add 4.4 mW at full rate, by their typical model.
-These figures come from run signoff-03 and are recorded in the run table.
+Power is given for standard cells with the clock trees, on the routed database with extracted parasitics at the typical corner, with the activity of three testbench runs on the routed netlist over their traffic windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - standard cells
+     - SRAMs (estimate)
+   * - workload, 7.5 MS/s sustained
+     - 10.108 mW
+     - 4.393 mW
+   * - idle, clocks running
+     - 0.563 mW (5.6%)
+     - 0.001 mW
+   * - quarter of the sample rate
+     - 3.472 mW (34.3%)
+     - 0.278 mW
+
+The SRAM figures come from the memories' typical model and are estimates.
+
+Sign-off gives a single figure, ``power_mw``, of 8.74 mW.
+It differs from the workload figure above in what it averages and what it counts.
+It averages the whole workload run of 533 us, reset, configuration and the gaps between sweeps included, where the project's figure takes only the traffic window of 225 us, and it adds the SRAMs' power (1.34 mW over the whole run) to the cells' (7.40 mW).
+Both are at the typical corner on extracted parasitics.
+The idle and quarter-rate ratios of the Specification are taken on the project's figures, which compare like windows.
+
+
+Not checked
+===========
+
+- Density, and the chip's fill around the block.
+- The SRAMs inside their boundary, which DRC and LVS take as black boxes.
+- The SPEF at other RC corners, which the kit's extraction rules do not give.
+- Timing of the block inside a real chip: the views were compared with flat timing of the block alone under its own budgets.
+- Hold of the chip's paths into the block's ports beyond the 0.1 ns of input delay that the budgets assume.

@@ -9,3 +9,9 @@ route-03,the RTL at COEF_WIDTH 18 through the same flow,eca8cc6,sign-off,0.935,0
 route-04,unit clock gates ahead of the fine gates (RTL 2f17d8b),2f17d8b,sign-off,0.931,0.000,0.068,0,0,417185,27138
 drc-01,DRC with the kit's extra rules on the GDS of signoff-03,d624f7c,drc,,,,,0,,
 signoff-04,whole sign-off with the extra DRC rules,f04c6bb,sign-off,0.931,0.000,0.068,0,0,417185,27138
+equiv-01,equivalence job without a free x (RTL f04745b),f04745b,equivalence,,,,,,,
+route-05,decap before detailed routing and notch pins one spacing off the edge (own extraction),d095d11,layout checks of sign-off,1.007,0.000,0.074,0,0,414030,
+views-01,hand-off views and their own checks,c1a559c,views,0.901,0.000,0.035,,,,
+signoff-05,recording run of the layout with decap and buffered reset ports,330ca14,sign-off,0.856,0.000,0.027,0,0,416002,27125
+signoff-06,closing run: make signoff from a clean checkout,7f32f7e,sign-off,0.856,0.000,0.027,0,0,416002,27125
+release-01,release bars on the build of signoff-06,7f32f7e,sign-off --release,0.856,0.000,0.027,0,0,416002,27125
