@@ -5,7 +5,7 @@ Design review
 The architecture plan was reviewed before design work, and every fault was reported with a failing case worked through the plan.
 Rows R1 to R11 are the findings of the plan's review, and rows C1 to C5 the cases of a second review of the plan.
 Every fix is part of the Specification, the Interface or the Floorplan.
-The status column gives the result of the testbench runs, the project's own scripts and the closing sign-off run signoff-06 (commit 7f32f7e), recorded in runs/.
+The status column gives the result of the testbench runs, the project's own scripts and the closing sign-off run signoff-07 (commit 32697fa), recorded in runs/.
 
 The plan's review also checked and found sound the parity bank map in every pass, the pass order and the overlap-save result, the block schedule against 6,000 and 6,016 cycles, the timing of the overlap write, the hand-over through the two-port output buffer, the SRAM read paths at the slow corner, the port budgets, the pin counts on each edge, macro and cell area against the outline, the estimated power ratios and gated-flop share, IR drop with the planned grid, and the scan plan by clock domain.
 
@@ -154,5 +154,5 @@ These faults were found while the specification, the RTL and the tests were writ
      - The clock tree that ran while the block idled reached every fine clock gate and the flops on the free-running clocks across the die, so idle power came to 19.1% and quarter-rate power to 43.7% of the workload's on the first routed layout.
      - serious
      - One gate in each unit that idles stands ahead of its fine gates, with the OR of their enables and of the change conditions of the flops moved under it as its enable, and the memories are gated in three groups. The change to the clock structure was reviewed before it was accepted: its enables were read against every moved flop, and 27 random co-simulations of up to a million cycles against the design with the unit gates held open matched at every port in every cycle.
-     - ``make checks`` (power), runs power-01 and signoff-06
+     - ``make checks`` (power), runs power-01 and signoff-07
      - passes: 5.6% and 34.3%

@@ -189,7 +189,7 @@ On the turned working banks the Metal4 bars run east to west, along Metal5, so n
 The TopMetal1 straps cross them instead and reach them through stacked vias, about four straps over each bank.
 ``VDDARRAY!`` joins VDD.
 The grid is checked for unconnected pins when it is built, and the flow stops on one.
-Sign-off's static analysis feeds each rail over all of its TopMetal1 pin shapes, as the chip grid on TopMetal2 would, and reads a drop of 0.039% (0.46 mV) at the workload's 8.7 mW in run signoff-06.
+Sign-off's static analysis feeds each rail over all of its TopMetal1 pin shapes, as the chip grid on TopMetal2 would, and reads a drop of 0.039% (0.46 mV) at the workload's 8.7 mW in run signoff-07.
 Fed only at the two ends of each strap, as by a chip grid that ran along the block's north and south edges alone, the same analysis reads 0.06% (0.78 mV), so the drop stays far inside the specification's 3% for any pitch of the chip grid.
 
 
@@ -280,7 +280,7 @@ Before detailed routing, 600 pF of decap cells (``sg13g2_decap_8`` and ``sg13g2_
 Decap cells placed after routing can break the Metal1 spacing rule M1.b beside some neighbours, but placed ahead of the router they pass the kit's main and extra rules (run route-05).
 Global placement weighs routability as well as timing, which cleared a single track of overflow in the dechirp's multipliers near x 1,160 um, y 435 um.
 
-The detailed route of run signoff-06 has 1,361,345 um of wire and 191,493 vias, with no violation by sign-off's router check and no antenna violation.
+The detailed route of run signoff-07 has 1,361,345 um of wire and 191,493 vias, with no violation by sign-off's router check and no antenna violation.
 Any marker that the router leaves stops the flow.
 
 

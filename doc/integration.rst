@@ -5,7 +5,7 @@ Integration
 Cortez-RBW is handed over as one hard block, ``rbw_filter``, in IHP SG13G2.
 It is an L-shaped block with eight SRAM macros, full scan and two asynchronous clocks, ``clk`` at 117.5 MHz and ``cfg_clk`` at 40 MHz.
 Its ports, registers and stream protocols are described in the Interface, and its outline, pins and grid in the Floorplan.
-The figures below are those of the release run release-01 (commit 7f32f7e), recorded in runs/.
+The figures below are those of the release run release-02 (commit 32697fa), recorded in runs/.
 
 
 Views

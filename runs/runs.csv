@@ -15,3 +15,5 @@ views-01,hand-off views and their own checks,c1a559c,views,0.901,0.000,0.035,,,,
 signoff-05,recording run of the layout with decap and buffered reset ports,330ca14,sign-off,0.856,0.000,0.027,0,0,416002,27125
 signoff-06,closing run: make signoff from a clean checkout,7f32f7e,sign-off,0.856,0.000,0.027,0,0,416002,27125
 release-01,release bars on the build of signoff-06,7f32f7e,sign-off --release,0.856,0.000,0.027,0,0,416002,27125
+signoff-07,closing run: make signoff from a clean checkout,32697fa,sign-off,0.856,0.000,0.027,0,0,416002,27125
+release-02,release bars on the build of signoff-07,32697fa,sign-off --release,0.856,0.000,0.027,0,0,416002,27125

@@ -11,7 +11,7 @@ The release run gives SIGNOFF PASS with nothing open, so the block is signed off
 
 ## Targets and results
 
-The figures come from the release run release-01 at commit 7f32f7e ([runs/release-01.rst](runs/release-01.rst)): `make signoff` on a clean checkout, then the sign-off's release bars. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV unless a corner is named.
+The figures come from the release run release-02 at commit 32697fa ([runs/release-02.rst](runs/release-02.rst)): `make signoff` on a clean checkout (run signoff-07), then the sign-off's release bars. Later commits change only documents and run records. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV unless a corner is named.
 
 | target | limit | measured |
 |---|---|---|
