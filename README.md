@@ -48,7 +48,7 @@ Open or not checked:
 - The `arm` case file steps the sweep start in uneven offsets around the ARM write (its generator's timing differs from the RTL's by one edge at 6 of 24 phases); the bench's own stepped trials cover every offset from -3 to +3.
 - One coverage gap remains: a kernel access abandoned after a configuration reset (`reg_file.sv`, two lines).
 - A formal proof of the two-level clock gating against the RTL before it was inconclusive; the placed netlist is proved equal to the current RTL.
-- The timing-view check does not compare minimum period, pulse width or the views' removal arcs, and the typical view and the `shift` mode have no comparison.
+- The timing-view check does not compare minimum period, pulse width, pin capacitances or the views' removal arcs (the resets are false paths for hold), and the typical view and the `shift` mode have no comparison. The abstract check reads the DEF, not the GDS, and compares no antenna data.
 - Sign-off's RTL check proves 10,018 of its 10,411 compare points; the other 393, in the dechirp's partial products, rest on 20,000 random cycles.
 - The release bars leave out the kit's extra DRC rules at this size; they passed in the closing `make signoff` of the same commit.
 
