@@ -51,6 +51,7 @@ Open or not checked:
 - The timing-view check does not compare minimum period, pulse width, pin capacitances or the views' removal arcs (the resets are false paths for hold), and the typical view and the `shift` mode have no comparison. The abstract check reads the DEF, not the GDS, and compares no antenna data.
 - Sign-off's RTL check proves 10,018 of its 10,411 compare points; the other 393, in the dechirp's partial products, rest on 20,000 random cycles.
 - The release bars leave out the kit's extra DRC rules at this size; they passed in the closing `make signoff` of the same commit.
+- Hold at the fast corner has 27 ps of slack, on a path from a butterfly result flop into `u_wb0`'s write data.
 
 ## Building and testing
 
