@@ -372,6 +372,14 @@ A write that clears ``ENABLE`` and sets ``FLUSH`` gives one flush.
      - ``KERNEL_DROPPED``
      - w1c
      - A kernel write was dropped because the block was not IDLE. Sticky.
+   * - 3
+     - ``SATURATED``
+     - w1c
+     - Release 1.1. A kernel product or an inverse-transform result that a working bank or ``u_ob`` took was clipped. Sticky.
+   * - 4
+     - ``INPUT_SATURATED``
+     - w1c
+     - Release 1.1. A dechirp output that a sample buffer took, or a forward-transform result that a working bank took, was clipped. Sticky.
    * - 8
      - ``IDLE``
      - r
@@ -387,6 +395,8 @@ A write that clears ``ENABLE`` and sets ``FLUSH`` gives one flush.
 
 Writing 1 to a w1c bit clears it and writing 0 leaves it.
 Writes to the read-only bits are ignored.
+In release 1.0 bits 3 and 4 read as 0.
+The sources of ``SATURATED`` and ``INPUT_SATURATED`` and the ``clk`` edge at which each source sets its bit are given in the Specification, section Clip status.
 
 
 Meeting requests
@@ -420,6 +430,22 @@ The table gives the outcome wherever two requests can meet on one address, one m
      - The open block is flushed and no beat is taken from the next edge on. The closed blocks, the block in the engine and the block in ``u_ob`` are completed and sent, and the block stays out of IDLE until they have passed the engine.
    * - a w1c write and the event that sets the same ``STATUS`` bit, on one edge
      - The bit stays set.
+   * - a w1c write of ``SATURATED`` or ``INPUT_SATURATED`` at edge w and a set of that bit at edge s (release 1.1)
+     - For s = w the bit stays set. At every other alignment the write clears the bit at w, and a set after w sets it again, as the Specification tabulates in the section Clip status.
+   * - a w1c write of ``SATURATED`` or ``INPUT_SATURATED`` while nothing clips, for example in IDLE after a block whose last I9 slot clipped (release 1.1)
+     - The bit is cleared and stays clear until the next clipped result or sample is taken.
+   * - a ``STATUS`` read and a set of ``SATURATED`` or ``INPUT_SATURATED``, on one edge (release 1.1)
+     - The read returns the value before the edge, so it does not show that set. The next read does.
+   * - a main reset and a set of ``SATURATED`` or ``INPUT_SATURATED`` (release 1.1)
+     - Both bits are 0 after the reset, whether the set came at the last edge before ``rst_n`` fell or its result was still in flight. Results and samples in flight are discarded and set nothing.
+   * - a configuration reset and ``SATURATED`` or ``INPUT_SATURATED`` (release 1.1)
+     - None. The bits keep their values, and a w1c write in flight is carried out on the main side or not at all, as for every register transfer.
+   * - a clipped value that no memory takes and ``SATURATED`` or ``INPUT_SATURATED`` (release 1.1)
+     - No set. This covers the second result of a K slot (for example the negation of a stored part of exactly -32,768), the second result of an I9 slot, which includes the 128 outputs that overlap-save discards, and the samples of a lost block.
+   * - a clipped sample and a later loss of its block's output (release 1.1)
+     - ``INPUT_SATURATED`` is set at the sample's write and stays set whether or not the block reaches the output. A main reset clears it with the block.
+   * - ``SATURATED`` and ``INPUT_SATURATED`` set on one edge, or one w1c write with both bits set (release 1.1)
+     - Each bit follows its own sources and its own bit of the write data.
    * - a sweep start and a full queue, with an entry taken out on the same edge
      - The start is dropped and ``QUEUE_FULL`` is set.
    * - a sweep start and a lost block

@@ -384,6 +384,128 @@ A skipped overlap write is lost input too, because the next block cannot be filt
 It sets ``STATUS.OVERRUN``, and the next kept block is zero-overlap and carries the loss mark.
 
 
+Clip status
+===========
+
+Release 1.1 adds two sticky bits to ``STATUS`` that tell the host whether a result was clipped since it last cleared them, and where.
+``SATURATED`` (bit 3) points at the kernel gain and ``INPUT_SATURATED`` (bit 4) at the input level.
+A result is clipped when RNE gives a value outside -32,768 to 32,767, so that SAT16 changes it.
+Only results that a memory takes count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - source
+     - bit
+     - set at the ``clk`` edge
+   * - dechirp output yi or yq, written to a sample buffer
+     - ``INPUT_SATURATED``
+     - t + 8, where t is the port edge that took the beat. This is the edge at which the sample buffer takes the sample.
+   * - F1 to F9 result, written to a working bank
+     - ``INPUT_SATURATED``
+     - The edge at which the bank takes the result, edge 7 of its slot in the pipeline of the section Block schedule.
+   * - K result, written to a working bank
+     - ``SATURATED``
+     - The edge at which the bank takes the result.
+   * - I1 to I8 result, written to a working bank
+     - ``SATURATED``
+     - The edge at which the bank takes the result.
+   * - I9 output y[n], n = 128 to 511, written to ``u_ob``
+     - ``SATURATED``
+     - The edge at which port A of ``u_ob`` takes the output.
+
+A clip in either part of a word sets the bit once.
+Several clipped results taken at one edge set it once, and a sample written to both sample buffers sets it once.
+
+Three kinds of clipped value never set a bit:
+
+* In a K slot the butterfly also forms a second result, which no memory takes. For a point of parity 0 it is exactly the negation of the stored one, so a stored part of exactly -32,768 makes it 32,768, which clips.
+* In an I9 slot the butterfly's second result is not written. The outputs y[0] to y[127], which overlap-save discards, are only ever such second results.
+* A sample of a lost block (see Overrun and loss) is dropped without a write.
+
+``INPUT_SATURATED`` belongs to the sample's arrival and not to its block's output.
+It is set when the sample is written, before the engine takes the block, and stays set whatever happens to the block afterwards, for example when a later overrun skips its overlap copies and the next block starts without them.
+A main reset that discards the block clears the bit too, as below.
+
+Each flag is taken from the saturation select of its rounding into a flop with a reset, loaded with the result or sample that it belongs to.
+It counts only in a cycle in which the registered write enable of the port that takes that result is high, because the flag keeps its value after the result has gone.
+The counted flags set the bits one edge later in ``reg_file``, whose unit clock gate also opens for a set, so that a bit is set while no register transfer runs.
+
+Sources that can clip
+---------------------
+
+Each source is bounded here with the maximum magnitudes of its operands, 32,768 for a part of a word and 2\ :sup:`C-1` - 2\ :sup:`C-W` for tr'[0] and ti'[128].
+
+The dechirp clips.
+A beat with xi = xq = -32,768 at a phase near one eighth of a turn (octant 0, j = 255) has sin and cos both near 0.7071, so yi is about -46,341.
+
+F1 clips in one case only.
+Its results are RNE(v, 1) with v = a + b or a - b, where each part of a and b lies in -32,768 to 32,767.
+For v from -65,536 to 65,534 the result lies in -32,768 to 32,767.
+The one value outside that range is v = 65,535, from a = 32,767 and b = -32,768 in the same part, which lies exactly halfway between 32,767 and 32,768.
+RNE takes the even 32,768, and SAT16 turns it back into 32,767.
+That result is therefore clipped, although the word stored is the same as with rounding down, and it sets ``INPUT_SATURATED``.
+In block terms, F1 clips when a part of x[n] is 32,767 and the same part of x[n + 256] is -32,768, for some n below 256.
+The dechirp gives both values at full-scale input, where it also clips.
+
+F2 never clips.
+Its twiddles are m = 0 and m = 128, where one of tr'[m] and ti'[m] is 0 and the other at most 2\ :sup:`C-1` - 2\ :sup:`C-W` in magnitude.
+Each part of p is thus one product of at most 32,768 (2\ :sup:`C-1` - 2\ :sup:`C-W`), and a * 2\ :sup:`C-1` + p or - p lies strictly between -65,536 x 2\ :sup:`C-1` and 65,535 x 2\ :sup:`C-1`.
+After RNE by C bits that is -32,768 to 32,767.
+F2 results are counted like every forward result, but can never set the bit.
+
+F3 to F9 clip.
+From F3 on the twiddle m = 64 has tr' and ti' both near 0.7071 x 2\ :sup:`C-1`, so a part of p reaches about 46,341 x 2\ :sup:`C-1`, and with a part of a near 32,767 the result reaches about 39,554.
+
+K clips.
+A part of z reaches 2 x 32,768 x 32,768 x 2\ :sup:`C-16` before rounding by C - 1 bits, which is 65,536.
+
+I1 to I9 clip.
+They do not scale, so in I1, where p is b times tr'[0], a part of a + p reaches about 65,534.
+
+Sticky bits, clears and resets
+------------------------------
+
+Both bits are w1c, like the other sticky bits of ``STATUS``.
+At every ``clk`` edge a bit becomes 1 if a source sets it at that edge, and otherwise keeps its value unless a ``STATUS`` write with a 1 in that bit is performed at that edge.
+A set therefore wins over a clear at the same edge.
+A ``STATUS`` read returns the value before the edge at which it is performed.
+The table gives the outcome of a w1c write performed at edge w against a single set at edge s, with no other set nearby.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - set edge
+     - bit after edge w
+     - a read performed at edge w + 1 returns
+   * - s = w - 2
+     - 0
+     - 0
+   * - s = w - 1
+     - 0
+     - 0
+   * - s = w
+     - 1
+     - 1
+   * - s = w + 1
+     - 0, and 1 from edge w + 1
+     - 0
+   * - s = w + 2
+     - 0, and 1 from edge w + 2
+     - 0
+
+A w1c write while nothing clips, for example during IDLE after a block whose last I9 slot clipped, clears the bit for good.
+
+A main reset clears both bits as soon as ``rst_n`` falls, and with them every flag of a result or sample in flight.
+Those results and samples are discarded, so none of them sets a bit after the reset.
+A set at an edge before ``rst_n`` falls is cleared by the reset, and no bit can be set while the internal reset is asserted, up to and including edge 2 of the section Resets.
+After every main reset both bits read 0.
+A configuration reset does not change either bit.
+The bits take no part in the scan or test modes beyond those of every other flop.
+
+
 Sweep starts
 ============
 
