@@ -173,3 +173,4 @@ FORCE:
 include tools/sim.mk
 include scripts/checks.mk
 include tests/tests.mk
+include eco/eco.mk
