@@ -102,3 +102,5 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def scripts/stream_gds.py
 	@tail -1 $(ECO_LAYOUT_DIR)/logs/stream.log
 
 eco: $(ECO_LAYOUT_DIR)/final.gds
+
+include eco/views.mk

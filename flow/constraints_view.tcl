@@ -2,7 +2,13 @@ source flow/setup.tcl
 set mode $::env(VIEW_MODE)
 
 read_db $::env(RESULTS_DIR)/final.odb
-read_spef $::env(RESULTS_DIR)/final.spef
+
+# one SPEF for both corners unless each corner names its own (slow FILE fast FILE)
+if {[info exists ::env(CORNER_PARASITICS)]} {
+    foreach {corner parasitics} $::env(CORNER_PARASITICS) { read_spef -corner $corner $parasitics }
+} else {
+    read_spef $::env(RESULTS_DIR)/final.spef
+}
 
 # Each port delay is written against the register nearest the mean clock arrival at both corners, so
 # the file needs none of the procedures that chose it.

@@ -13,7 +13,11 @@ foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
 }
 read_lef $platform/lef/sg13g2_tech.lef
 read_db $::env(RESULTS_DIR)/final.odb
-read_spef $views/rbw_filter.spef
+
+# parasitics of the corner's RC, the nominal extraction unless named
+set parasitics $views/rbw_filter.spef
+if {[info exists ::env(VIEW_PARASITICS)]} { set parasitics $::env(VIEW_PARASITICS) }
+read_spef $parasitics
 
 # A timer may count the driving cells of the inputs into every arc of the view, and the parent counts
 # its own, so the functional constraints of the hand-off are read without them.
@@ -28,4 +32,6 @@ read_sdc $::env(VIEW_WORK)/func_$corner.sdc
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-write_timing_model -library_name rbw_filter_$corner $views/rbw_filter_$corner.lib
+set library $views/rbw_filter_$corner.lib
+if {[info exists ::env(VIEW_LIBRARY)]} { set library $::env(VIEW_LIBRARY) }
+write_timing_model -library_name rbw_filter_$corner $library

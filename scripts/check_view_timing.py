@@ -169,6 +169,7 @@ def main():
     parser.add_argument("--script", default="scripts/view_timing.tcl")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--lib", nargs="*", default=[], help="CORNER=FILE in place of the view of that corner")
+    parser.add_argument("--spef", nargs="*", default=[], help="CORNER=FILE in place of the views' SPEF for flat timing at that corner")
     parser.add_argument("--limit", type=float, default=0.010, help="largest difference either way, ns")
     parser.add_argument("--optimism", type=float, default=0.005, help="largest amount by which the view may be the more optimistic, ns")
     parser.add_argument("--show", type=int, default=12)
@@ -182,6 +183,7 @@ def main():
     views = Path(args.views).resolve()
     work = Path(args.work).resolve()
     libraries = dict(item.split("=", 1) for item in args.lib)
+    parasitics = dict(item.split("=", 1) for item in args.spef)
     faults = []
     compared = []
     unmatched = []
@@ -193,6 +195,11 @@ def main():
             folder.mkdir(parents=True, exist_ok=True)
             library = Path(libraries.get(corner, views / f"{TOP}_{corner}.lib")).resolve()
             base = {"VIEWS_DIR": str(views), "VIEW_CORNER": corner}
+            if corner in parasitics:
+                base["VIEW_PARASITICS"] = str(Path(parasitics[corner]).resolve())
+                if not Path(base["VIEW_PARASITICS"]).is_file():
+                    raise Unusable(f"{corner}: no SPEF {base['VIEW_PARASITICS']}")
+                print(f"view timing: {corner}: {library.name} against flat timing on {Path(parasitics[corner]).name}")
 
             # clock arrival at the reference pins in the routed block
             (folder / "reference_pins.txt").write_text("\n".join(references) + "\n")

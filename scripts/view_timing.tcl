@@ -25,7 +25,9 @@ if {$role eq "view"} {
     }
     read_verilog $views/rbw_filter.v
     link_design rbw_filter
-    read_spef $views/rbw_filter.spef
+    set parasitics $views/rbw_filter.spef
+    if {[info exists ::env(VIEW_PARASITICS)]} { set parasitics $::env(VIEW_PARASITICS) }
+    read_spef $parasitics
 
     # Only a driver whose net has no load may go without parasitics, such as the unused read port of u_ob.
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
