@@ -344,6 +344,87 @@ No chain ends on the first stage of a synchronizer: where the order would end on
 The old tie of ``scan_out`` is removed when the port joins its chain's last flop.
 
 
+Spare cells
+===========
+
+From release 1.1 the block carries spare cells for later changes that touch only the metal layers.
+They stand in clusters on a regular grid over the whole standard-cell area, which covers the engine between the bank columns, the input path in the east leg and the output stream and register port in the southwest.
+Each cluster holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_mux2_1`` and one ``sg13g2_sdfrbpq_1``.
+Their inputs are tied through three ``sg13g2_tielo`` and one ``sg13g2_tiehi`` of the same cluster, with the flop's ``RESET_B`` high and every other input low, and no tie drives more than six pins against the library's fanout limit of 8.
+Their outputs are left open, and every spare cell is dont_touch.
+Cells and tie nets are named after their grid point as ``spare_<column>_<row>_<kind><n>`` (for example ``spare_3_6_nor1`` and its tie net ``spare_3_6_low0``), so ``get_cells spare_*`` finds them.
+
+The pitch follows from how far a fix may reach at the slow corner.
+The weakest spare output is the rising output of ``sg13g2_nor2_1``.
+Its wire is taken at the worst values of Metal2 to Metal4 in the platform's wire RC, 2.54 ohm/um (Metal2) and 0.183 fF/um (Metal3), and ends on one input pin of 2.9 fF.
+The spare's own input is driven by a cell of the same strength over the same length, so its input slew equals its output slew.
+The spare's cell and wire together are allowed 0.5 ns, a little over half of release 1.0's worst setup slack (0.856 ns).
+The NOR2 meets that budget up to 140 um, which is the reach.
+The library's slew limit of 2.51 ns would allow about 940 um, so the delay budget decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - wire
+     - ``sg13g2_nor2_1`` delay
+     - ``sg13g2_nor2_1`` slew
+     - ``sg13g2_nand2_1`` delay
+     - ``sg13g2_nand2_1`` slew
+   * - 100 um
+     - 0.379 ns
+     - 0.326 ns
+     - 0.296 ns
+     - 0.239 ns
+   * - 140 um
+     - 0.497 ns
+     - 0.432 ns
+     - 0.391 ns
+     - 0.315 ns
+   * - 200 um
+     - 0.674 ns
+     - 0.585 ns
+     - 0.529 ns
+     - 0.429 ns
+
+Delays are the worst of both inputs and both edges in the slow Liberty, with the wire's Elmore delay added (under 6 ps at 140 um).
+The inverter, the multiplexer and the flop add about half as much delay per unit of load as the NOR2 (4.4 to 4.5 ns/pF against 9.1 ns/pF), so a wire of the same length costs them less.
+
+``flow/eco_spares.tcl`` takes the cell area from the database as the rows less the macros with their halos, the hard placement blockages and the notch.
+A grid point that falls on a macro, a channel or the notch moves to the nearest row within half a pitch, or is dropped.
+Each cluster is centred on the free stretch nearest its grid point that takes the flop, and is packed within 16 um either side over three rows, a window that grows where the rows are full.
+Free sites are used first, and decap cells are removed only under the spare cells.
+The pitch is the largest, in steps of 1 um from the reach down, at which every point of the cell area lies within the reach of a spare of every kind, measured from the placed cells in Manhattan distance.
+Distances are taken straight across macros and channels, not around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - pitch
+     - 119 um
+   * - clusters
+     - 103
+   * - cells
+     - 1,236 (206 of each gate and inverter, 103 multiplexers, 103 flops, 309 ``sg13g2_tielo``, 103 ``sg13g2_tiehi``)
+   * - cell area
+     - 15,511 um2 (0.9% of the L core)
+   * - farthest point of the cell area from a spare of each kind
+     - 132.3 um
+   * - decap cells removed under spare cells
+     - 249 (230 ``sg13g2_decap_8``, 19 ``sg13g2_decap_4``), 8.5 pF
+
+The figures come from the script on the routed database of release 1.0 with its filler removed.
+
+The project's checks count the spares apart.
+The scan check reports the spare flops, which stand on no chain, and fails if a chain passes through one or if any other scan flop is on no chain.
+The gated-flop share leaves out spare flops as long as their clock pin is tied.
+The four-state reset check reports how many spare cells the netlist holds and does not check them, and it fails on a spare cell with a pin on a net outside its own cluster.
+A fix that takes a spare cell into use must therefore rename it, so that the checks count it with the logic.
+
+
 Layout stages
 =============
 

@@ -66,6 +66,12 @@ $(CHECKED_STAGES:%=check-reset-%): check-reset-%: $(LAYOUT_DIR)/%.odb
 		grep -qF "sg13g2_mux2_1 \\$$sync.u_bypass " $(LAYOUT_DIR)/$*.v \
 			|| { echo "reset $*: the bypass of $$sync is not one sg13g2_mux2_1"; exit 1; }; \
 	done; echo "reset $*: each bypass is one sg13g2_mux2_1"
+	@awk '/^ *sg13g2_[a-z0-9_]+ spare_/ { name = $$2; cluster = name; sub(/_[a-z]+[0-9]+$$/, "_", cluster); spares++ } \
+		name != "" { rest = $$0; while (match(rest, /\([^()]*\)/)) { net = substr(rest, RSTART + 1, RLENGTH - 2); \
+			if (net != "" && index(net, cluster) != 1) { print "reset $*: spare cell " name " is connected to " net; wrong++ } \
+			rest = substr(rest, RSTART + RLENGTH) } } \
+		/\);/ { name = "" } \
+		END { print "reset $*: " spares + 0 " spare cells in the netlist, tied off and not checked"; exit (wrong > 0) }' $(LAYOUT_DIR)/$*.v
 	@$(call simulate_gates,reset_tb,$(LAYOUT_DIR)/$*.v $(GATE_MODELS) scripts/reset_tb.sv,) \
 		> $(CHECKS_DIR)/reset/$*.log 2>&1 || { grep '^reset' $(CHECKS_DIR)/reset/$*.log; exit 1; }
 	@grep '^reset' $(CHECKS_DIR)/reset/$*.log

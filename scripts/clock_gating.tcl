@@ -25,14 +25,33 @@ proc clock_driver {net} {
     return open
 }
 
+# a net driven by a tie cell, which has no inputs
+proc tied {net} {
+    if {$net eq "NULL"} { return 0 }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return 0 }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} { return 0 }
+    }
+    return 1
+}
+
 set flops 0
 set gated 0
 set ungated {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$master findMTerm GCLK] ne "NULL"} continue
+
+    # Spare flops are counted apart, and only while their clock pin is tied.
+    if {[string match spare_* [$inst getName]]} {
+        if {![tied [$clock getNet]]} { error "clock gating: spare flop [$inst getName] is clocked" }
+        incr spares
+        continue
+    }
     incr flops
     set driver [clock_driver [$clock getNet]]
     if {$driver eq "gate"} {
@@ -53,4 +72,5 @@ foreach {register count} [lsort -stride 2 -index 0 $ungated] {
 }
 close $output
 puts [format "clock gating: %d of %d flops behind clock gates, %.1f%% (limit %s%%)" $gated $flops $share $::env(LIMIT)]
+puts "clock gating: $spares spare flops with a tied clock, not counted"
 if {$share < $::env(LIMIT)} { error "clock gating: share of gated flops under the limit" }

@@ -47,6 +47,7 @@ proc clock_port {net} {
 # put on the scan path are passed, and inverters change the polarity at scan_out.
 set output [open $::env(OUTPUT) w]
 set instances [llength [$block getInsts]]
+set chained {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm scan_out\[$chain\]] getNet]
     set flops {}
@@ -62,6 +63,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set master [[$inst getMaster] getName]
         set scan_data [$inst findITerm SCD]
         if {$scan_data ne "NULL"} {
+            if {[string match spare_* [$inst getName]]} { error "scan chain $chain: passes through spare flop [$inst getName]" }
             if {[[$driver getMTerm] getName] eq "Q_N"} { set inverted [expr {!$inverted}] }
             set flops [linsert $flops 0 $inst]
             set net [$scan_data getNet]
@@ -79,5 +81,22 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$clock ni {clk cfg_clk}} { error "scan chain $chain: first flop has no clock from clk or cfg_clk" }
     puts $output "+length$chain=[llength $flops] +clock$chain=$clock +inverted$chain=$inverted"
     puts "scan chain $chain: [llength $flops] flops on $clock[expr {$inverted ? ", inverted" : ""}]"
+    foreach flop $flops { dict set chained $flop $chain }
 }
 close $output
+
+# Spare flops stand on no chain and are counted apart. Every other scan flop must be on one.
+set spares 0
+set unchained {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    } elseif {![dict exists $chained $inst]} {
+        lappend unchained [$inst getName]
+    }
+}
+puts "scan chains: [dict size $chained] flops on the chains, $spares spare flops on none and not shifted"
+if {[llength $unchained] > 0} {
+    error "scan chains: [llength $unchained] flops on no chain, such as [lindex $unchained 0]"
+}
