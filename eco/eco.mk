@@ -75,24 +75,33 @@ $(ECO_LAYOUT_DIR)/1_eco_logic.odb: $(STAMP_DIR)/eco_logic.sum $(ECO_PATCH)
 		|| { tail -20 $(ECO_LAYOUT_DIR)/logs/1_eco_logic.log; exit 1; }
 	@grep '^eco:' $(ECO_LAYOUT_DIR)/logs/1_eco_logic.log | tail -4
 
+# new cells whose pins lie under held wires move to open sites, then the filler comes back
+$(ECO_LAYOUT_DIR)/2_eco_place.odb: $(ECO_LAYOUT_DIR)/1_eco_logic.odb scripts/eco_sites.py flow/eco_fill.tcl
+	@python3 scripts/eco_sites.py $(ECO_LAYOUT_DIR)/1_eco_logic.def --cells $(ECO_LAYOUT_DIR)/eco_cells.txt \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef) \
+		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --tcl $(ECO_LAYOUT_DIR)/eco_moves.tcl
+	@echo "eco filler: $(ECO_LAYOUT_DIR)/logs/2_eco_place.log"
+	@$(ECO_ENV) ECO_MOVES=$(ECO_LAYOUT_DIR)/eco_moves.tcl $(LAYOUT) flow/eco_fill.tcl > $(ECO_LAYOUT_DIR)/logs/2_eco_place.log 2>&1 \
+		|| { tail -20 $(ECO_LAYOUT_DIR)/logs/2_eco_place.log; exit 1; }
+
 # the changed nets are routed with every other wire held as fixed metal, then spliced back
 ROUTE_NETS := $(ECO_LAYOUT_DIR)/eco_nets.txt
 
-$(ECO_LAYOUT_DIR)/3_eco_spliced.def: $(ECO_LAYOUT_DIR)/1_eco_logic.odb scripts/eco_route.py flow/eco_route.tcl flow/eco_lef.tcl
-	@python3 scripts/eco_route.py hold $(ECO_LAYOUT_DIR)/1_eco_logic.def --nets $(ROUTE_NETS) \
-		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --out $(ECO_LAYOUT_DIR)/2_eco_hold.def
-	@echo "eco routing: $(ECO_LAYOUT_DIR)/logs/2_eco_route.log"
-	@$(ECO_ENV) $(LAYOUT) flow/eco_route.tcl > $(ECO_LAYOUT_DIR)/logs/2_eco_route.log 2>&1 \
-		|| { tail -20 $(ECO_LAYOUT_DIR)/logs/2_eco_route.log; exit 1; }
+$(ECO_LAYOUT_DIR)/4_eco_spliced.def: $(ECO_LAYOUT_DIR)/2_eco_place.odb scripts/eco_route.py flow/eco_route.tcl flow/eco_lef.tcl
+	@python3 scripts/eco_route.py hold $(ECO_LAYOUT_DIR)/2_eco_place.def --nets $(ROUTE_NETS) \
+		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --out $(ECO_LAYOUT_DIR)/3_eco_hold.def
+	@echo "eco routing: $(ECO_LAYOUT_DIR)/logs/3_eco_route.log"
+	@$(ECO_ENV) $(LAYOUT) flow/eco_route.tcl > $(ECO_LAYOUT_DIR)/logs/3_eco_route.log 2>&1 \
+		|| { tail -20 $(ECO_LAYOUT_DIR)/logs/3_eco_route.log; exit 1; }
 	@python3 scripts/eco_route.py markers $(ECO_LAYOUT_DIR)/reports/eco_route_drc.rpt --nets $(ROUTE_NETS)
-	@python3 scripts/eco_route.py splice $(ECO_LAYOUT_DIR)/1_eco_logic.def --routed $(ECO_LAYOUT_DIR)/2_eco_routed.def \
+	@python3 scripts/eco_route.py splice $(ECO_LAYOUT_DIR)/2_eco_place.def --routed $(ECO_LAYOUT_DIR)/3_eco_routed.def \
 		--nets $(ROUTE_NETS) --out $@
 
-$(ECO_LAYOUT_DIR)/final.def: $(ECO_LAYOUT_DIR)/3_eco_spliced.def flow/eco_final.tcl
-	@echo "eco database and parasitics: $(ECO_LAYOUT_DIR)/logs/3_eco_final.log"
-	@$(ECO_ENV) $(LAYOUT) flow/eco_final.tcl > $(ECO_LAYOUT_DIR)/logs/3_eco_final.log 2>&1 \
-		|| { tail -20 $(ECO_LAYOUT_DIR)/logs/3_eco_final.log; exit 1; }
-	@grep -E '^(slow|fast) setup' $(ECO_LAYOUT_DIR)/logs/3_eco_final.log
+$(ECO_LAYOUT_DIR)/final.def: $(ECO_LAYOUT_DIR)/4_eco_spliced.def flow/eco_final.tcl
+	@echo "eco database and parasitics: $(ECO_LAYOUT_DIR)/logs/4_eco_final.log"
+	@$(ECO_ENV) $(LAYOUT) flow/eco_final.tcl > $(ECO_LAYOUT_DIR)/logs/4_eco_final.log 2>&1 \
+		|| { tail -20 $(ECO_LAYOUT_DIR)/logs/4_eco_final.log; exit 1; }
+	@grep -E '^(slow|fast) setup' $(ECO_LAYOUT_DIR)/logs/4_eco_final.log
 
 $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $< $@ --top $(TOP) --map $(PLATFORM_DIR)/sg13g2.map \

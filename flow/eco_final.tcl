@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/eco_lef.tcl
-read_def $::env(RESULTS_DIR)/3_eco_spliced.def
+read_def $::env(RESULTS_DIR)/4_eco_spliced.def
 set ::clock_tree_built 1
 read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -195,13 +195,31 @@ foreach request $::clock_requests {
     lassign [$flop getLocation] flop_x flop_y
     lassign [clock_nets $root] leaves branches
     lassign [nearest $leaves $flop_x $flop_y] leaf distance
-    if {$leaf eq "" || $distance > 100000} {
+    if {$leaf ne "" && $distance <= 150000} {
+        # the flop sits with the leaf's other sinks
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $flop_x) + abs($y - $flop_y) <= $distance} {
+                $flop setLocation $x $y
+                break
+            }
+        }
+    } else {
         set branch_nets [lmap branch $branches { lindex $branch 0 }]
         lassign [nearest $branch_nets $flop_x $flop_y] branch distance
         if {$branch eq ""} { error "eco: no branch of $source has room for $name" }
-        set model [lindex [lsearch -inline -index 0 $branches $branch] 1]
+        set masters {}
+        foreach leaf_net $leaves {
+            foreach iterm [$leaf_net getITerms] {
+                if {[$iterm isOutputSignal]} { lappend masters [[[$iterm getInst] getMaster] getName] }
+            }
+        }
+        set counts [lmap candidate [lsort -unique $masters] { list [llength [lsearch -all -exact $masters $candidate]] $candidate }]
+        set master [lindex [lsort -integer -index 0 -decreasing $counts] 0 1]
+        if {![string match sg13g2_buf_* $master]} { error "eco: the leaves of $source have no buffer to copy" }
         set buffer_name eco_clock_leaf_$leaf_index
-        set buffer [odb::dbInst_create $block [$model getMaster] $buffer_name]
+        set buffer [odb::dbInst_create $block [$db findMaster $master] $buffer_name]
         set leaf [odb::dbNet_create $block ${buffer_name}_net]
         [$buffer findITerm A] connect $branch
         [$buffer findITerm X] connect $leaf
@@ -211,11 +229,11 @@ foreach request $::clock_requests {
         lappend ::clock_leaf_buffers $buffer_name
         touch $branch
         incr leaf_index
-        puts [format "eco: leaf buffer %s (%s) on branch %s, %.1f um away" $buffer_name [[$model getMaster] getName] [$branch getName] [expr {$distance / 1000.0}]]
+        puts [format "eco: leaf buffer %s (%s) on branch %s, %.1f um away" $buffer_name $master [$branch getName] [expr {$distance / 1000.0}]]
     }
     [$flop findITerm $pin] connect $leaf
     touch $leaf
-    puts [format "eco: %s clocked from leaf %s, now %d sinks" $name [$leaf getName] [sinks $leaf]]
+    puts [format "eco: %s clocked from leaf %s, now %d sinks, %.1f um away" $name [$leaf getName] [sinks $leaf] [expr {$distance / 1000.0}]]
 }
 
 # scan
@@ -292,8 +310,14 @@ foreach name $::new_flops {
 }
 
 # spare cells for later metal-only changes
+set decap_masters [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_decap_* $master]} { dict set decap_masters [$inst getName] [list $master {*}[$inst getLocation]] }
+}
 set ::eco_spare_cells {}
 set ::eco_removed_decap {}
+set ::new_decap {}
 source flow/eco_spares.tcl
 foreach name $::eco_spare_cells {
     foreach iterm [[find_inst $name] getITerms] {
@@ -302,31 +326,42 @@ foreach name $::eco_spare_cells {
 }
 
 # legalize new and spare cells with every old cell locked
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[lsearch -exact $::new_cells $name] >= 0 || [lsearch -exact $::eco_spare_cells $name] >= 0} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize {movable} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $movable [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
 
-# decap removed under the spare clusters comes back in free sites, then the filler
+set movable [dict create]
+foreach name [concat $::new_cells $::eco_spare_cells] { dict set movable $name 1 }
+legalize $movable
+
+# Decap under the spare clusters comes back as cells of the same size in the nearest free sites.
 set decap_removed 0.0
-foreach master $::eco_removed_decap {
+set decap_index 0
+set movable [dict create]
+foreach name $::eco_removed_decap {
+    lassign [dict get $decap_masters $name] master x y
+    lappend ::removed_cells "$name $master"
     set decap_removed [expr {$decap_removed + [dict get {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179} $master]}]
+    set decap [odb::dbInst_create $block [$db findMaster $master] eco_decap_$decap_index]
+    $decap setLocation $x $y
+    $decap setPlacementStatus PLACED
+    lappend ::new_decap eco_decap_$decap_index
+    dict set movable eco_decap_$decap_index 1
+    incr decap_index
 }
-if {$decap_removed > 0} {
-    analyze_power_grid -net VDD -source_type STRAPS
-    insert_decap -target_cap $decap_removed -cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179} -net VDD
-}
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+if {[dict size $movable] > 0} { legalize $movable }
+
 global_connect
-check_placement
 
 # the changed nets lose their wires and go to the router
 set route_list [open $::env(RESULTS_DIR)/eco_nets.txt w]
@@ -342,8 +377,9 @@ close $route_list
 set record [open $::env(RESULTS_DIR)/eco_cells.txt w]
 foreach name $::new_cells { puts $record "added [[[find_inst $name] getMaster] getName] $name" }
 foreach name $::eco_spare_cells { puts $record "spare [[[find_inst $name] getMaster] getName] $name" }
+foreach name $::new_decap { puts $record "decap [[[find_inst $name] getMaster] getName] $name" }
 foreach entry $::removed_cells { puts $record "removed [lindex $entry 1] [lindex $entry 0]" }
 close $record
-puts "eco: [dict size $::changed_nets] nets to route, decap removed [format %.3f $decap_removed] pF and put back"
+puts "eco: [dict size $::changed_nets] nets to route, [llength $::eco_removed_decap] decap cells of [format %.3f $decap_removed] pF moved aside for the spares"
 
 save_stage 1_eco_logic
