@@ -13,7 +13,7 @@ ECO_CONFIG := signoff/$(TOP)_saturation.toml
 ECO_SOURCES := $(RTL) $(wildcard tb/*.sv tb/models/*.sv model/*.py scripts/* tests/cases/*) $(ECO_PATCHES)
 BASE_DB := $(LAYOUT_DIR)/11_detail_route.odb
 
-.PHONY: eco-sources eco eco-synth eco-route eco-signoff eco-checks eco-function
+.PHONY: eco-sources eco eco-synth eco-equivalence eco-signoff eco-checks
 
 # 1.0's sources with every patch of eco/ applied, in a copy under build/
 eco-sources:
@@ -112,4 +112,51 @@ $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/final.def scripts/stream_gds.py
 
 eco: $(ECO_LAYOUT_DIR)/final.gds
 
+# the routed ECO netlist against the patched RTL
+eco-equivalence: $(ECO_LAYOUT_DIR)/final.def
+	$(EQUIVALENCE) $(ECO_DIR)/equivalence $(ECO_LAYOUT_DIR)/final.v $(ECO_SYNTH_DIR)/stages $(ECO_RTL)
+
 include eco/views.mk
+
+# the project's own checks on the ECO layout and its views
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_CHECK_OVERRIDES := LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_CHECKS_DIR) RTL="$(ECO_RTL)" \
+	PLACED_STAGE=final FINAL_STAGE=final CHECKED_STAGES=final
+ECO_OWN_CHECKS := check-scan check-reset check-gating check-topmetal2
+ECO_VIEW_CHECKS := eco-power check-eco-view-timing check-eco-view-timing-nominal check-eco-abstract check-eco-lef \
+	eco-liberty-delta eco-compare
+
+.PHONY: eco-power eco-compare $(ECO_OWN_CHECKS:%=eco-%)
+
+$(ECO_OWN_CHECKS:%=eco-%): eco-%: $(ECO_LAYOUT_DIR)/final.gds
+	@$(MAKE) --no-print-directory $* $(ECO_CHECK_OVERRIDES)
+
+eco-power: $(ECO_LAYOUT_DIR)/final.def $(ECO_DIR)/src/.patched
+	@SIMULATE='$(SIMULATE_GATES_TEMPLATE)' DUMP='$(DUMP_TEMPLATE)' ANALYSE='$(QUERY_ONE)' python3 scripts/power.py \
+		--layout $(ECO_LAYOUT_DIR) --models $(GATE_MODELS) --bench $(ECO_DIR)/src/tb/rbw_filter_tb.sv \
+		--cases $(ECO_DIR)/src/tests/cases --runs workload idle quarter \
+		--limits idle=$(IDLE_POWER_MAX) quarter=$(QUARTER_POWER_MAX) \
+		--work $(ECO_CHECKS_DIR)/power --summary $(ECO_CHECKS_DIR)/power.txt
+
+# the named hold path, the result stage's setup and the insertion delays against 1.0, at sign-off's parasitics
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/eco
+
+eco-compare: $(ECO_LAYOUT_DIR)/final.def
+	@ANALYSE='$(QUERY)' python3 scripts/compare_release.py --before $(LAYOUT_DIR)/final.odb $(SIGNOFF_DIR) \
+		--after $(ECO_LAYOUT_DIR)/final.odb $(ECO_SIGNOFF_DIR) --work $(ECO_CHECKS_DIR)/compare \
+		--summary $(ECO_CHECKS_DIR)/compare.txt
+
+eco-checks:
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS:%=eco-%) $(ECO_VIEW_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
+	echo "eco checks: all passed"
+
+# the ECO's whole sign-off
+eco-signoff: $(ECO_LAYOUT_DIR)/final.gds eco-views
+	@mkdir -p $(BUILD)/signoff
+	@echo "eco sign-off: $(ECO_SIGNOFF_DIR).log"
+	@signoff run $(ECO_CONFIG) -j 8 --out $(ECO_SIGNOFF_DIR) > $(ECO_SIGNOFF_DIR).log 2>&1; status=$$?; \
+	grep -v "^ *note:" $(ECO_SIGNOFF_DIR).log; exit $$status

@@ -182,58 +182,107 @@ proc nearest {nets x0 y0} {
     return [list $best $best_distance]
 }
 
-set ::clock_leaf_buffers {}
-set leaf_index 0
+# The flops of one gate go together: onto the nearest leaf that has room for all of them within 150 um,
+# else onto a new leaf buffer on the nearest branch that drives leaf buffers. A far branch takes the
+# buffer and the flops to its side, so that no trunk wire grows across the die.
+proc location_of {net x0 y0} {
+    set best_distance 1e18
+    set place {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set gap [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$gap < $best_distance} {
+            set best_distance $gap
+            set place [list $x $y]
+        }
+    }
+    return $place
+}
+
+set groups [dict create]
 foreach request $::clock_requests {
     lassign $request name pin source
-    set flop [find_inst $name]
+    dict lappend groups $source [list $name $pin]
+}
+
+set ::clock_leaf_buffers {}
+set leaf_index 0
+dict for {source members} $groups {
     if {[$block findBTerm $source] ne "NULL"} {
         set root [[$block findBTerm $source] getNet]
     } else {
         set root [[[find_inst $source] findITerm GCLK] getNet]
     }
-    lassign [$flop getLocation] flop_x flop_y
+    set xs {}
+    set ys {}
+    foreach member $members {
+        lassign [[find_inst [lindex $member 0]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set count [llength $members]
+
     lassign [clock_nets $root] leaves branches
-    lassign [nearest $leaves $flop_x $flop_y] leaf distance
-    if {$leaf ne "" && $distance <= 150000} {
-        # the flop sits with the leaf's other sinks
-        foreach iterm [$leaf getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [[$iterm getInst] getLocation] x y
-            if {abs($x - $flop_x) + abs($y - $flop_y) <= $distance} {
-                $flop setLocation $x $y
-                break
+    set roomy [lmap net $leaves { expr {[sinks $net] + $count <= 8 ? $net : [continue]} }]
+    lassign [nearest $roomy $center_x $center_y] leaf distance
+    if {$leaf eq "" || $distance > 150000} {
+        set leaf_names [lmap net $leaves { $net getName }]
+        set parents {}
+        foreach entry $branches {
+            set net [lindex $entry 0]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set output [[$iterm getInst] findITerm X]
+                if {$output ne "NULL" && [lsearch -exact $leaf_names [[$output getNet] getName]] >= 0} {
+                    lappend parents $net
+                    break
+                }
             }
         }
-    } else {
-        set branch_nets [lmap branch $branches { lindex $branch 0 }]
-        lassign [nearest $branch_nets $flop_x $flop_y] branch distance
-        if {$branch eq ""} { error "eco: no branch of $source has room for $name" }
+        lassign [nearest $parents $center_x $center_y] branch distance
+        if {$branch eq ""} {
+            lassign [nearest [lmap entry $branches { lindex $entry 0 }] $center_x $center_y] branch distance
+        }
+        if {$branch eq ""} { error "eco: no branch of $source has room for a leaf" }
+
         set masters {}
-        foreach leaf_net $leaves {
-            foreach iterm [$leaf_net getITerms] {
+        foreach net $leaves {
+            foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { lappend masters [[[$iterm getInst] getMaster] getName] }
             }
         }
         set counts [lmap candidate [lsort -unique $masters] { list [llength [lsearch -all -exact $masters $candidate]] $candidate }]
         set master [lindex [lsort -integer -index 0 -decreasing $counts] 0 1]
         if {![string match sg13g2_buf_* $master]} { error "eco: the leaves of $source have no buffer to copy" }
+
         set buffer_name eco_clock_leaf_$leaf_index
         set buffer [odb::dbInst_create $block [$db findMaster $master] $buffer_name]
         set leaf [odb::dbNet_create $block ${buffer_name}_net]
         [$buffer findITerm A] connect $branch
         [$buffer findITerm X] connect $leaf
-        $buffer setLocation $flop_x $flop_y
+        if {$distance > 150000} {
+            set place [location_of $branch $center_x $center_y]
+            foreach member $members { [find_inst [lindex $member 0]] setLocation {*}$place }
+        } else {
+            set place [list $center_x $center_y]
+        }
+        $buffer setLocation {*}$place
         $buffer setPlacementStatus PLACED
         lappend ::new_cells $buffer_name
         lappend ::clock_leaf_buffers $buffer_name
         touch $branch
         incr leaf_index
-        puts [format "eco: leaf buffer %s (%s) on branch %s, %.1f um away" $buffer_name $master [$branch getName] [expr {$distance / 1000.0}]]
+        puts [format "eco: leaf buffer %s (%s) on branch %s, %.1f um from its flops" $buffer_name $master [$branch getName] [expr {$distance / 1000.0}]]
     }
-    [$flop findITerm $pin] connect $leaf
+    foreach member $members {
+        lassign $member name pin
+        [[find_inst $name] findITerm $pin] connect $leaf
+        puts [format "eco: %s clocked from leaf %s, now %d sinks" $name [$leaf getName] [sinks $leaf]]
+    }
     touch $leaf
-    puts [format "eco: %s clocked from leaf %s, now %d sinks, %.1f um away" $name [$leaf getName] [sinks $leaf] [expr {$distance / 1000.0}]]
 }
 
 # scan

@@ -6,10 +6,48 @@ synth = "build/eco/synth/rbw_filter.v"
 def = "build/eco/layout/final.def"
 gds = "build/eco/layout/final.gds"
 
-# the routed 1.0 database is the start; the patch adds and removes cells, and the router changes only the nets they touch
+# The routed 1.0 database is the start. Ports, pins, outline, the place of every old cell and the clock
+# tree stay. The exceptions: the seven new flops and the leaf buffers that clock them join the tree, the
+# spare flops are new sinks with a tied clock, and the 14 gates of the read multiplexer and the unit
+# gate's enable that the patch replaces are removed. Filler and the decap moved aside for the spares are
+# not counted by the check.
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_reg_file.saturated*", "u_reg_file.input_saturated*", "u_block_writer.write_clipped*",
+    "u_dechirp.sample_clipped*", "u_fft_engine.u_butterfly.result_clipped*", "u_fft_engine.u_butterfly.result_forward*",
+    "eco_clock_leaf_*", "spare_*",
+    "_18729_", "_18734_", "_34116_", "_34118_", "_34123_", "_34129_", "_34130_", "_34131_", "_34132_", "_34133_", "_34136_", "_34137_", "_34138_", "_34139_",
+]
+reason = "new flops and their leaf buffers, spare cells, and the gates that the patch removes"
+
+# The plan of the patch: 77 cells of the patch (seven flops), at most four leaf buffers and 1,236 spare
+# cells added, the patch's 14 gates removed and no old cell moved. The router takes 613 nets: 412 spare
+# tie nets, 80 new nets of the patch and its leaf buffers, and 121 old nets, 105 of them with pins that
+# the patch changes and the rest clock, scan and scan-enable branches. With the 14 nets of the removed
+# gates that makes 627, and the bound leaves 13 for a leaf or chain placed otherwise.
+[[goal]]
+figure = "cells_added"
+max = 1317
+
+[[goal]]
+figure = "cells_removed"
+max = 14
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 640
+
+# the outline of release 1.0
+[[goal]]
+figure = "die_area_um2"
+min = 2459049
+max = 2459050
 
 [[mode]]
 name = "func"
