@@ -151,18 +151,19 @@ $(VIEWS_DIR)/clock_insertion.txt: $(LAYOUT_DIR)/final.def scripts/clock_insertio
 	done
 	@mv $@.new $@
 
-# sign-off of the routed block, then the project's own checks
-# Every check runs, and the target fails at the end if any of them failed.
+# Release 1.0's sign-off of its routed block, then the ECO of release 1.1 on that block with its own
+# sign-off and the project's own checks. Every check runs, and the target fails at the end if any failed.
 SIGNOFF_DIR := $(BUILD)/signoff/full
 
-signoff: $(LAYOUT_DIR)/final.gds views
+signoff: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	echo "sign-off: $(SIGNOFF_DIR).log"; \
+	echo "sign-off of 1.0: $(SIGNOFF_DIR).log"; \
 	signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
 	grep -v "^ *note:" $(SIGNOFF_DIR).log; \
 	$(MAKE) --no-print-directory check-place || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 clean:

@@ -474,3 +474,81 @@ Each stage reads the database of the one before and saves its own database and D
 ``make gds`` copies the last stage to ``final.odb``, ``final.def`` and ``final.spef`` and streams ``final.gds``, ``make picture`` draws ``final.png``, ``make views`` writes the hand-off views, and ``make signoff`` runs the sign-off command on the final layout and then the placement check.
 The flow stops on a constraint that prints a complaint when read, such as a pattern that matches nothing, on a path left untimed, on an illegal placement, on an unconnected supply pin, on global-route overflow and on a router or antenna violation.
 ``scripts/check_place.py`` then holds the placed design to this document: the L outline and its utilization, the empty notch, halos and channels, macro orientation and pin edges, pin edges by interface, scan flops and chains, and the routing and grid layers.
+
+
+ECO of release 1.1
+==================
+
+Release 1.1 takes the clip status bits into the routed database of release 1.0 by a scripted ECO, so that pins, outline, the place of every cell and the clock tree of 1.0 stay.
+``make eco`` applies the patches in ``eco/`` to a copy of the sources under ``build/eco/src``, synthesizes the patched RTL with 1.0's script and constraints, and runs the stages below on ``11_detail_route`` of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - result
+     - script
+     - content
+   * - ``patch.tcl``
+     - ``scripts/eco_patch.py``
+     - the changed registers' and clock-gate enables' fan-in cones, as cells and connections on the nets of the routed 1.0 netlist
+   * - ``1_eco_logic``
+     - ``flow/eco_logic.tcl``
+     - patch, clock and scan of the new flops, spare cells, legal places for new cells with every old cell locked
+   * - ``2_eco_place``
+     - ``scripts/eco_sites.py``, ``flow/eco_fill.tcl``
+     - open sites for new cells whose pins lie under held wires, decap and filler
+   * - ``4_eco_spliced.def``
+     - ``scripts/eco_route.py``, ``flow/eco_route.tcl``
+     - the changed nets routed with every other net held, spliced into the database's DEF
+   * - ``final``
+     - ``flow/eco_final.tcl``
+     - database, netlist, antenna check and extracted parasitics
+
+The patch is found by simulation.
+Both netlists are evaluated on the same random and biased patterns, with register outputs, macro outputs and inputs as free variables under their common names, and every register input, clock-gate enable, macro input and output is compared.
+Three targets differ (``bus_read_data`` bits 3 and 4 and the enable of the register file's unit gate) and seven registers are new.
+Each cone is walked back through the new netlist until it meets a net that the old netlist already carries, and a reuse is accepted only where it is checked on its own input cone, exhaustively up to 25 inputs and on a million patterns above that.
+On this change the patch has 77 cells, seven of them flops, reuses 87 nets of 1.0 and removes 14 gates of the read multiplexer and the gate enable.
+The flag of ``result_clipped[0]`` copies about 30 gates of the saturation compare, because the routed netlist holds no net that equals the RTL's overflow select in every case.
+The routed ECO netlist is proved equal to the patched RTL (``make eco-equivalence``).
+
+New flops become scan flops under their own names.
+The flops of one clock gate share the nearest leaf of that gate's tree with room for them under the fanout limit of 8, or a new leaf buffer of the leaves' size on the nearest branch that drives leaf buffers.
+A branch more than 150 um away takes the buffer and the flops to its side, so that no branch of the tree grows across the die.
+Three leaf buffers were added (``eco_clock_leaf_0`` to ``eco_clock_leaf_2``), and ``u_dechirp.sample_clipped`` joined a leaf of four sinks.
+Each new flop enters the chain ahead of the nearest chain flop of its clock, and takes the scan enable from the nearest branch of its buffer tree with room, so no chain end moves.
+
+New cells first go to the middle of the placed cells they connect to, and are legalized into the sites that the filler leaves with every old cell locked.
+A cell whose Metal1 pins lie under held Metal2 or Via1 shapes, or whose footprint holds a held Metal1 shape, moves to the nearest free site within 40 um whose pins keep a Via1 landing 0.35 um clear.
+Where there is none, it stays and the held nets over its pins are routed again.
+The 249 decap cells that the spare clusters displace come back as cells of the same size in the nearest free sites, so the block keeps its 600 pF.
+
+The router takes only the nets whose pins changed.
+Every other routed net is written as a special net whose wires and vias are its old shapes, so that the router treats them as fixed metal in a scratch layout, and the routed nets are spliced back into the database's DEF.
+The final database is read from that DEF with the pins in 1.0's order, so that the abstract equals 1.0's.
+Any router marker on a routed net stops the flow.
+The held nets' own split shapes give markers of no account in the scratch layout, and are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - cells added: patch, leaf buffers, spare cells
+     - 77, 3, 1,236
+   * - decap cells moved aside for spare cells and placed again
+     - 249 (8.5 pF)
+   * - gates removed by the patch
+     - 14
+   * - new cells moved to open sites, at most
+     - 244, 61 um
+   * - new cells left in place, held nets over their pins routed again
+     - 16, 22
+   * - nets routed, nets held
+     - 635, 27,319
+   * - router markers on routed nets
+     - 0
+
+The figures come from the ECO stage of the release run of 1.1, and sign-off's ``frozen`` check compares the result with the 1.0 database.

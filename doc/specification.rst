@@ -782,6 +782,11 @@ The testbench runs at the default ``COEF_WIDTH``.
      - Full-scale and extreme inputs, kernel words and chirp values, so that every saturation and rounding tie is reached.
    * - ``queue``
      - Sweeps shorter than 80 samples that overfill the queue, with ``QUEUE_FULL`` and the dropped starts.
+   * - ``clips`` (release 1.1)
+     - Blocks in which one source alone clips (dechirp output, F1, a later forward pass, a kernel product, an inverse result), a stored kernel component of exactly -32768 with no set, a block in which only the outputs that overlap-save discards clip, a w1c write in IDLE after a block whose last I9 slot clipped, a w1c write of ``INPUT_SATURATED`` at every alignment from two edges before its set to two edges after, and main resets just before and just after a set.
+
+From release 1.1 every run also reads ``STATUS`` after each block and compares ``SATURATED`` and ``INPUT_SATURATED`` with the model.
+A set inside the engine is seen at the ports only within a window of edges, so the read after a block falls where the model gives both bits a defined value.
 
 Sign-off runs these on the RTL and on the netlists, with coverage and mutants, and checks equivalence, crossings, timing, the electrical rules, the power grid and static IR drop (at most 3% per rail), DRC and LVS.
 The project's own scripts cover the rest:
@@ -816,6 +821,9 @@ The changes made since are listed below.
    * - ``reset_sync``
      - The test-mode bypass is one kit multiplexer cell (``sg13g2_mux2_1``), instantiated in the wrapper and kept unsized by synthesis and layout.
      - Design review row D2.
+
+Release 1.1 leaves the frozen RTL as it is.
+Its clip status bits are a patch to a copy of the RTL, taken into the routed layout of release 1.0 as an ECO (Floorplan, section ECO of release 1.1).
 
 
 Floorplan

@@ -1,7 +1,9 @@
 BUILD ?= build
 LAYOUT_DIR ?= $(BUILD)/layout
+CHECK_LAYOUT_DIR ?= $(LAYOUT_DIR)
 PDK_ROOT ?= /opt/pdk
 RTL ?= $(sort $(wildcard rtl/*.sv))
+CHECK_RTL ?= $(RTL)
 
 CHECKS_DIR := $(BUILD)/checks
 PLACED_STAGE := 8_detail_place
@@ -38,32 +40,32 @@ checks:
 # scan shift through every chain, with lengths and clocks traced in the database
 check-scan: $(SCAN_TARGETS)
 
-$(SCAN_TARGETS): check-scan-%: $(LAYOUT_DIR)/%.odb
+$(SCAN_TARGETS): check-scan-%: $(CHECK_LAYOUT_DIR)/%.odb
 	@mkdir -p $(CHECKS_DIR)/scan
 	@echo "scan shift $*: $(CHECKS_DIR)/scan/$*.log"
 	@DATABASE=$< OUTPUT=$(CHECKS_DIR)/scan/$*.args $(QUERY) scripts/scan_chains.tcl > $(CHECKS_DIR)/scan/$*.chains.log 2>&1 \
 		|| { tail -5 $(CHECKS_DIR)/scan/$*.chains.log; exit 1; }
 	@grep '^scan chain' $(CHECKS_DIR)/scan/$*.chains.log
-	@$(call simulate_gates,scan_shift_tb,$(LAYOUT_DIR)/$*.v $(GATE_MODELS) scripts/scan_shift_tb.sv,$(call argument_file,$(CHECKS_DIR)/scan/$*.args)) \
+	@$(call simulate_gates,scan_shift_tb,$(CHECK_LAYOUT_DIR)/$*.v $(GATE_MODELS) scripts/scan_shift_tb.sv,$(call argument_file,$(CHECKS_DIR)/scan/$*.args)) \
 		> $(CHECKS_DIR)/scan/$*.log 2>&1 || { grep '^scan shift' $(CHECKS_DIR)/scan/$*.log | head -30; exit 1; }
 	@grep '^scan shift: every chain passed' $(CHECKS_DIR)/scan/$*.log || { echo "scan shift $*: no verdict"; exit 1; }
 
 # outputs after both resets, from an unknown start, on the RTL and the netlists
 check-reset: $(RESET_TARGETS)
 
-check-reset-rtl: $(RTL)
+check-reset-rtl: $(CHECK_RTL)
 	@mkdir -p $(CHECKS_DIR)/reset
 	@echo "reset rtl: $(CHECKS_DIR)/reset/rtl.log"
-	@$(call simulate,reset_tb,$(RTL) $(CELL_MODELS) $(SRAM_MODELS) scripts/reset_tb.sv,) \
+	@$(call simulate,reset_tb,$(CHECK_RTL) $(CELL_MODELS) $(SRAM_MODELS) scripts/reset_tb.sv,) \
 		> $(CHECKS_DIR)/reset/rtl.log 2>&1 || { grep '^reset' $(CHECKS_DIR)/reset/rtl.log; exit 1; }
 	@grep '^reset' $(CHECKS_DIR)/reset/rtl.log
 	@grep -q '^reset: control outputs known' $(CHECKS_DIR)/reset/rtl.log || { echo "reset rtl: no verdict"; exit 1; }
 
-$(CHECKED_STAGES:%=check-reset-%): check-reset-%: $(LAYOUT_DIR)/%.odb
+$(CHECKED_STAGES:%=check-reset-%): check-reset-%: $(CHECK_LAYOUT_DIR)/%.odb
 	@mkdir -p $(CHECKS_DIR)/reset
 	@echo "reset $*: $(CHECKS_DIR)/reset/$*.log"
 	@for sync in u_rst_sync_clk u_rst_sync_cfg; do \
-		grep -qF "sg13g2_mux2_1 \\$$sync.u_bypass " $(LAYOUT_DIR)/$*.v \
+		grep -qF "sg13g2_mux2_1 \\$$sync.u_bypass " $(CHECK_LAYOUT_DIR)/$*.v \
 			|| { echo "reset $*: the bypass of $$sync is not one sg13g2_mux2_1"; exit 1; }; \
 	done; echo "reset $*: each bypass is one sg13g2_mux2_1"
 	@awk '/^ *sg13g2_[a-z0-9_]+ spare_/ { name = $$2; cluster = name; sub(/_[a-z]+[0-9]+$$/, "_", cluster); spares++ } \
@@ -71,28 +73,28 @@ $(CHECKED_STAGES:%=check-reset-%): check-reset-%: $(LAYOUT_DIR)/%.odb
 			if (net != "" && index(net, cluster) != 1) { print "reset $*: spare cell " name " is connected to " net; wrong++ } \
 			rest = substr(rest, RSTART + RLENGTH) } } \
 		/\);/ { name = "" } \
-		END { print "reset $*: " spares + 0 " spare cells in the netlist, tied off and not checked"; exit (wrong > 0) }' $(LAYOUT_DIR)/$*.v
-	@$(call simulate_gates,reset_tb,$(LAYOUT_DIR)/$*.v $(GATE_MODELS) scripts/reset_tb.sv,) \
+		END { print "reset $*: " spares + 0 " spare cells in the netlist, tied off and not checked"; exit (wrong > 0) }' $(CHECK_LAYOUT_DIR)/$*.v
+	@$(call simulate_gates,reset_tb,$(CHECK_LAYOUT_DIR)/$*.v $(GATE_MODELS) scripts/reset_tb.sv,) \
 		> $(CHECKS_DIR)/reset/$*.log 2>&1 || { grep '^reset' $(CHECKS_DIR)/reset/$*.log; exit 1; }
 	@grep '^reset' $(CHECKS_DIR)/reset/$*.log
 	@grep -q '^reset: control outputs known' $(CHECKS_DIR)/reset/$*.log || { echo "reset $*: no verdict"; exit 1; }
 
 # share of flops behind clock gates
-check-gating: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+check-gating: $(CHECK_LAYOUT_DIR)/$(FINAL_STAGE).odb
 	@mkdir -p $(CHECKS_DIR)
 	@DATABASE=$< OUTPUT=$(CHECKS_DIR)/gating.txt LIMIT=$(GATED_SHARE_MIN) $(QUERY) scripts/clock_gating.tcl \
 		> $(CHECKS_DIR)/gating.log 2>&1 || { tail -3 $(CHECKS_DIR)/gating.log; exit 1; }
 	@grep '^clock gating' $(CHECKS_DIR)/gating.log
 
 # nothing on the chip's grid layer
-check-topmetal2: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/$(PLACED_STAGE).odb
-	@$(PYTHON_EXE) scripts/check_topmetal2.py --def $(LAYOUT_DIR)/$(PLACED_STAGE).def $(LAYOUT_DIR)/final.def \
-		--gds $(LAYOUT_DIR)/final.gds --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --map $(PLATFORM_DIR)/sg13g2.map
+check-topmetal2: $(CHECK_LAYOUT_DIR)/final.gds $(CHECK_LAYOUT_DIR)/final.def $(CHECK_LAYOUT_DIR)/$(PLACED_STAGE).odb
+	@$(PYTHON_EXE) scripts/check_topmetal2.py --def $(CHECK_LAYOUT_DIR)/$(PLACED_STAGE).def $(CHECK_LAYOUT_DIR)/final.def \
+		--gds $(CHECK_LAYOUT_DIR)/final.gds --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --map $(PLATFORM_DIR)/sg13g2.map
 
 # standard-cell power of the workload, idle and quarter-rate runs at the typical corner
-power: $(LAYOUT_DIR)/final.def
+power: $(CHECK_LAYOUT_DIR)/final.def
 	@SIMULATE='$(SIMULATE_GATES_TEMPLATE)' DUMP='$(DUMP_TEMPLATE)' ANALYSE='$(QUERY_ONE)' python3 scripts/power.py \
-		--layout $(LAYOUT_DIR) \
+		--layout $(CHECK_LAYOUT_DIR) \
 		--models $(GATE_MODELS) --bench tb/rbw_filter_tb.sv --runs workload idle quarter \
 		--limits idle=$(IDLE_POWER_MAX) quarter=$(QUARTER_POWER_MAX) \
 		--work $(CHECKS_DIR)/power --summary $(CHECKS_DIR)/power.txt
@@ -105,6 +107,6 @@ check-view-timing: $(VIEWS_DIR)/rbw_filter_slow.lib $(VIEWS_DIR)/rbw_filter_fast
 		--corners slow fast
 
 # the abstract against the routed layout
-check-abstract: $(VIEWS_DIR)/rbw_filter.lef $(LAYOUT_DIR)/final.def
-	@$(PYTHON_EXE) scripts/check_abstract.py --lef $(VIEWS_DIR)/rbw_filter.lef --def $(LAYOUT_DIR)/final.def \
+check-abstract: $(VIEWS_DIR)/rbw_filter.lef $(CHECK_LAYOUT_DIR)/final.def
+	@$(PYTHON_EXE) scripts/check_abstract.py --lef $(VIEWS_DIR)/rbw_filter.lef --def $(CHECK_LAYOUT_DIR)/final.def \
 		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef

@@ -197,6 +197,19 @@ def hold(arguments):
         raise SystemExit(f'hold: {len(missing)} nets to route are not in the DEF, first {sorted(missing)[:5]}')
 
 
+def reorder_pins(text, order):
+    start = text.index('\nPINS ')
+    end = text.index('\nEND PINS', start)
+    lines = text[start + 1:end + 1].split('\n')
+    pins = {}
+    for chunk in re.split(r'(?m)^(?=\s*- )', '\n'.join(lines[1:])):
+        if chunk.strip():
+            pins[chunk.split()[1]] = chunk
+    if sorted(pins) != sorted(order):
+        raise SystemExit('splice: the pin order file does not name the DEF\'s pins')
+    return text[:start + 1] + lines[0] + '\n' + ''.join(pins[name] for name in order) + text[end + 1:]
+
+
 def splice(arguments):
     patched = open(arguments.patched).read()
     routed = open(arguments.routed).read()
@@ -207,6 +220,8 @@ def splice(arguments):
     unrouted = sorted(name for name in reroute if name not in wiring or 'ROUTED' not in wiring[name])
     before, section, after = split_sections(patched)
     header, statements = net_statements(section)
+    if arguments.pin_order:
+        before = reorder_pins(before, [line.strip() for line in open(arguments.pin_order) if line.strip()])
     out = open(arguments.out, 'w')
     out.write(before)
     out.write(header + '\n')
@@ -253,6 +268,7 @@ def main():
     spliced.add_argument('--routed', required=True)
     spliced.add_argument('--nets', required=True)
     spliced.add_argument('--out', required=True)
+    spliced.add_argument('--pin-order')
     marked = commands.add_parser('markers')
     marked.add_argument('report')
     marked.add_argument('--nets', required=True)

@@ -59,18 +59,22 @@ class Shapes:
     def __init__(self):
         self.buckets = collections.defaultdict(list)
 
-    def add(self, box):
+    def add(self, box, net):
         for bx in range(box[0] // BUCKET, box[2] // BUCKET + 1):
             for by in range(box[1] // BUCKET, box[3] // BUCKET + 1):
-                self.buckets[bx, by].append(box)
+                self.buckets[bx, by].append((box, net))
+
+    def nets(self, box):
+        found = set()
+        for bx in range(box[0] // BUCKET, box[2] // BUCKET + 1):
+            for by in range(box[1] // BUCKET, box[3] // BUCKET + 1):
+                for other, net in self.buckets.get((bx, by), ()):
+                    if other[0] < box[2] and box[0] < other[2] and other[1] < box[3] and box[1] < other[3]:
+                        found.add(net)
+        return found
 
     def hits(self, box):
-        for bx in range(box[0] // BUCKET, box[2] // BUCKET + 1):
-            for by in range(box[1] // BUCKET, box[3] // BUCKET + 1):
-                for other in self.buckets.get((bx, by), ()):
-                    if other[0] < box[2] and box[0] < other[2] and other[1] < box[3] and box[1] < other[3]:
-                        return True
-        return False
+        return bool(self.nets(box))
 
 
 def main():
@@ -120,16 +124,16 @@ def main():
         rectangles, vias = wiring_shapes(statement, widths)
         for layer, *box in rectangles:
             if layer == 'Metal1':
-                metal1.add(tuple(box))
+                metal1.add(tuple(box), name)
             elif layer == 'Metal2':
-                metal2.add(tuple(box))
+                metal2.add(tuple(box), name)
         for layer, via, x, y in vias:
             landing = (x - VIA_HALF, y - VIA_HALF, x + VIA_HALF, y + VIA_HALF)
             if via.startswith('Via1'):
-                metal1.add(landing)
-                metal2.add(landing)
+                metal1.add(landing, name)
+                metal2.add(landing, name)
             elif via.startswith('Via2'):
-                metal2.add(landing)
+                metal2.add(landing, name)
 
     # occupied sites of every row segment, by placed cells and macros
     segments = [(row_y, row_x, count, step, orient, numpy.zeros(count, dtype=numpy.int32))
@@ -167,6 +171,15 @@ def main():
         first = (x - row_x) // step
         last = -(-(x + width - row_x) // step)
         return first >= 0 and last <= count and not used[first:last].any()
+
+    def blockers(name, master, x, y, orient, margin=PIN_MARGIN):
+        width, height, pins = macros[master]
+        found = metal1.nets((x, y + 200, x + width, y + height - 200))
+        for pin_name, pin in pins:
+            if pin_name in connected[name]:
+                box = place_box(pin, x, y, width, height, orient)
+                found |= metal2.nets((box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin))
+        return found
 
     def accessible(name, master, x, y, orient, margin=PIN_MARGIN):
         width, height, pins = macros[master]
@@ -217,22 +230,23 @@ def main():
 
     moves = []
     stuck = []
-    # A wider search, then a Via1 landing at the spacing itself, only for the cells that the first finds no site for.
-    order = sorted(movable.items())
-    for radius, margin in ((arguments.radius, PIN_MARGIN), (arguments.radius * 2.5, PIN_MARGIN), (arguments.radius * 2.5, 250),
-                           (arguments.radius * 6, 250)):
-        order = place(order, int(radius * 1000), margin, moves)
-    stuck = [name for name, _ in order]
+    # A cell with no open site within the radius stays, and the held nets over its pins go to the router.
+    stuck = place(sorted(movable.items()), int(arguments.radius * 1000), PIN_MARGIN, moves)
+    rerouted = set()
+    for name, master in stuck:
+        _, x, y, orient = components[name]
+        rerouted |= blockers(name, master, x, y, orient)
 
     with open(arguments.tcl, 'w') as out:
         for name, x, y, orient, _ in moves:
             out.write(f'eco_move {{{name}}} {x} {y} {orient}\n')
+        for net in sorted(rerouted):
+            out.write(f'eco_reroute {{{net}}}\n')
     longest = max((move[4] for move in moves), default=0) / 1000
-    print(f'sites: {len(movable)} new cells, {len(moves)} moved to open pins (at most {longest:.1f} um), {len(stuck)} without a site')
-    for name in stuck[:20]:
+    print(f'sites: {len(movable)} new cells, {len(moves)} moved to open pins (at most {longest:.1f} um), '
+          f'{len(stuck)} left in place with {len(rerouted)} held nets over their pins sent to the router')
+    for name, master in stuck:
         print(f'sites: no open site within {arguments.radius:g} um for {name}')
-    if stuck:
-        sys.exit(1)
 
 
 if __name__ == '__main__':

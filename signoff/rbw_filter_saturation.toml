@@ -25,8 +25,9 @@ reason = "new flops and their leaf buffers, spare cells, and the gates that the 
 # The plan of the patch: 77 cells of the patch (seven flops), at most four leaf buffers and 1,236 spare
 # cells added, the patch's 14 gates removed and no old cell moved. The router takes 613 nets: 412 spare
 # tie nets, 80 new nets of the patch and its leaf buffers, and 121 old nets, 105 of them with pins that
-# the patch changes and the rest clock, scan and scan-enable branches. With the 14 nets of the removed
-# gates that makes 627, and the bound leaves 13 for a leaf or chain placed otherwise.
+# the patch changes and the rest clock, scan and scan-enable branches. Held nets that cover the pins of a
+# new cell with no open site within 40 um are routed again too (22 here). With the 14 nets of the removed
+# gates that makes 649, and the bound leaves room for 31 more held nets.
 [[goal]]
 figure = "cells_added"
 max = 1317
@@ -41,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 640
+max = 680
 
 # the outline of release 1.0
 [[goal]]

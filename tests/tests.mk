@@ -12,13 +12,17 @@ SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,
 CELL_MODELS := $(sort $(wildcard tb/models/*.sv))
 BENCH_FILES := tb/rbw_filter_tb.sv $(RTL) $(CELL_MODELS) $(SRAM_MODELS)
 
+# A run passes on its last line and the simulator's exit status, which a failed assertion sets.
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_PLUSARGS ?=
+
 bench:
-	@mkdir -p $(BUILD)/bench
+	@mkdir -p $(BENCH_DIR)
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
-	    $(call simulate,rbw_filter_tb,$(BENCH_FILES),+test=$$run +period_ns=8.51) > $(BUILD)/bench/$$run.log 2>&1; \
-	    last=$$(tail -1 $(BUILD)/bench/$$run.log); echo "$$run: $$last"; \
-	    [ "$$last" = "BENCH PASS" ] || failed="$$failed $$run"; \
+	    $(call simulate,rbw_filter_tb,$(BENCH_FILES),+test=$$run +period_ns=8.51 $(BENCH_PLUSARGS)) > $(BENCH_DIR)/$$run.log 2>&1; \
+	    status=$$?; last=$$(tail -1 $(BENCH_DIR)/$$run.log); echo "$$run: $$last, exit $$status"; \
+	    [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed="$$failed $$run"; \
 	done; \
 	[ -z "$$failed" ] || { echo "bench failed:$$failed"; exit 1; }
 
@@ -46,6 +50,7 @@ signoff-early: place
 
 # Every step runs even after a failure, so the log shows them all; the last line counts them.
 CI_STEPS := signoff-function bench model-float model-cases model-rtl place check-place equivalence signoff-early
+CI_STEPS += eco-function eco-bench eco-model-cases eco eco-equivalence eco-early
 
 ci:
 	@passed=0; failed=0; failures=""; \
