@@ -15,3 +15,19 @@ rbw_filter,setup_slack_ns,0.855915
 rbw_filter,synth_cells,20234
 rbw_filter,timed_endpoints,17250
 rbw_filter,wire_length_um,1.36135e+06
+rbw_filter_saturation,bench_block_cycles,5632
+rbw_filter_saturation,bench_traffic_end_ns,420756
+rbw_filter_saturation,bench_traffic_start_ns,196100
+rbw_filter_saturation,cell_area_um2,432435
+rbw_filter_saturation,core_area_um2,2.40555e+06
+rbw_filter_saturation,die_area_um2,2.45905e+06
+rbw_filter_saturation,excepted_endpoints,8352
+rbw_filter_saturation,exceptions,14
+rbw_filter_saturation,hold_slack_ns,0.040856
+rbw_filter_saturation,max_delays_ns,28.51
+rbw_filter_saturation,period_ns,8.51
+rbw_filter_saturation,power_mw,8.78047
+rbw_filter_saturation,setup_slack_ns,0.82014
+rbw_filter_saturation,synth_cells,20200
+rbw_filter_saturation,timed_endpoints,17299
+rbw_filter_saturation,wire_length_um,1.3905e+06
