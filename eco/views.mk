@@ -3,7 +3,7 @@
 ECO_LAYOUT_DIR ?= $(BUILD)/eco/layout
 ECO_VIEWS_DIR ?= $(BUILD)/eco/views
 ECO_VIEW_WORK := $(ECO_VIEWS_DIR)/work
-RELEASED_VIEWS_DIR := $(BUILD)/views
+RELEASED_VIEWS_DIR := $(VIEWS_DIR)
 
 # Sign-off's parasitics come from OpenROAD's extractor. The layout tool's own extraction reads 3.6% more
 # capacitance on the same wires, so the corners are extracted by OpenROAD.
@@ -101,7 +101,7 @@ check-eco-abstract: $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_LAYOUT_DIR)/final.def
 		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
 # The released views are read, never rebuilt, so they are no prerequisite here.
-check-eco-lef: $(ECO_VIEWS_DIR)/$(TOP).lef
+check-eco-lef: $(ECO_VIEWS_DIR)/$(TOP).lef $(RELEASED_VIEWS_DIR)/$(TOP).lef
 	@test -f $(RELEASED_VIEWS_DIR)/$(TOP).lef || { echo "lef: FAIL, no released abstract $(RELEASED_VIEWS_DIR)/$(TOP).lef"; exit 1; }
 	@mkdir -p $(ECO_VIEW_WORK)
 	@diff $(RELEASED_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef > $(ECO_VIEW_WORK)/lef.diff; status=$$?; \
@@ -115,6 +115,6 @@ check-eco-lef: $(ECO_VIEWS_DIR)/$(TOP).lef
 		exit 1; \
 	fi
 
-eco-liberty-delta: $(CORNERS:%=$(ECO_VIEWS_DIR)/$(TOP)_%.lib) scripts/liberty_delta.py
+eco-liberty-delta: $(CORNERS:%=$(ECO_VIEWS_DIR)/$(TOP)_%.lib) $(CORNERS:%=$(RELEASED_VIEWS_DIR)/$(TOP)_%.lib) scripts/liberty_delta.py
 	@$(PYTHON_EXE) scripts/liberty_delta.py --old $(RELEASED_VIEWS_DIR) --new $(ECO_VIEWS_DIR) --corners $(CORNERS) \
 		> $(ECO_VIEW_WORK)/liberty_delta.txt; status=$$?; cat $(ECO_VIEW_WORK)/liberty_delta.txt; exit $$status
