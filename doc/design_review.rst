@@ -156,3 +156,52 @@ These faults were found while the specification, the RTL and the tests were writ
      - One gate in each unit that idles stands ahead of its fine gates, with the OR of their enables and of the change conditions of the flops moved under it as its enable, and the memories are gated in three groups. The change to the clock structure was reviewed before it was accepted: its enables were read against every moved flop, and 27 random co-simulations of up to a million cycles against the design with the unit gates held open matched at every port in every cycle.
      - ``make checks`` (power), runs power-01 and signoff-07
      - passes: 5.6% and 34.3%
+
+
+Change review of release 1.1
+============================
+
+The plan of release 1.1, the clip status bits taken into the routed layout of 1.0 as an ECO with spare cells and views at sign-off's RC corners, was reviewed before design work in the same way.
+Rows E1 to E5 are its findings.
+The status column gives the result of the release run of 1.1, signoff-08, recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or the reason for none
+     - test or run
+     - status
+   * - E1
+     - The last inverse slot of a block clips. A flag flop beside the result flops, on their valid-gated clock and without reset, holds its value, so a w1c write in IDLE is undone at the next edge and the bit survives a main reset. A kernel slot's unused second result and the 128 discarded inverse outputs set it although nothing stored or sent clipped.
+     - serious
+     - The bits count only stored or sent results. Each flag is a flop with a reset, qualified by the registered write enable of the port that takes its result (``bank_write_enable``, the ``u_ob`` write enable, the sample buffer's write), and OR'ed into the sticky bit a stage later.
+     - ``clips`` (w1c in IDLE after a clipped last slot, a stored kernel component of -32768 with no set, only discarded outputs clipping, main resets around a set), every run's STATUS check after each block, sign-off's gate-level runs from random and all-ones starts
+     - passes
+   * - E2
+     - Full-scale input at 45 degrees of the reference clips in the dechirp and in forward passes 2 to 9 in every block, so one bit tied to the kernel gain would set every sweep.
+     - serious
+     - Two bits: ``SATURATED`` for kernel products and inverse results, ``INPUT_SATURATED`` for dechirp outputs and forward results, the input bit set at the sample's write. The plan left the first forward pass out as unable to clip, but a - b = 65535 rounds to 32768 there, so F1 counts towards ``INPUT_SATURATED`` and the Specification derives every source's bound (section Clip status).
+     - ``clips`` (each source alone), ``fullscale`` with the model's bits
+     - passes
+   * - E3
+     - With ``rtl/`` changed, ``make`` can no longer rebuild the released database, ``frozen`` compares with a layout that already holds the change, and 1.0's configuration can no longer run.
+     - serious
+     - 1.0's RTL, testbench, scripts and ``signoff/rbw_filter.toml`` stay as released. RTL, model, testbench and case changes are patches in ``eco/`` applied to a copy under ``build/eco/src``, and the ECO has its own configuration ``signoff/rbw_filter_saturation.toml`` with the same locked limits, a ``[frozen]`` table and its own goals.
+     - ``make signoff`` from a clean checkout: 1.0's sign-off, then the ECO's with ``frozen``
+     - passes
+   * - E4
+     - Copying each changed register's fan-in cone duplicates the butterfly's adders, the unit gate's enable is no register input and is left out, and swept gates fail ``frozen``.
+     - serious
+     - The patch reuses the routed netlist's nets wherever each reuse is checked on its own cone (87 nets), includes the unit gate's enable, and the 14 removed gates are listed under ``frozen``'s exceptions. The flag of ``result_clipped[0]`` copies about 30 gates of the saturation compare, since no routed net equals the RTL's overflow select in every case. No adder is copied.
+     - ``frozen`` against the plan's bounds, ``equiv`` and ``rtl`` on the ECO database, ``make eco-equivalence``
+     - passes: 1,316 cells added, 14 removed, 0 moved
+   * - E5
+     - Rerouting moves neighbouring nets and clock trunks, the hold slack of 27 ps from a butterfly result into ``u_wb0`` can vanish, a new flop on a full leaf breaks the fanout limit, and the insertion delays handed to integration change unseen.
+     - serious
+     - Only nets whose pins changed are routed, every other net held as fixed metal. New flops get a leaf with room or a leaf buffer of their own, listed. The named hold path and the insertion delays are compared with 1.0 at both corners, with a hold loss of at most 10 ps.
+     - ``frozen`` (``nets_rerouted``), ``make eco-checks`` (release comparison)
+     - passes: 648 nets rerouted, hold +0.189 and +0.041 ns against +0.148 and +0.028 ns, ``clk`` insertion 9 ps later at most

@@ -471,7 +471,7 @@ Each stage reads the database of the one before and saves its own database and D
      - ``flow/detail_route.tcl``
      - filler, detailed routes, netlist, extracted parasitics
 
-``make gds`` copies the last stage to ``final.odb``, ``final.def`` and ``final.spef`` and streams ``final.gds``, ``make picture`` draws ``final.png``, ``make views`` writes the hand-off views, and ``make signoff`` runs the sign-off command on the final layout and then the placement check.
+``make gds`` copies the last stage to ``final.odb``, ``final.def`` and ``final.spef`` and streams ``final.gds``, ``make picture`` draws ``final.png`` and ``make views`` writes the hand-off views of release 1.0. ``make signoff`` runs the sign-off command on this layout and the placement check, and then builds and signs off the ECO of release 1.1 (section ECO of release 1.1).
 The flow stops on a constraint that prints a complaint when read, such as a pattern that matches nothing, on a path left untimed, on an illegal placement, on an unconnected supply pin, on global-route overflow and on a router or antenna violation.
 ``scripts/check_place.py`` then holds the placed design to this document: the L outline and its utilization, the empty notch, halos and channels, macro orientation and pin edges, pin edges by interface, scan flops and chains, and the routing and grid layers.
 
@@ -550,5 +550,9 @@ The held nets' own split shapes give markers of no account in the scratch layout
      - 635, 27,319
    * - router markers on routed nets
      - 0
+
+The stage has no timing repair step.
+The routed ECO met setup and hold in both modes at both corners at sign-off with no repair, and the hold slack of every path it touched stayed within the comparison's bound, so no buffer was added to an existing path.
+A repair would add its buffers as new cells and route their nets by the same held-net step.
 
 The figures come from the ECO stage of the release run of 1.1, and sign-off's ``frozen`` check compares the result with the 1.0 database.

@@ -5,7 +5,72 @@ Integration
 Cortez-RBW is handed over as one hard block, ``rbw_filter``, in IHP SG13G2.
 It is an L-shaped block with eight SRAM macros, full scan and two asynchronous clocks, ``clk`` at 117.5 MHz and ``cfg_clk`` at 40 MHz.
 Its ports, registers and stream protocols are described in the Interface, and its outline, pins and grid in the Floorplan.
-The figures below are those of the release run release-02 (commit 32697fa), recorded in runs/.
+The figures below are those of the release run release-02 (commit 32697fa) of release 1.0, recorded in runs/, except in the section Release 1.1.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds the ``STATUS`` bits ``SATURATED`` and ``INPUT_SATURATED`` (Interface, section Registers) and spare cells, as an ECO on the routed layout of 1.0.
+Outline, pins, pin order, the supply straps, the place of every 1.0 cell and the clock tree's cells stay, so the chip's floorplan needs no rework, and the abstract equals 1.0's line for line.
+Its figures come from the release run release-03, recorded in runs/.
+
+The views of 1.1 are written by ``make eco-views`` into ``build/eco/views``, and they are now characterized at sign-off's RC corners: the slow view at maximum RC, the fast view at minimum RC and the typical view at nominal RC.
+The 1.0 views were characterized on the flow's own nominal extraction, which was up to 134 ps optimistic on slow setup and 51 ps on fast hold against sign-off's corners.
+Integration must reload every view but the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - change in 1.1
+   * - ``rbw_filter.lef``
+     - None. It equals 1.0's.
+   * - ``rbw_filter.gds``, ``rbw_filter.v``, ``rbw_filter_power.v``
+     - The ECO's cells and nets and the spare cells.
+   * - ``rbw_filter_max.spef``, ``rbw_filter_min.spef``
+     - New: parasitics at maximum and minimum RC, for the slow and the fast corner, formed as sign-off forms them (the nominal capacitance times 1.12 and 0.88).
+   * - ``rbw_filter.spef``
+     - The nominal extraction, now OpenROAD's with the LEF's via resistance, as sign-off takes it.
+   * - ``rbw_filter_slow.lib``, ``rbw_filter_typical.lib``, ``rbw_filter_fast.lib``
+     - Characterized at the RC of their corner. Against 1.0's views every one of the 346 arcs moved. Against views of the 1.0 layout at the same RC corners, the ECO alone moves port arcs by at most 17 ps (slow, ``scan_out[1]`` clock to output) and the minimum period of ``clk`` by 32 ps.
+   * - ``rbw_filter_func.sdc``, ``rbw_filter_shift.sdc``
+     - Reference pins chosen again at the RC corners. The budgets are unchanged.
+   * - ``clock_insertion.txt``
+     - Taken at the RC of each corner. See the table below.
+
+.. list-table:: Insertion delay of ``clk`` in 1.1, in ns
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - corner
+     - RC
+     - 1.0 layout at this RC
+     - 1.1
+   * - slow
+     - maximum
+     - 1.498 to 1.802
+     - 1.506 to 1.811
+   * - typical
+     - nominal
+     - 0.934 to 1.129
+     - 0.939 to 1.135
+   * - fast
+     - minimum
+     - 0.607 to 0.745
+     - 0.610 to 0.748
+
+The insertion delay of ``cfg_clk`` is 0.736 to 0.777 ns at slow and 0.301 to 0.324 ns at fast, within 1 ps of 1.0's.
+The figures for the 1.0 layout come from the same scripts run on it (run views-02).
+
+The block carries 103 clusters of spare cells on a 119 um grid over the whole standard-cell area, named ``spare_<column>_<row>_<kind><n>`` (Floorplan, section Spare cells).
+Each holds two NAND2, two NOR2, two inverters, a multiplexer and a scan flop, with tied inputs and open outputs, for changes that touch only the metal layers.
+Every point of the cell rows lies within 136 um of a spare of each kind.
+The spare flops stand on no scan chain and their clocks are tied.
+
+The seven new flops are scan flops on the existing chains, whose lengths are now 412 to 418 flops on ``clk`` and 89 on ``cfg_clk``.
+Standard-cell power on the ECO layout at the typical corner is 10.155 mW in the workload run, 0.566 mW idle (5.6%) and 3.488 mW at quarter rate (34.3%), with the SRAMs at 4.393, 0.001 and 0.278 mW beside them (estimates from their typical model).
 
 
 Views
@@ -259,6 +324,5 @@ Not checked
 
 - Density, and the chip's fill around the block.
 - The SRAMs inside their boundary, which DRC and LVS take as black boxes.
-- The SPEF at other RC corners, which the kit's extraction rules do not give.
 - Timing of the block inside a real chip: the views were compared with flat timing of the block alone under its own budgets.
 - Hold of the chip's paths into the block's ports beyond the 0.1 ns of input delay that the budgets assume.

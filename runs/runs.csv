@@ -17,3 +17,7 @@ signoff-06,closing run: make signoff from a clean checkout,7f32f7e,sign-off,0.85
 release-01,release bars on the build of signoff-06,7f32f7e,sign-off --release,0.856,0.000,0.027,0,0,416002,27125
 signoff-07,closing run: make signoff from a clean checkout,32697fa,sign-off,0.856,0.000,0.027,0,0,416002,27125
 release-02,release bars on the build of signoff-07,32697fa,sign-off --release,0.856,0.000,0.027,0,0,416002,27125
+views-02,views at sign-off's RC corners on the 1.0 layout,uncommitted,views,,,,,,,
+eco-01,first ECO layouts on the routed 1.0 database,uncommitted,eco sign-off,0.820,0.000,0.039,0,0,432435,28427
+signoff-08,release run of 1.1: make signoff from a clean checkout,06c1e90,sign-off,0.820,0.000,0.041,0,0,432435,28427
+release-03,release bars of 1.1 on the build of signoff-08,06c1e90,sign-off --release,0.820,0.000,0.041,0,0,432435,28427

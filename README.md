@@ -4,54 +4,76 @@ Cortez-RBW is the chirp-matched resolution-bandwidth filter of a swept-analyzer 
 It takes the decimated IQ stream of the downconverter, removes the sweep's quadratic phase, convolves each 512-sample overlap-save block with a programmable 512-point kernel spectrum in a radix-2 FFT engine, and returns 384 filtered samples a block to the trace detector.
 The block holds about 20,000 standard cells and eight SRAM macros in an L-shaped outline whose notch is left to the downconverter, with full scan and two-level clock gating.
 
-This is release 1.0.
-The release run gives SIGNOFF PASS with nothing open, so the block is signed off.
+This is release 1.1.
+It adds the sticky `STATUS` bits `SATURATED` and `INPUT_SATURATED`, which tell the firmware whether the kernel gain or the input level clipped a block, and 103 clusters of spare cells for later metal-only changes, as a scripted ECO on the routed layout of release 1.0.
+Pins, outline, pin order and the place of every 1.0 cell stay, the abstract equals 1.0's, and the timing views are now characterized at sign-off's RC corners.
+The release run gives SIGNOFF PASS with nothing open for 1.0 and for the ECO, so release 1.1 is signed off.
 
-<img src="doc/layout.png" alt="Routed layout" width="480">
+<img src="doc/layout.png" alt="Routed layout of release 1.1" width="480">
+
+## Releases
+
+| release | commit | runs | rebuilt by |
+|---|---|---|---|
+| 1.0 | 32697fa | signoff-07, release-02 | `make signoff` on a checkout of 32697fa, then `signoff run signoff/rbw_filter.toml --release` |
+| 1.1 | 06c1e90 | signoff-08, release-03 | `make signoff` on a checkout of 06c1e90, then `signoff run signoff/rbw_filter_saturation.toml --release` |
+
+Release 1.0's RTL, testbench, scripts and `signoff/rbw_filter.toml` are unchanged in later commits, so `make gds` there still rebuilds the routed 1.0 database, which `make signoff` signs off before it applies the ECO.
+Every change of 1.1 to RTL, model, testbench and cases is a patch in `eco/`, applied to a copy under `build/eco/src`, and the ECO has its own sign-off configuration `signoff/rbw_filter_saturation.toml` with the same locked limits, a `[frozen]` table against the 1.0 database and its own goals.
 
 ## Targets and results
 
-The figures come from the release run release-02 at commit 32697fa ([runs/release-02.rst](runs/release-02.rst)): `make signoff` on a clean checkout (run signoff-07), then the sign-off's release bars. Later commits change only documents and run records. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV unless a corner is named.
+The figures come from the release run of 1.1 at commit 06c1e90 ([runs/release-03.rst](runs/release-03.rst)): `make signoff` on a clean checkout (run signoff-08), then the ECO configuration's release bars. Later commits change only documents and run records. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and maximum RC, and at the fast corner with minimum RC, unless a corner is named. The 1.0 column repeats release-02.
 
-| target | limit | measured |
-|---|---|---|
-| main clock `clk` | 117.5 MHz (8.51 ns), setup uncertainty 0.26 ns | setup slack +0.856 ns slow, +2.781 ns fast, TNS 0 |
-| scan shift | 25 MHz on both clocks | setup slack +14.715 ns slow, +18.052 ns fast |
-| hold, both modes | met at slow and fast, uncertainty 50 ps | `func` +0.148 ns slow, +0.027 ns fast; `shift` +0.148 ns slow, +0.027 ns fast |
-| port budgets | 3.4 ns in, 4.25 ns to and from the detector, 11 ns on the register port | met (sign-off `sdc`, `slack`) |
-| block latency `block_cycles` | at most 6,000 cycles | 5,632 |
-| die area | at most 2,490,000 um2 | 2,459,049 um2 (1,983.36 x 1,239.84 um box, L outline) |
-| utilization of the L core at the start of placement | 53% | 52.7% of 1,790,784 um2 |
-| cells | planned 40,000, at most 1.5 times that | 20,234 after synthesis, 27,125 placed with tree and repair buffers (without decap and filler) |
-| static IR drop | 3% per rail | 0.039% |
-| top layer | TopMetal1, nothing on TopMetal2 | met (sign-off `routing`, own TopMetal2 check) |
-| idle power | at most 15% of the workload's standard-cell power | 0.563 of 10.108 mW, 5.6% |
-| quarter-rate power | at most 40% | 3.472 of 10.108 mW, 34.3% |
-| SRAM power (workload, idle, quarter) | reported, estimate | 4.393, 0.001, 0.278 mW |
-| flops behind clock gates | at least 90% | 2,964 of 2,978, 99.5% |
-| DRC (main and extra rules), LVS, antennas, router | clean | 0, 0, 0, 0 |
-| scan | full scan | 2,978 scan flops in 8 chains: 412 or 413 flops on `clk` and 89 on `cfg_clk`, each shifted in simulation |
-| decoupling | | 600 pF in 17,915 decap cells |
-| timing views against flat timing | within 10 ps, view at most 5 ps optimistic | largest difference 1.7 ps, none optimistic |
+| target | limit | 1.0 | 1.1 |
+|---|---|---|---|
+| main clock `clk` | 117.5 MHz (8.51 ns), setup uncertainty 0.26 ns | setup +0.856 ns slow, +2.781 ns fast | setup +0.820 ns slow, +2.780 ns fast, TNS 0 |
+| scan shift | 25 MHz on both clocks | setup +14.715 ns slow, +18.052 ns fast | setup +14.425 ns slow, +17.951 ns fast |
+| hold, both modes | met at slow and fast, uncertainty 50 ps | +0.148 ns slow, +0.027 ns fast | `func` +0.189 ns slow, +0.041 ns fast; `shift` +0.189 ns slow, +0.041 ns fast |
+| port budgets | 3.4 ns in, 4.25 ns to and from the detector, 11 ns on the register port | met | met (sign-off `sdc`, `slack`) |
+| block latency `block_cycles` | at most 6,000 cycles | 5,632 | 5,632 |
+| die area | at most 2,490,000 um2, 1.1 unchanged | 2,459,049 um2 | 2,459,049 um2 (goal met) |
+| cells | planned 40,000, at most 1.5 times that | 20,234 after synthesis | 20,200 after synthesis of the patched RTL, 28,427 placed without decap and filler |
+| static IR drop | 3% per rail | 0.039% | 0.039% |
+| top layer | TopMetal1, nothing on TopMetal2 | met | met (sign-off `routing`, own TopMetal2 check) |
+| idle power | at most 15% of the workload's standard-cell power | 0.563 of 10.108 mW, 5.6% | 0.566 of 10.155 mW, 5.6% |
+| quarter-rate power | at most 40% | 3.472 of 10.108 mW, 34.3% | 3.488 of 10.155 mW, 34.3% |
+| SRAM power (workload, idle, quarter) | reported, estimate | 4.393, 0.001, 0.278 mW | 4.393, 0.001, 0.278 mW |
+| flops behind clock gates | at least 90% | 2,964 of 2,978, 99.5% | 2,971 of 2,985, 99.5%, 103 spare flops apart |
+| DRC (main and extra rules), LVS, antennas, router | clean | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| scan | full scan | 8 chains, 2,978 flops | 8 chains, 2,985 flops (412 to 418 on `clk`, 89 on `cfg_clk`), each shifted in simulation |
+| ECO against 1.0 (`frozen`) | ports, pins, pin order, outline, placement, clock tree kept; goals from the patch's plan | | 1,316 cells added (77 patch, 3 leaf buffers, 1,236 spare), 14 removed, 0 moved, 648 nets rerouted |
+| hold into `u_wb0` write data | lose at most 10 ps against 1.0 | +0.148 ns slow, +0.028 ns fast | +0.189 ns slow, +0.041 ns fast |
+| insertion delay of `clk` | compared with 1.0 | 1.498 to 1.802 ns slow, 0.607 to 0.745 ns fast | 1.507 to 1.811 ns slow, 0.611 to 0.748 ns fast |
+| setup into the butterfly's result stage | reported | +1.283 ns slow | +1.154 ns slow into the results, +0.819 ns into the new clip flags |
+| spare cells | every point of the rows within a fix's reach (140 um) of a spare of each kind | | 103 clusters on a 119 um grid, 15,511 um2, farthest point 136.1 um |
+| timing views against flat timing | within 10 ps, view at most 5 ps optimistic | 1.7 ps, nominal RC | 2.3 ps, none optimistic, each view at its corner's RC |
+| abstract | equal to 1.0's | | equal |
 
-Power is standard-cell power with the clock trees, on the routed database at the typical corner, with the activity of the testbench runs on the routed netlist over their traffic windows (`make checks`). The SRAM figures rest on the memories' typical model and are estimates. Sign-off's own `power_mw`, 8.74 mW, is also at the typical corner, but it averages the whole workload run, reset and configuration included, where the project's figure takes only the traffic window (225 of 533 us), and it counts the SRAMs (1.34 mW over the whole run) together with the cells.
+The 1.0 timing and comparison figures at maximum and minimum RC come from sign-off's own parasitics of release-02, read by the project's comparison script. Power is standard-cell power with the clock trees, on the routed database at the typical corner, with the activity of the testbench runs on the routed netlist over their traffic windows. The SRAM figures rest on the memories' typical model and are estimates. Sign-off's own `power_mw`, 8.78 mW for 1.1, is also at the typical corner, but it averages the whole workload run, reset and configuration included, and counts the SRAMs together with the cells.
 
 ## Status
 
-Closed: the full-size RTL at `COEF_WIDTH` 18, its bit-exact model and the self-checking testbench (11 runs; bench, coverage and mutants pass in sign-off), the constraints of both modes, the flow from synthesis to a routed GDS with decap, the hand-off views with their own checks, and the whole sign-off of that layout. The project's own checks pass: placement and floorplan, equivalence of the placed netlist with the RTL with no free x, scan shift through every chain, the four-state reset simulation with the bypass multiplexers, the gated-flop share, TopMetal2, the three power figures, the timing views against flat timing, and the abstract against the layout. Every row of [doc/design_review.rst](doc/design_review.rst) is closed.
+Closed in 1.0: the full-size RTL at `COEF_WIDTH` 18, its bit-exact model and the self-checking testbench, the constraints of both modes, the flow from synthesis to a routed GDS with decap, the hand-off views with their own checks, and the whole sign-off of that layout.
+
+Closed in 1.1: the clip status bits in the specification, the interface, the patched RTL, model, cases and testbench (12 runs, a new `clips` run among them, with a `STATUS` check after every block; bench, gate-level runs, coverage and mutants pass in sign-off), the ECO stage on the routed 1.0 database with its own sign-off (`frozen` included, SIGNOFF PASS), the spare cells, and the views at sign-off's RC corners. The project's own checks pass on the ECO layout: scan shift through every chain, the four-state reset simulation, the gated-flop share, TopMetal2, the three power figures, the timing views against flat timing at each corner's RC and their rejection of a view characterized at nominal RC, the abstract against the layout, the LEF equal to 1.0's, the spare reach, the release comparison of hold and insertion delays, and equivalence of the routed ECO netlist with the patched RTL. Every row of [doc/design_review.rst](doc/design_review.rst) is closed, E1 to E5 of the change review among them.
 
 Open or not checked:
 
 - Density was not checked and the block has no metal fill, which is left to the chip ([doc/integration.rst](doc/integration.rst)). The SRAM macros are checked only at their boundary.
-- The views carry one nominal SPEF. The kit's separate minimum, nominal and maximum extraction rules gave more than twice the nominal capacitance on this layout and were not used (run views-01).
-- Two of the 30 drawn mutants survive, within the bar of four: `u_fft_engine.u_sequencer.block_tag` never reset, which is loaded at every take before its only use, and `u_dechirp.partial_valid` never reset, which the unit gate, open during reset, clears at the first `clk` edge of any reset. The second shows only with `test_mode` high and a reset pulse while `clk` is stopped, which the specification's minimum reset length in `clk` periods rules out.
-- The `arm` case file steps the sweep start in uneven offsets around the ARM write (its generator's timing differs from the RTL's by one edge at 6 of 24 phases); the bench's own stepped trials cover every offset from -3 to +3.
+- The change request took the first forward pass as unable to clip. It can, at a - b = 65535, which rounds to 32768 and is clipped, so F1 counts towards `INPUT_SATURATED` (Specification, section Clip status).
+- A block is lost to an overrun at its first sample, so its samples are never written and never set `INPUT_SATURATED`; "a block later lost to an overrun" does not occur in this design and is not tested.
+- A w1c write meeting a `SATURATED` set on one edge is not tested at an exact edge, because an engine result's write edge is seen at the ports only within a window. The meeting rule is tested on `INPUT_SATURATED` at every alignment from -2 to +2 edges, and a hand mutant in which the clear wins over a `SATURATED` set survives the bench.
+- The plan connected the clip flags to the routed netlist's saturation selects. No routed net equals the RTL's overflow select in every case, so the flag of `result_clipped[0]` copies about 30 gates of the compare. The new flags sit on the new worst setup path, +0.819 ns at slow into `result_clipped[1]`.
+- The ECO's patch rests on simulation for 6 of its 17 targets until equivalence proves the routed netlist, which `make eco-equivalence` and sign-off's `equiv` and `rtl` do.
+- 244 new cells were moved up to 61 um to sites whose pins the held wires leave open, and 22 held nets over the pins of 16 cells were routed again ([runs/eco-01.rst](runs/eco-01.rst)).
+- Two of the 30 drawn mutants survive, within the bar of four, as in 1.0: `u_fft_engine.u_sequencer.block_tag` never reset, loaded at every take before its only use, and `u_dechirp.partial_valid` never reset, cleared at the first `clk` edge of any reset through the open unit gate.
+- The `arm` case file steps the sweep start in uneven offsets around the ARM write; the bench's own stepped trials cover every offset from -3 to +3.
 - One coverage gap remains: a kernel access abandoned after a configuration reset (`reg_file.sv`, two lines).
-- A formal proof of the two-level clock gating against the RTL before it was inconclusive; the placed netlist is proved equal to the current RTL.
-- The timing-view check does not compare minimum period, pulse width, pin capacitances or the views' removal arcs (the resets are false paths for hold), and the typical view and the `shift` mode have no comparison. The abstract check reads the DEF, not the GDS, and compares no antenna data.
-- Sign-off's RTL check proves 10,018 of its 10,411 compare points; the other 393, in the dechirp's partial products, rest on 20,000 random cycles.
-- The release bars leave out the kit's extra DRC rules at this size; they passed in the closing `make signoff` of the same commit.
-- Hold at the fast corner has 27 ps of slack, on a path from a butterfly result flop into `u_wb0`'s write data.
+- The timing-view check does not compare minimum period, pulse width, pin capacitances or the views' removal arcs, and the typical view and the `shift` mode have no comparison. The abstract check reads the DEF, not the GDS, and compares no antenna data. The Liberty comparison reads each table's largest move only.
+- Sign-off's RTL check proves 10,039 of its 10,432 compare points on the ECO; the other 393, in the dechirp's partial products, rest on 20,000 random cycles.
+- The release bars leave out the kit's extra DRC rules at this size; they passed in the closing `make signoff` of the same commit, for 1.0 and for the ECO.
+- The spare flops are dont_touch, which stops the tree builder if the clock tree is ever built again.
 
 ## Building and testing
 
@@ -60,16 +82,18 @@ The project needs the installed `signoff` command (the sign-off), the synthesis,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, the model checks, the flow through placement with its floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout |
-| `make bench` | every bench run in the project's simulator (sign-off runs them in Verilator) |
-| `make place` | synthesis, floorplan, scan swap, macros, pins, power grid, global placement, scan stitching and legalization |
-| `make gds` | clock tree, routing with decap and filler, and the merged GDS |
-| `make views` | hand-off views: GDS, LEF abstract, netlists, SPEF, constraints of both modes, Liberty for each corner and the clock insertion delays |
-| `make signoff` | everything from a clean checkout to GDS and views, then the whole sign-off and the project's own checks |
-| `make checks` | the project's own checks alone: scan shift, four-state reset, gated-flop share, TopMetal2, power, timing views and abstract |
-| `make model-rtl` | the reference model against the RTL at `COEF_WIDTH` 14, 16 and 18 |
+| `make ci` | the test command: for 1.0, bench, coverage and mutants through sign-off, the model checks, the flow through placement with its floorplan and scan check, equivalence of the placed netlist and the early sign-off; for 1.1, the patched bench, coverage and mutants through sign-off and in the simulator, the patched cases, the ECO, its equivalence and its early sign-off |
+| `make bench` | every 1.0 bench run in the project's simulator (sign-off runs them in Verilator) |
+| `make place`, `make gds`, `make views` | 1.0: synthesis to legal placement, clock tree to the merged GDS, and 1.0's hand-off views |
+| `make eco-sources` | 1.0's sources with `eco/*.patch` applied, in `build/eco/src` |
+| `make eco` | the 1.1 ECO on the routed 1.0 database: patched synthesis, patch, placement of new and spare cells, held-net routing and the merged GDS |
+| `make eco-views` | 1.1's hand-off views at sign-off's RC corners: GDS, LEF, netlists, SPEF at nominal, maximum and minimum RC, constraints of both modes, Liberty for each corner and the clock insertion delays |
+| `make signoff` | everything from a clean checkout: 1.0 to its GDS and its whole sign-off, then the ECO, its views, its whole sign-off and the project's own checks on it |
+| `make eco-checks` | the project's own checks on the ECO alone: scan shift, four-state reset, gated-flop share, TopMetal2, power, view timing, abstract, LEF, Liberty moves, release comparison, equivalence and spare reach |
+| `make eco-bench` | every run of the patched bench in the project's simulator |
+| `make model-rtl` | the reference model against the RTL at `COEF_WIDTH` 14, 16 and 18 (1.0) |
 
-The release bars are checked by `signoff run signoff/rbw_filter.toml --release` after `make signoff`.
+The release bars of 1.1 are checked by `signoff run signoff/rbw_filter_saturation.toml --release` after `make signoff`.
 The constraints set no slew limit on clock paths, so no clock-slew script of the project's own is needed; sign-off holds the clock pins to 150 ps at the typical corner (62 ps measured).
 
 ## Repository
@@ -81,9 +105,10 @@ The constraints set no slew limit on clock paths, so no clock-slew script of the
 | `model/` | bit-exact reference model, vector generator, floating-point and RTL comparisons |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | layout stages from floorplan to detailed routing and the hand-off views |
-| `scripts/` | the project's own checks, GDS stream, abstract, clock insertion, decap deck and picture |
+| `flow/` | layout stages from floorplan to detailed routing, the ECO stages, spare cells and the hand-off views |
+| `scripts/` | the project's own checks, the ECO's patch, site and routing steps, GDS stream, abstract, clock insertion, decap deck and picture |
 | `tools/` | everything that names the team's tools, with their versions |
-| `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | the patches of release 1.1 to RTL, model, testbench and cases, the ECO's design description and its make rules |
+| `signoff/` | sign-off configurations of 1.0 and of the 1.1 ECO, and the locked limits |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | run table, sign-off figures and run records |
