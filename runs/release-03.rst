@@ -7,7 +7,7 @@ into the routed database of release 1.0 by the ECO stage (runs eco-01 and views-
 From a clean clone of 06c1e90 with an empty build folder, ``make signoff`` (run signoff-08, 47 minutes) rebuilt
 1.0 to its GDS, signed it off, applied the ECO, built the views, signed off the ECO and ran the own
 checks on it. ``signoff run signoff/rbw_filter_saturation.toml --release`` on that build is run
-release-03::
+release-03 (10.5 minutes)::
 
     SIGNOFF PASS rbw_filter: 30 passed; not applicable: frozen, rebuilt, levels, faults
     check: floorplan, keep-outs, pins, macros, scan and layers as planned

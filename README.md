@@ -61,7 +61,7 @@ Closed in 1.1: the clip status bits in the specification, the interface, the pat
 Open or not checked:
 
 - Density was not checked and the block has no metal fill, which is left to the chip ([doc/integration.rst](doc/integration.rst)). The SRAM macros are checked only at their boundary.
-- The change request took the first forward pass as unable to clip. It can, at a - b = 65535, which rounds to 32768 and is clipped, so F1 counts towards `INPUT_SATURATED` (Specification, section Clip status).
+- The plan of release 1.1 took the first forward pass as unable to clip. It can, at a - b = 65535, which rounds to 32768 and is clipped, so F1 counts towards `INPUT_SATURATED` (Specification, section Clip status).
 - A block is lost to an overrun at its first sample, so its samples are never written and never set `INPUT_SATURATED`; "a block later lost to an overrun" does not occur in this design and is not tested.
 - A w1c write meeting a `SATURATED` set on one edge is not tested at an exact edge, because an engine result's write edge is seen at the ports only within a window. The meeting rule is tested on `INPUT_SATURATED` at every alignment from -2 to +2 edges, and a hand mutant in which the clear wins over a `SATURATED` set survives the bench.
 - The plan connected the clip flags to the routed netlist's saturation selects. No routed net equals the RTL's overflow select in every case, so the flag of `result_clipped[0]` copies about 30 gates of the compare. The new flags sit on the new worst setup path, +0.819 ns at slow into `result_clipped[1]`.
