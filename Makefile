@@ -175,3 +175,4 @@ include tools/sim.mk
 include scripts/checks.mk
 include tests/tests.mk
 include eco/eco.mk
+include eco_version/version.mk
