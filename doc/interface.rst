@@ -289,6 +289,11 @@ Addresses that the table does not list read as 0 and ignore writes.
      - rw
      - 0x00000400
      - bits 15:0, idle timeout in ``clk`` cycles, 0 for off
+   * - 0x003
+     - ``VERSION``
+     - r
+     - 0x00000102
+     - Release 1.2. Release of the block, bits 15:8 major release (1), bits 7:0 minor release (2), other bits 0.
    * - 0x004
      - ``PHASE``
      - rw
@@ -326,6 +331,9 @@ Addresses that the table does not list read as 0 and ignore writes.
      - kernel word H[k] at 0x200 + k, IQ word, held in ``u_kb``
 
 The reset value of ``STATUS`` shows ``IDLE``, which holds after every main reset.
+``VERSION`` is a constant, the same after either reset and in every state of the block.
+A write to it is acknowledged like any register write and changes nothing.
+Releases 1.0 and 1.1 have no ``VERSION`` and read 0 at 0x003, as at every unlisted address, so firmware tells release 1.2 or later by a nonzero value there.
 A register is read and written at the ``clk`` edge at which ``reg_file`` carries out the transfer.
 A read returns the value before that edge, and a write takes effect at it.
 
@@ -446,6 +454,8 @@ The table gives the outcome wherever two requests can meet on one address, one m
      - ``INPUT_SATURATED`` is set at the sample's write and stays set whether or not the block reaches the output. A main reset clears it with the block.
    * - ``SATURATED`` and ``INPUT_SATURATED`` set on one edge, or one w1c write with both bits set (release 1.1)
      - Each bit follows its own sources and its own bit of the write data.
+   * - a ``VERSION`` read or write and any other request (release 1.2)
+     - None. Only one transfer can be outstanding, so a ``VERSION`` access never meets another register or kernel transfer. A read is answered within the limits of the section Register port, also during a K pass, and does not wait for ``u_kb``. Neither a read nor a write touches ``u_kb``, ``STATUS`` or the streams.
    * - a sweep start and a full queue, with an entry taken out on the same edge
      - The start is dropped and ``QUEUE_FULL`` is set.
    * - a sweep start and a lost block

@@ -39,7 +39,7 @@ A sample passes through the units in the order of the table.
    * - ``reg_bridge``
      - The ``cfg_clk`` side of the register port and its handshake synchronizers.
    * - ``reg_file``
-     - The ``clk`` side of the register port. Control, status and coefficient registers, kernel access.
+     - The ``clk`` side of the register port. Control, status and coefficient registers, the constant ``VERSION`` (release 1.2), kernel access.
 
 The SRAMs, clock gates and synchronizers stand behind the wrappers ``sram_sp_512x32``, ``sram_sp_256x32``, ``sram_2p_512x32``, ``clock_gate``, ``sync_bit`` and ``reset_sync``.
 
@@ -767,7 +767,7 @@ The testbench runs at the default ``COEF_WIDTH``.
    * - ``quarter``
      - 1.875 MS/s. Output latency within 6,000 cycles. Activity for power.
    * - ``regs``
-     - Reset value, access type and width of every register, unused addresses, the handshake and its latency limits.
+     - Reset value, access type and width of every register, unused addresses, the handshake and its latency limits. From release 1.2 also ``VERSION`` after power-up and as the first read after a configuration reset, a main reset and both together, writes of five values to it with a read of every register after them, every free address of the register block, every address one bit away from 0x003, and ``VERSION`` back to back with register and kernel transfers.
    * - ``resets``
      - Each reset alone and both together, at the minimum length, from a random start state, in mid-traffic and in each cycle of a register transfer. Beats at the first four edges after each reset, and a register access in the first cycle after each reset ends. Main resets with a beat in each stage of the dechirp pipeline, and one during a detector stall in the middle of a block, after which no output is offered until a new beat arrives.
    * - ``sweeps``
@@ -775,7 +775,7 @@ The testbench runs at the default ``COEF_WIDTH``.
    * - ``arm``
      - ``ARM`` writes at every cycle offset around a sweep start. No sweep uses a mixed set and no armed set is lost.
    * - ``kernel``
-     - Kernel writes during traffic and just after ``ENABLE`` is cleared (dropped, status set, output unchanged), kernel writes and reads while IDLE, and reads during K passes.
+     - Kernel writes during traffic and just after ``ENABLE`` is cleared (dropped, status set, output unchanged), kernel writes and reads while IDLE, and reads during K passes. From release 1.2 also ``VERSION`` reads and writes next to kernel accesses while IDLE and while a block fills, with ``KERNEL_DROPPED`` clear and then set around them, and a ``VERSION`` read inside a K pass, answered without a wait, followed by a kernel read that waits for the pass and another ``VERSION`` read.
    * - ``stall``
      - Sweeps of 80 samples with a single 9,000-cycle stall at several start times, absorbed with every start delivered and no ``QUEUE_FULL``. A 10,000-cycle stall that skips overlap writes, and a 14,000-cycle stall that loses a block, each with the loss mark, ``OVERRUN`` and the zero overlap that follows.
    * - ``fullscale``
@@ -787,6 +787,7 @@ The testbench runs at the default ``COEF_WIDTH``.
 
 From release 1.1 every run also reads ``STATUS`` after each block and compares ``SATURATED`` and ``INPUT_SATURATED`` with the model.
 A set inside the engine is seen at the ports only within a window of edges, so the read after a block falls where the model gives both bits a defined value.
+Release 1.2 adds no run of its own, because sign-off takes at most twelve runs, and its checks of ``VERSION`` are part of ``regs`` and ``kernel``.
 
 Sign-off runs these on the RTL and on the netlists, with coverage and mutants, and checks equivalence, crossings, timing, the electrical rules, the power grid and static IR drop (at most 3% per rail), DRC and LVS.
 The project's own scripts cover the rest:
@@ -824,6 +825,7 @@ The changes made since are listed below.
 
 Release 1.1 leaves the frozen RTL as it is.
 Its clip status bits are a patch to a copy of the RTL, taken into the routed layout of release 1.0 as an ECO (Floorplan, section ECO of release 1.1).
+Release 1.2 adds ``VERSION`` in the same way, as a patch applied after those of release 1.1 and taken into the routed layout of release 1.1 from its spare cells.
 
 
 Floorplan
