@@ -149,3 +149,66 @@ $(VERSION_NETLIST): $(STAMP_DIR)/version_synth.sum $(VERSION_DIR)/src/.patched
 # the routed 1.2 netlist against the patched RTL
 version-equivalence: $(VERSION_LAYOUT_DIR)/final.def $(VERSION_NETLIST)
 	$(EQUIVALENCE) $(VERSION_DIR)/equivalence $(VERSION_LAYOUT_DIR)/final.v $(VERSION_SYNTH_DIR)/stages $(VERSION_RTL)
+
+include eco_version/views.mk
+
+# the project's own checks on the 1.2 layout, with the used spares taken as logic
+VERSION_CHECKS_DIR := $(VERSION_DIR)/checks
+VERSION_USED := $(VERSION_LAYOUT_DIR)/used_spares.txt
+VERSION_CHECK_OVERRIDES := CHECK_LAYOUT_DIR=$(VERSION_LAYOUT_DIR) CHECKS_DIR=$(VERSION_CHECKS_DIR) CHECK_RTL="$(VERSION_RTL)" \
+	PLACED_STAGE=final FINAL_STAGE=final CHECKED_STAGES=final USED_SPARES=$(VERSION_USED)
+VERSION_OWN_CHECKS := check-scan check-reset check-gating check-topmetal2
+VERSION_VIEW_CHECKS := version-power check-version-view-timing check-version-view-timing-nominal check-version-abstract \
+	check-version-lef version-liberty-delta version-compare version-equivalence version-spare-reach version-reset-unlisted
+
+.PHONY: version-power version-compare version-spare-reach version-reset-unlisted version-checks version-signoff \
+	$(VERSION_OWN_CHECKS:%=version-%)
+
+$(VERSION_USED): $(VERSION_LAYOUT_DIR)/final.def
+
+$(VERSION_OWN_CHECKS:%=version-%): version-%: $(VERSION_LAYOUT_DIR)/final.gds $(VERSION_USED)
+	@$(MAKE) --no-print-directory $* $(VERSION_CHECK_OVERRIDES)
+
+# The reset check must reject the 1.2 netlist when the used spares are not listed, because their
+# inputs then reach nets outside their clusters.
+version-reset-unlisted: $(VERSION_LAYOUT_DIR)/final.gds
+	@if $(MAKE) --no-print-directory check-reset-final $(VERSION_CHECK_OVERRIDES) USED_SPARES= \
+		CHECKS_DIR=$(VERSION_CHECKS_DIR)/unlisted > $(VERSION_CHECKS_DIR)/reset_unlisted.log 2>&1; then \
+		echo "reset without the used spares: the check passed, so it cannot tell used spares"; exit 1; \
+	fi; grep 'is connected to' $(VERSION_CHECKS_DIR)/reset_unlisted.log | head -3; \
+	echo "reset without the used spares: rejected, see $(VERSION_CHECKS_DIR)/reset_unlisted.log"
+
+version-power: $(VERSION_LAYOUT_DIR)/final.def $(VERSION_DIR)/src/.patched
+	@SIMULATE='$(SIMULATE_GATES_TEMPLATE)' DUMP='$(DUMP_TEMPLATE)' ANALYSE='$(QUERY_ONE)' python3 scripts/power.py \
+		--layout $(VERSION_LAYOUT_DIR) --models $(GATE_MODELS) --bench $(VERSION_DIR)/src/tb/rbw_filter_tb.sv \
+		--cases $(VERSION_DIR)/src/tests/cases --runs workload idle quarter \
+		--limits idle=$(IDLE_POWER_MAX) quarter=$(QUARTER_POWER_MAX) \
+		--work $(VERSION_CHECKS_DIR)/power --summary $(VERSION_CHECKS_DIR)/power.txt
+
+# the unused spares only
+version-spare-reach: $(VERSION_LAYOUT_DIR)/final.def $(VERSION_USED)
+	@python3 scripts/spare_reach.py $< --reach-um $(SPARE_REACH_UM) --used $(VERSION_USED)
+
+# slack of both modes, the named paths and every clock sink's arrival against 1.1, at sign-off's parasitics
+VERSION_SIGNOFF_DIR := $(BUILD)/signoff/version
+
+version-compare: $(VERSION_LAYOUT_DIR)/final.def $(VERSION_USED) scripts/compare_version.py scripts/version_compare.tcl
+	@mkdir -p $(VERSION_CHECKS_DIR)
+	@ANALYSE='$(QUERY)' python3 scripts/compare_version.py --before $(ECO_LAYOUT_DIR)/final.odb $(ECO_SIGNOFF_DIR) \
+		--after $(VERSION_LAYOUT_DIR)/final.odb $(VERSION_SIGNOFF_DIR) --through $(VERSION_USED) --work $(VERSION_CHECKS_DIR)/compare \
+		--summary $(VERSION_CHECKS_DIR)/compare.txt
+
+version-checks:
+	@failed=""; \
+	for check in $(VERSION_OWN_CHECKS:%=version-%) $(VERSION_VIEW_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "version checks failed:$$failed"; exit 1; fi; \
+	echo "version checks: all passed"
+
+# the whole sign-off of release 1.2
+version-signoff: $(VERSION_LAYOUT_DIR)/final.gds version-views
+	@mkdir -p $(BUILD)/signoff
+	@echo "version sign-off: $(VERSION_SIGNOFF_DIR).log"
+	@signoff run $(VERSION_CONFIG) -j 8 --out $(VERSION_SIGNOFF_DIR) > $(VERSION_SIGNOFF_DIR).log 2>&1; status=$$?; \
+	grep -v "^ *note:" $(VERSION_SIGNOFF_DIR).log; exit $$status

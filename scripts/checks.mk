@@ -43,7 +43,7 @@ check-scan: $(SCAN_TARGETS)
 $(SCAN_TARGETS): check-scan-%: $(CHECK_LAYOUT_DIR)/%.odb
 	@mkdir -p $(CHECKS_DIR)/scan
 	@echo "scan shift $*: $(CHECKS_DIR)/scan/$*.log"
-	@DATABASE=$< OUTPUT=$(CHECKS_DIR)/scan/$*.args $(QUERY) scripts/scan_chains.tcl > $(CHECKS_DIR)/scan/$*.chains.log 2>&1 \
+	@DATABASE=$< OUTPUT=$(CHECKS_DIR)/scan/$*.args USED_SPARES=$(USED_SPARES) $(QUERY) scripts/scan_chains.tcl > $(CHECKS_DIR)/scan/$*.chains.log 2>&1 \
 		|| { tail -5 $(CHECKS_DIR)/scan/$*.chains.log; exit 1; }
 	@grep '^scan chain' $(CHECKS_DIR)/scan/$*.chains.log
 	@$(call simulate_gates,scan_shift_tb,$(CHECK_LAYOUT_DIR)/$*.v $(GATE_MODELS) scripts/scan_shift_tb.sv,$(call argument_file,$(CHECKS_DIR)/scan/$*.args)) \
@@ -68,12 +68,14 @@ $(CHECKED_STAGES:%=check-reset-%): check-reset-%: $(CHECK_LAYOUT_DIR)/%.odb
 		grep -qF "sg13g2_mux2_1 \\$$sync.u_bypass " $(CHECK_LAYOUT_DIR)/$*.v \
 			|| { echo "reset $*: the bypass of $$sync is not one sg13g2_mux2_1"; exit 1; }; \
 	done; echo "reset $*: each bypass is one sg13g2_mux2_1"
-	@awk '/^ *sg13g2_[a-z0-9_]+ spare_/ { name = $$2; cluster = name; sub(/_[a-z]+[0-9]+$$/, "_", cluster); spares++ } \
+	@awk -v list="$(USED_SPARES)" 'BEGIN { while (list != "" && (getline line < list) > 0) if (line != "" && line !~ /^#/) used[line] = 1 } \
+		/^ *sg13g2_[a-z0-9_]+ spare_/ && !($$2 in used) { name = $$2; cluster = name; sub(/_[a-z]+[0-9]+$$/, "_", cluster); spares++ } \
 		name != "" { rest = $$0; while (match(rest, /\([^()]*\)/)) { net = substr(rest, RSTART + 1, RLENGTH - 2); \
 			if (net != "" && index(net, cluster) != 1) { print "reset $*: spare cell " name " is connected to " net; wrong++ } \
 			rest = substr(rest, RSTART + RLENGTH) } } \
 		/\);/ { name = "" } \
-		END { print "reset $*: " spares + 0 " spare cells in the netlist, tied off and not checked"; exit (wrong > 0) }' $(CHECK_LAYOUT_DIR)/$*.v
+		END { print "reset $*: " spares + 0 " spare cells in the netlist, tied off and not checked, " length(used) " used spares checked as logic"; \
+			exit (wrong > 0) }' $(CHECK_LAYOUT_DIR)/$*.v
 	@$(call simulate_gates,reset_tb,$(CHECK_LAYOUT_DIR)/$*.v $(GATE_MODELS) scripts/reset_tb.sv,) \
 		> $(CHECKS_DIR)/reset/$*.log 2>&1 || { grep '^reset' $(CHECKS_DIR)/reset/$*.log; exit 1; }
 	@grep '^reset' $(CHECKS_DIR)/reset/$*.log
@@ -82,7 +84,7 @@ $(CHECKED_STAGES:%=check-reset-%): check-reset-%: $(CHECK_LAYOUT_DIR)/%.odb
 # share of flops behind clock gates
 check-gating: $(CHECK_LAYOUT_DIR)/$(FINAL_STAGE).odb
 	@mkdir -p $(CHECKS_DIR)
-	@DATABASE=$< OUTPUT=$(CHECKS_DIR)/gating.txt LIMIT=$(GATED_SHARE_MIN) $(QUERY) scripts/clock_gating.tcl \
+	@DATABASE=$< OUTPUT=$(CHECKS_DIR)/gating.txt LIMIT=$(GATED_SHARE_MIN) USED_SPARES=$(USED_SPARES) $(QUERY) scripts/clock_gating.tcl \
 		> $(CHECKS_DIR)/gating.log 2>&1 || { tail -3 $(CHECKS_DIR)/gating.log; exit 1; }
 	@grep '^clock gating' $(CHECKS_DIR)/gating.log
 

@@ -1,4 +1,15 @@
 read_db $::env(DATABASE)
+# spares that a metal-only ECO connected, listed by its stage, count as logic
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set file [open $::env(USED_SPARES)]
+    foreach line [split [read $file] \n] {
+        if {[string trim $line] ne "" && ![string match #* $line]} { lappend used_spares [string trim $line] }
+    }
+    close $file
+}
+proc spare {name} { expr {[string match spare_* $name] && [lsearch -exact $::used_spares $name] < 0} }
+
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -47,7 +58,7 @@ foreach inst [$block getInsts] {
     if {$clock eq "NULL" || [$master findMTerm GCLK] ne "NULL"} continue
 
     # Spare flops are counted apart, and only while their clock pin is tied.
-    if {[string match spare_* [$inst getName]]} {
+    if {[spare [$inst getName]]} {
         if {![tied [$clock getNet]]} { error "clock gating: spare flop [$inst getName] is clocked" }
         incr spares
         continue

@@ -1,4 +1,15 @@
 read_db $::env(DATABASE)
+# spares that a metal-only ECO connected, listed by its stage, count as logic
+set used_spares {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set file [open $::env(USED_SPARES)]
+    foreach line [split [read $file] \n] {
+        if {[string trim $line] ne "" && ![string match #* $line]} { lappend used_spares [string trim $line] }
+    }
+    close $file
+}
+proc spare {name} { expr {[string match spare_* $name] && [lsearch -exact $::used_spares $name] < 0} }
+
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -63,7 +74,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set master [[$inst getMaster] getName]
         set scan_data [$inst findITerm SCD]
         if {$scan_data ne "NULL"} {
-            if {[string match spare_* [$inst getName]]} { error "scan chain $chain: passes through spare flop [$inst getName]" }
+            if {[spare [$inst getName]]} { error "scan chain $chain: passes through spare flop [$inst getName]" }
             if {[[$driver getMTerm] getName] eq "Q_N"} { set inverted [expr {!$inverted}] }
             set flops [linsert $flops 0 $inst]
             set net [$scan_data getNet]
@@ -90,7 +101,7 @@ set spares 0
 set unchained {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
-    if {[string match spare_* [$inst getName]]} {
+    if {[spare [$inst getName]]} {
         incr spares
     } elseif {![dict exists $chained $inst]} {
         lappend unchained [$inst getName]

@@ -15,6 +15,7 @@ def main():
     parser.add_argument('def_file')
     parser.add_argument('--reach-um', type=float, required=True)
     parser.add_argument('--step-um', type=float, default=5.0)
+    parser.add_argument('--used', help='spares that a metal-only ECO connected, left out of the reach')
     arguments = parser.parse_args()
 
     text = open(arguments.def_file).read()
@@ -30,12 +31,23 @@ def main():
         raise SystemExit('spare reach: no rows in the DEF')
     points = numpy.array(points, dtype=numpy.int64)
 
+    used = set()
+    if arguments.used:
+        used = set(line.strip() for line in open(arguments.used) if line.strip() and not line.startswith('#'))
     spares = {kind: [] for kind in KINDS}
+    found = set()
     for name, x, y in re.findall(r'^\s*- (spare_\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', text, re.M):
         kind = re.match(r'spare_\d+_\d+_([a-z]+)\d+$', name)
+        found.add(name)
+        if name in used:
+            continue
         if kind and kind.group(1) in spares:
             spares[kind.group(1)].append((int(x), int(y)))
 
+    if used - found:
+        raise SystemExit(f'spare reach: listed used spares not in the DEF: {" ".join(sorted(used - found))}')
+    if used:
+        print(f'spare reach: {len(used)} used spares left out')
     worst_all = 0.0
     failed = False
     for kind in KINDS:

@@ -454,7 +454,7 @@ def main():
                       f'proved over the 4,096 addresses and {len(read["registers"])} registers ({read["cone_gates"]} gates)')
 
     # Each decode with the fewest gates is planned whole. Ties go to the plan with the fewest nets to
-    # route, then the least wire.
+    # route, then to the lowest address, then to the plan with the fewest wires over the reach.
     clusters = spare_clusters(design)
     corner = {cluster: design.where(members['nand0']) for cluster, members in clusters.items()}
     least = min(option[0] for option in options)
@@ -466,8 +466,8 @@ def main():
         if plan is None:
             report.append(f'  0x{address:03X} {recipe_text(recipe)}: no spare choice within reach')
             continue
-        plans.append(((len(plan['gates']), plan['over_reach'], max(0.0, plan['longest_um'] - REACH_UM),
-                       plan['clusters_with_both'], plan['nets_rerouted'], plan['wire_um'], address), address, recipe, plan))
+        plans.append(((len(plan['gates']), plan['nets_rerouted'], address, plan['over_reach'],
+                       max(0.0, plan['longest_um'] - REACH_UM), plan['clusters_with_both'], plan['wire_um']), address, recipe, plan))
         report.append(f'  0x{address:03X} {recipe_text(recipe)}: {len(plan["gates"])} spares, {plan["over_reach"]} distances '
                       f'over the reach, longest {plan["longest_um"]:.0f} um, {plan["clusters_with_both"]} clusters giving both gates '
                       f'of a kind, {plan["nets_rerouted"]} nets to route, '
