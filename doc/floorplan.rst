@@ -505,12 +505,12 @@ Release 1.1 takes the clip status bits into the routed database of release 1.0 b
      - ``flow/eco_final.tcl``
      - database, netlist, antenna check and extracted parasitics
 
-The patch is found by simulation.
-Both netlists are evaluated on the same random and biased patterns, with register outputs, macro outputs and inputs as free variables under their common names, and every register input, clock-gate enable, macro input and output is compared.
-Three targets differ (``bus_read_data`` bits 3 and 4 and the enable of the register file's unit gate) and seven registers are new.
-Each cone is walked back through the new netlist until it meets a net that the old netlist already carries, and a reuse is accepted only where it is checked on its own input cone, exhaustively up to 25 inputs and on a million patterns above that.
-On this change the patch has 77 cells, seven of them flops, reuses 87 nets of 1.0 and removes 14 gates of the read multiplexer and the gate enable.
+The patch is computed as the subsection Patch computation below describes.
+On this change three targets differ (``bus_read_data`` bits 3 and 4 and the enable of the register file's unit gate) and seven registers are new.
+The patch has 77 cells, seven of them flops, reuses 87 nets of 1.0 and removes 14 gates of the read multiplexer and the gate enable.
+Of its 72 signature reuses, 48 are proved over every input value and the rest pass about a million patterns each, and six other reuses were rejected on the way.
 The flag of ``result_clipped[0]`` copies about 30 gates of the saturation compare, because the routed netlist holds no net that equals the RTL's overflow select in every case.
+Eleven of the 17 patch targets are proved over every input value, and the enable of the unit gate and the data inputs of the five flags rest on random patterns in the script.
 The routed ECO netlist is proved equal to the patched RTL (``make eco-equivalence``).
 
 New flops become scan flops under their own names.
@@ -556,3 +556,114 @@ The routed ECO met setup and hold in both modes at both corners at sign-off with
 A repair would add its buffers as new cells and route their nets by the same held-net step.
 
 The figures come from the ECO stage of the release run of 1.1, and sign-off's ``frozen`` check compares the result with the 1.0 database.
+
+Patch computation
+-----------------
+
+``scripts/eco_patch.py`` computes the patch from two flat gate-level netlists, the routed netlist of release 1.0 and the synthesized netlist of the patched RTL, and writes it as edits of the routed netlist.
+It works on the logic alone.
+From the Liberty it takes each cell's pins, functions, class and area, and no delay, load or slew enters its choices except the library's fanout limit of 8 on a reused net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - option
+     - file, as ``eco/eco.mk`` passes it
+   * - ``--old``
+     - the routed 1.0 netlist, ``build/layout/11_detail_route.v``
+   * - ``--def``
+     - the DEF of the same stage, for the place of every cell
+   * - ``--new``
+     - the synthesized netlist of the patched RTL, ``build/eco/synth/rbw_filter.v``
+   * - ``--liberty``
+     - the slow Liberty of the standard cells and of each SRAM
+   * - ``--tcl``
+     - ``build/eco/patch.tcl``, the edits, written only when the self-check passes
+   * - ``--json``
+     - ``build/eco/patch.json``, every decision and figure
+   * - ``--report``
+     - ``build/eco/patch.txt``, the summary, which the log ``patch.log`` repeats
+
+The rule leaves every other option at its default, and the figures below are those defaults.
+
+Each register, clock gate and macro of the new netlist is paired with the old cell of the same name or, where there is none, with the one old register whose name is the same without synthesis's cell suffix (such as ``$_DFF_P_``).
+The outputs of a paired cell take one variable in both netlists, as the input ports do, and undriven nets get variables of their own.
+Both netlists are simulated on the same patterns, 64 to a machine word, through their combinational cells in topological order.
+Each variable's patterns come from a hash of the seed and the variable's name, so a run repeats exactly.
+Half of the words are uniform.
+The others lean towards 0 or 1 (1/8, 1/4, 3/4 or 7/8 ones), per variable or for all variables together, or give each bus a small number from 0 to 15, its complement or a one-hot value in bits 0 to 3, so that wide decodes and rare conjunctions are also seen true.
+A seed gives 16,384 patterns, and a net's values over them are its signature.
+
+A target is every input of a paired register, clock gate or macro other than its clock, and every output port except ``scan_out``.
+A target whose signature differs between the two netlists is changed, so that a clock-gate enable is found in the same way as a register's data input.
+A changed target is cut from its old net and joined to a net that the patch builds for it, and a changed output port gets a new ``sg13g2_buf_1``.
+A register of the new netlist without a partner is added under its own name with its synthesized cell (the layout stage makes it a scan flop), and its inputs become targets too.
+Each register's clock is traced back through buffers and inverters to a clock gate or a port, and a paired register whose source differs is moved to the new one.
+
+For each net that a target needs, the script takes the first of these that applies:
+
+#. a constant gets a new tie cell for each pin that uses it
+#. an input port or an output of a paired register, clock gate or macro is taken from its old net, or from a non-inverting buffer of that net, whichever lies nearest with room under the fanout limit
+#. an old net with the same signature is reused
+#. an old net with the complement of the signature is reused through a new ``sg13g2_inv_1``
+#. an output of an unpaired register comes from the added register
+#. an OR or AND of two or three old nets or their complements that gives the signature is built from one gate
+#. the driving cell of the new netlist is copied with its own master, and its inputs are built in the same way
+
+Clock nets (traced back from clock pins through buffers and inverters, and every gate's output), undriven nets and nets whose signature holds fewer than 16 ones or 16 zeros are never reused.
+A new net with so rare a value is not matched either, so the logic of rare conditions is copied.
+Among old nets with the same signature, ordinary nets are taken before outputs of delay cells, and those before ports. The driver nearest the point where the new logic goes, and then the lowest fanout, decide among the rest.
+A cover (step 6) is sought only for a net that is true on 1/64 to 63/64 of the patterns, by a greedy choice of literals, and built only from single-output gates of two or three inputs other than buffers, inverters, delay cells, multiplexers, XOR, XNOR and AND-OR cells, the smallest for the truth table.
+It is not sought where every input of the driving cell is at hand already, because one copied cell costs as little.
+
+A reuse of step 3, 4 or 6 rests on signatures alone until it is checked on its own fan-in cone.
+The cones of the new net and of the old nets are traced back to free variables.
+Where they reach at most 25 variables together, both are evaluated over every input value, which proves the reuse for the pairing of registers.
+A wider cone is evaluated on 16 blocks of 65,536 fresh random patterns (about a million), which tests the reuse but does not prove it.
+A reuse that differs anywhere is banned and the patch is computed again without it, up to six times, after which the script stops with an error.
+The script runs no formal proof.
+The whole patch is proved by the equivalence check of the routed ECO netlist against the patched RTL (``make eco-equivalence``) and by sign-off's equivalence and RTL checks.
+
+The script places no cell.
+Each new cell gets a point, the place in the DEF of the cell whose target it serves or, for an added register, the median x and y of the old drivers that its copied fan-in reaches, and the patch is computed once more with those points.
+The point only steers the choice among equal old nets and is written into the JSON as ``near``.
+The layout stage places the new cells as described above.
+
+Old combinational cells that the patch leaves without a load are removed, starting from the drivers of nets that lost a pin and working back through their inputs, and the antenna diodes on their outputs go with them.
+Logic that had no load before the patch stays, and no register is removed.
+Nets left without a pin are removed, and every other old net whose pins changed is listed in the JSON.
+
+Before it writes the patch, the script reads its own Tcl text back and applies it to a fresh copy of the old netlist, which must meet no missing cell, no pin connected twice, no open input of a new cell and no removal of a net in use.
+The result is compared with the new netlist at every input of a register, clock gate or macro, at every clock source and at every output, on the patch's own patterns and on 65,536 fresh ones from four other seeds.
+Each target whose cone reaches at most 25 variables is also compared over every input value, and the report lists the others as random only.
+A fresh seed or an input value that tells the netlists apart joins the patterns and the patch is computed again, for at most six rounds.
+A difference on the patch's own patterns, or one left after the last round, fails the run, and no ``patch.tcl`` is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - output
+     - content
+   * - ``patch.tcl``
+     - one edit a line, grouped in the order ``eco_add_cell`` (name and master), ``eco_add_net``, ``eco_disconnect``, ``eco_connect``, ``eco_clock`` (a clock pin to the net of a named gate or port), ``eco_remove_cell`` and ``eco_remove_net``, commands that ``flow/eco_logic.tcl`` defines
+   * - ``patch.json``
+     - new cells with master, role and point, added registers with their clock source, changed targets, moved clocks, reuses with their kind and old nets, rejected reuses, removed cells and nets, nets with changed pins, nets over the fanout limit, unpaired old registers, undriven nets, and the self-check with its rounds and proved targets
+   * - ``patch.txt``
+     - the counts by master and role, the changed targets, the added registers, the targets on random patterns only and the self-check's verdict
+   * - exit status
+     - 0 with the patch written, 1 when the self-check fails, 2 on a netlist the script cannot read or a patch it cannot build
+
+New cells are named ``eco_cell_``, ``eco_inv_``, ``eco_tie_`` or ``eco_buf_`` with a number, new nets ``eco_net_`` or ``eco_clock_``, and added registers keep their names from synthesis.
+
+The method has these limits:
+
+* Registers are paired by name. A renamed, merged, split or retimed register finds no partner, so it is added as new while the old one stays, and the self-check fails on the old one. A register can be added but not removed, and every other register must keep its name and encoding.
+* Both netlists must be flat and structural, with the same ports. An inout port, an assign statement, a parameter, a constant with x or z and a new macro stop the script.
+* An added or moved register's clock must reach a clock gate or a port through buffers and inverters with no net inversion. Any other clock stops the script, and clock nets are never reused, so logic inside the clock network cannot be patched.
+* The match is combinational under the pairing of registers. A cone of more than 25 variables is decided on random patterns alone (about a million for a reuse, the patch's own and 65,536 fresh ones for a target) and rests on the equivalence check for its proof.
+* A net with a rare value is copied, never matched, which can copy a large cone. A cover stops at three literals in one simple gate, so a net that equals an AND-OR, a multiplexer or an XOR of old nets is copied too. Cells with several outputs are copied whole and never used as covers.
+* The script knows no timing. Copies keep the synthesized sizes, a reuse may load a critical net within the fanout limit, and no buffer is added for drive or hold. Where every copy of a port's or register's net is at the limit, the least loaded one is taken and listed.
+* Scan is left out. ``scan_out`` is not compared, and the layout stage stitches the added flops into the chains.
+* Each pin that needs a constant gets a tie cell of its own.
