@@ -82,5 +82,11 @@ puts $file [join [lsort $::spares] \n]
 close $file
 puts "version: [llength $::spares] spares used, [llength $reroute] nets to route anew, [llength $branch] nets to branch"
 
+# The final database is read from DEF, which lists the supply pins first. The database's own pin order
+# goes with it, so that the abstract lists the pins as the released ones do.
+set file [open $::env(RESULTS_DIR)/version_pin_order.txt w]
+foreach term [$block getBTerms] { puts $file [$term getName] }
+close $file
+
 save_stage 1_version_logic
 write_verilog $::env(RESULTS_DIR)/1_version_logic.v

@@ -12,7 +12,7 @@ import argparse
 import re
 import sys
 
-from eco_route import connections, default_widths, net_statements, obstacle, split_sections, use_of, wiring_shapes
+from eco_route import connections, default_widths, net_statements, obstacle, reorder_pins, split_sections, use_of, wiring_shapes
 
 HELD = '_held'
 
@@ -120,6 +120,25 @@ def wiring(statement):
     return statement[start + len('+ ROUTED'):statement.rindex(';')].rstrip()
 
 
+def branch_wiring(old, routed):
+    """A branch's wires, less any via that lands where the net's own via already stands.
+
+    A branch that ends on an old pin often takes that pin's old access point, and two different vias
+    on one spot make overlapping cuts."""
+    standing = set(re.findall(r'NEW (\w+) \( (-?\d+) (-?\d+) \) (Via\w+)', old))
+    standing = set((layer, x, y) for layer, x, y, _ in standing)
+    first = re.search(r'\+ ROUTED (\w+) \( (-?\d+) (-?\d+) \) (Via\w+)', old)
+    if first:
+        standing.add(first.groups()[:3])
+    kept = []
+    for segment in re.split(r'\n\s*NEW', wiring(routed)):
+        via = re.fullmatch(r'\s*(\w+) \( (-?\d+) (-?\d+) \) (Via\w+)\s*', segment)
+        if via and via.groups()[:3] in standing:
+            continue
+        kept.append(segment.strip())
+    return '\n      NEW '.join([''] + kept)[len('\n      NEW'):] if kept else ''
+
+
 def splice(arguments):
     patched = open(arguments.patched).read()
     routed = open(arguments.routed).read()
@@ -131,6 +150,7 @@ def splice(arguments):
                      if name not in routed_statements or 'ROUTED' not in routed_statements[name])
     before, section, after = split_sections(patched)
     header, statements = net_statements(section)
+    before = reorder_pins(before, read_names(arguments.pin_order))
     with open(arguments.out, 'w') as out:
         out.write(before)
         out.write(header + '\n')
@@ -139,7 +159,7 @@ def splice(arguments):
                 statement = routed_statements[name]
             elif name in branches and name not in missing:
                 end = statement.rindex(';')
-                statement = statement[:end].rstrip() + '\n      NEW' + wiring(routed_statements[name]) + ' ;\n'
+                statement = statement[:end].rstrip() + '\n      NEW' + branch_wiring(statement, routed_statements[name]) + ' ;\n'
             out.write(statement)
         out.write(after)
     print(f'splice: {len(reroute)} nets routed anew and {len(branches)} branches taken from the router')
@@ -201,6 +221,7 @@ def main():
     spliced.add_argument('--nets', required=True)
     spliced.add_argument('--branches', required=True)
     spliced.add_argument('--out', required=True)
+    spliced.add_argument('--pin-order', required=True)
     marked = commands.add_parser('markers')
     marked.add_argument('report')
     marked.add_argument('--nets', required=True)
