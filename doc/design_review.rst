@@ -205,3 +205,40 @@ The status column gives the result of the release run of 1.1, signoff-08, record
      - Only nets whose pins changed are routed, every other net held as fixed metal. New flops get a leaf with room or a leaf buffer of their own, listed. The named hold path and the insertion delays are compared with 1.0 at both corners, with a hold loss of at most 10 ps.
      - ``frozen`` (``nets_rerouted``), ``make eco-checks`` (release comparison)
      - passes: 648 nets rerouted, hold +0.189 and +0.041 ns against +0.148 and +0.028 ns, ``clk`` insertion 9 ps later at most
+
+
+Change review of release 1.2
+============================
+
+The plan of release 1.2, a metal-only ECO on the routed 1.1 database that adds the read-only ``VERSION`` register from spare cells, was reviewed against the requirements and the project as released at 1.1.
+Rows G1 to G3 are its findings.
+The status column gives the result of the release run of 1.2, recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or the reason for none
+     - test or run
+     - status
+   * - G1
+     - The rules of 1.1 apply every patch in ``eco/`` to 1.1's source copy, so a 1.2 patch there would put ``VERSION`` into 1.1's resynthesis, fail 1.1's ``cells_added`` goal, and make 1.2's ``[frozen]`` start already hold the change.
+     - serious
+     - 1.2 has its own patch folder (``eco_version/``), make rules (``eco_version/version.mk``), design description, build folder (``build/version``) and configuration ``signoff/rbw_filter_version.toml``. Its sources are 1.1's patches and then its own, and 1.1's rules take only ``eco/*.patch``.
+     - ``make signoff`` from a clean checkout: 1.0, 1.1 and 1.2 each signed off, ``frozen`` of 1.1 and of 1.2
+     - see runs/release-04.rst
+   * - G2
+     - The project's checks find spares by name, so a used spare that keeps its name fails the four-state reset check and still counts as free for the reach. Renaming it counts as a removed and an added cell and fails ``frozen``. The spares' dont_touch stops the reconnection.
+     - serious
+     - Used spares keep their names. dont_touch is lifted on the six planned spares only and set again, the stage writes ``used_spares.txt``, and the scan, gating and reset checks take the listed spares as logic while the reach is measured over the unused ones. NAND2, NOR2 and inverters are used, no multiplexer or flop, and one cluster gives both NOR2 cells to keep its wires within reach (Floorplan, section ECO of release 1.2).
+     - ``make version-checks`` (scan, gating, reset with the list, the reset check rejecting the netlist without it, spare reach over the unused spares), ``frozen``
+     - see runs/release-04.rst
+   * - G3
+     - ``frozen`` compares 1.2 with whatever the checkout rebuilds for 1.1, so a tool or script change can move the base away from the taped-out one unseen, GDS-only differences go unseen, and the chip's fill may sit where the new wires go.
+     - serious
+     - The per-layer digests of the 1.0 and 1.1 GDS and of their placed components, taken from clean builds of the release commits, are committed with their script (``releases/``), and a rebuild that differs fails. The masks of 1.2 come from a per-layer XOR of the 1.1 and 1.2 GDS, which fails on any layer outside Metal1 to Metal3, Via1 and Via2. The integration notes say that the chip's fill on the changed metals is generated again.
+     - ``make check-release-digests``, ``make version-masks``, each seen to fail on a GDS with one cell moved
+     - see runs/release-04.rst

@@ -422,7 +422,8 @@ The project's checks count the spares apart.
 The scan check reports the spare flops, which stand on no chain, and fails if a chain passes through one or if any other scan flop is on no chain.
 The gated-flop share leaves out spare flops as long as their clock pin is tied.
 The four-state reset check reports how many spare cells the netlist holds and does not check them, and it fails on a spare cell with a pin on a net outside its own cluster.
-A fix that takes a spare cell into use must therefore rename it, so that the checks count it with the logic.
+A fix that takes a spare cell into use keeps its name, because a renamed cell counts as removed and added and breaks the base layers of a metal-only change.
+The fix's stage lists the spares that it used instead, and every check takes that list (``USED_SPARES``): a listed spare counts as logic in the scan, gating and reset checks, and the spare reach is measured over the unused spares only.
 
 
 Layout stages
@@ -667,3 +668,85 @@ The method has these limits:
 * The script knows no timing. Copies keep the synthesized sizes, a reuse may load a critical net within the fanout limit, and no buffer is added for drive or hold. Where every copy of a port's or register's net is at the limit, the least loaded one is taken and listed.
 * Scan is left out. ``scan_out`` is not compared, and the layout stage stitches the added flops into the chains.
 * Each pin that needs a constant gets a tie cell of its own.
+
+
+ECO of release 1.2
+==================
+
+Release 1.2 adds the read-only ``VERSION`` register (Interface, section Registers) to the routed database of release 1.1 with spare cells and wiring alone.
+No cell is added, removed, moved or resized, every filler and decap cell keeps its place, and only Metal1 to Metal3 with Via1 and Via2 change.
+The stage has its own patches (``eco_version/``, applied after those of 1.1), make rules (``eco_version/version.mk``), build folder (``build/version``) and sign-off configuration (``signoff/rbw_filter_version.toml``), so that the rules of 1.1 still build 1.1 exactly as released.
+
+Plan
+----
+
+``scripts/version_plan.py`` writes the plan from the routed 1.1 netlist before anything is routed (``make version-plan``, ``build/version/plan/plan.txt``).
+It takes every net whose cone reaches only the held address ``u_reg_bridge.bus_address`` (34 nets) and its truth table over all 4,096 addresses, which is a proof of what the net decodes.
+For each free address it then searches every tree of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1`` over those nets in order of gate count, in both polarities, until the decode appears.
+0x003, 0x00C and 0x00D each take two gates and the others more.
+Each decode with the fewest gates is planned whole, and a tie goes to the fewest nets to route, then to the lowest address, so ``VERSION`` sits at 0x003.
+
+The read value is ORed in ahead of the kernel read select, so that a kernel read abandoned by the register port can never sample an address that is changing.
+In the routed netlist each read data flop's ``D`` is an inverter after an ``sg13g2_a22oi_1`` whose ``A1`` pin carries the register read value of its bit and whose other pins select the kernel word in the ``KERNEL`` state.
+The script proves both facts for bits 1 and 8 by evaluating the cones exhaustively: the read value against the register map over the 4,096 addresses and the eight registers of the bit, and the select over its four inputs.
+Each bit then takes a NOR2 of its read value and the decode and an inverter into ``A1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 36 30
+
+   * - gate
+     - spare
+     - function
+     - Manhattan distance to its nets (um)
+   * - decode, first
+     - ``spare_5_3_nand0``
+     - NAND2 of ``eco_net_33`` (address not 0x001) and ``bus_address[0]``
+     - 93.1 and 47.3
+   * - decode
+     - ``spare_5_3_nor1``
+     - NOR2 of ``_01281_`` (upper ten address bits not all 0) and the NAND2
+     - 127.3 from ``_01281_``, 153.5 to the bit 8 NOR2
+   * - bit 1
+     - ``spare_5_3_nor0``
+     - NOR2 of the read value ``_16964_`` and the decode
+     - 81.1
+   * - bit 1
+     - ``spare_5_3_inv1``
+     - inverter into ``_34101_/A1``
+     - 113.3
+   * - bit 8
+     - ``spare_4_3_nor1``
+     - NOR2 of the read value ``_17033_`` and the decode
+     - 32.2, and 153.5 from the decode
+   * - bit 8
+     - ``spare_4_3_inv1``
+     - inverter into ``_34168_/A1``
+     - 33.7
+
+Distances run from the spare to the nearest pin of a net it joins.
+The decoder lies near x = 660 um and the two read selects 60 um apart further west, and no cluster lies within 140 um of both the decoder and the bit 8 select, so the one wire from the decode to the bit 8 NOR2 is 153.5 um, 10% over the reach (section Spare cells).
+The path has over 3 ns of slack against its 8.51 ns bound, so the longer wire costs nothing.
+Cluster ``spare_5_3`` gives both of its NOR2 cells, because a NOR2 from any other cluster would put a second wire beyond the reach.
+Every other cluster keeps one gate of each kind, and the multiplexers and flops stay unused.
+
+The router takes 16 nets: the six spares' output nets, the two read value nets, which move from the selects to the NOR2 cells, the three decoder nets that gain a pin (``_01281_``, ``eco_net_33``, ``u_reg_bridge.bus_address[0]``), and five tie nets that lose spare inputs.
+``nets_rerouted`` is held to 16 in the sign-off configuration.
+The plan needs Metal1 to Metal3 with Via1 and Via2, and every layer above stays as released.
+
+Stage
+-----
+
+``flow/version_logic.tcl`` reads the routed 1.1 database, lifts dont_touch on the six planned spares only, moves their inputs from the tie nets to their sources, connects their outputs and moves the two ``A1`` pins, and sets dont_touch again.
+It refuses any edit that is not a planned spare or select pin and writes ``used_spares.txt``.
+Nets whose pins moved lose their wires.
+A net that only gains a pin keeps its wires, because ``bus_address[0]`` runs on Metal4 and Metal5 and a new route would change those masks.
+
+``scripts/version_route.py`` builds a scratch layout in which every other routed net is fixed metal, as in release 1.1.
+A branch net's old wires are fixed metal too, under a name of their own, and the router joins the new pin to the nearest old pin of that net.
+Global and detailed routing run on Metal2 and Metal3 only, without antenna repair, which would add cells.
+A marker on a changed net fails the stage, except where a branch touches its own old wires.
+When the access to a branch's old pin leaves a marker, the next round joins the next nearest pin, for at most four rounds (two were needed: the pin of ``u_reg_file.host_kb_addr[0]`` gave a Metal1 spacing marker and ``_18417_/A`` routed clean).
+The splice writes the 13 new routes in place of their nets and adds the three branches to their nets' old wires, and ``flow/version_final.tcl`` reads the result, checks the antenna rules (no violation), and writes the database, netlist and parasitics.
+
+The stage takes about 90 s.

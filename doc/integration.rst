@@ -73,6 +73,46 @@ The seven new flops are scan flops on the existing chains, whose lengths are now
 Standard-cell power on the ECO layout at the typical corner is 10.155 mW in the workload run, 0.566 mW idle (5.6%) and 3.488 mW at quarter rate (34.3%), with the SRAMs at 4.393, 0.001 and 0.278 mW beside them (estimates from their typical model).
 
 
+Release 1.2
+===========
+
+Release 1.2 adds the read-only register ``VERSION`` at 0x003, which reads 0x00000102 (Interface, section Registers), as a metal-only change on the routed layout of 1.1.
+Releases 1.0 and 1.1 read 0 there, so firmware tells a block of 1.2 or later by a value other than 0.
+No cell is added, removed, moved or resized, every filler and decap cell keeps its place, and the base layers of 1.1 serve unchanged.
+Its figures come from the release run release-04, recorded in runs/.
+
+The masks that change are Metal1, Metal2, Metal3, Via1 and Via2, from a per-layer XOR of the 1.1 and 1.2 layouts (``make version-masks``).
+Every other layer, Metal4 and above included, equals 1.1's.
+The chip's metal fill on Metal1 to Metal3 must be generated again over the block, because the new wires may lie where 1.1's fill was drawn.
+
+The views of 1.2 are written by ``make version-views`` into ``build/version/views``, at the same RC corners as 1.1's.
+Integration must reload every view but the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - change in 1.2
+   * - ``rbw_filter.lef``
+     - None. It equals 1.0's and 1.1's.
+   * - ``rbw_filter.gds``, ``rbw_filter.v``, ``rbw_filter_power.v``
+     - Six spare cells connected and 16 nets routed again on Metal1 to Metal3.
+   * - ``rbw_filter_max.spef``, ``rbw_filter.spef``, ``rbw_filter_min.spef``
+     - The changed nets and their neighbours' coupling.
+   * - ``rbw_filter_slow.lib``, ``rbw_filter_typical.lib``, ``rbw_filter_fast.lib``
+     - Against 1.1's views, 3 of the 346 arcs moved, by at most 0.6 ps (slow, ``s_axis_tuser`` and ``s_axis_tvalid`` setup and hold).
+   * - ``rbw_filter_func.sdc``, ``rbw_filter_shift.sdc``
+     - No change in content.
+   * - ``clock_insertion.txt``
+     - The earliest arrival of ``clk`` is 1 ps later at the slow, typical and fast corners, a rounding step. No clock wire or cell changed, and every clock sink's arrival is within 0.7 ps of 1.1's, from the coupling of new wires beside clock nets.
+
+The spares used are ``spare_5_3_nand0``, ``spare_5_3_nor0``, ``spare_5_3_nor1``, ``spare_5_3_inv1``, ``spare_4_3_nor1`` and ``spare_4_3_inv1`` (Floorplan, section ECO of release 1.2).
+They keep their names and dont_touch, and the stage lists them in ``used_spares.txt``.
+The other 1,230 spare cells are left, and every point of the cell rows still lies within 136.1 um of an unused spare of each kind.
+Standard-cell power on the 1.2 layout at the typical corner is 10.155 mW in the workload run, 0.566 mW idle (5.6%) and 3.488 mW at quarter rate (34.3%), as in 1.1.
+
+
 Views
 =====
 

@@ -23,10 +23,10 @@ rbw_filter_saturation,core_area_um2,2.40555e+06
 rbw_filter_saturation,die_area_um2,2.45905e+06
 rbw_filter_saturation,excepted_endpoints,8352
 rbw_filter_saturation,exceptions,14
-rbw_filter_saturation,hold_slack_ns,0.040856
+rbw_filter_saturation,hold_slack_ns,0.041275
 rbw_filter_saturation,max_delays_ns,28.51
 rbw_filter_saturation,period_ns,8.51
-rbw_filter_saturation,power_mw,8.78047
+rbw_filter_saturation,power_mw,8.77635
 rbw_filter_saturation,setup_slack_ns,0.82014
 rbw_filter_saturation,synth_cells,20200
 rbw_filter_saturation,timed_endpoints,17299
