@@ -151,8 +151,10 @@ $(VIEWS_DIR)/clock_insertion.txt: $(LAYOUT_DIR)/final.def scripts/clock_insertio
 	done
 	@mv $@.new $@
 
-# Release 1.0's sign-off of its routed block, then the ECO of release 1.1 on that block with its own
-# sign-off and the project's own checks. Every check runs, and the target fails at the end if any failed.
+# Release 1.0's sign-off of its routed block, the ECO of release 1.1 on that block and the metal-only
+# ECO of release 1.2 on 1.1's, each with its own sign-off and the project's own checks, and the rebuilt
+# 1.0 and 1.1 layouts against the digests of the released ones. Every check runs, and the target fails
+# at the end if any failed.
 SIGNOFF_DIR := $(BUILD)/signoff/full
 
 signoff: $(LAYOUT_DIR)/final.gds
@@ -164,6 +166,9 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(MAKE) --no-print-directory check-place || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory check-release-digests || status=1; \
+	$(MAKE) --no-print-directory version-signoff || status=1; \
+	$(MAKE) --no-print-directory version-checks || status=1; \
 	exit $$status
 
 clean:
@@ -176,3 +181,4 @@ include scripts/checks.mk
 include tests/tests.mk
 include eco/eco.mk
 include eco_version/version.mk
+include releases/releases.mk

@@ -106,7 +106,7 @@ $(VERSION_LAYOUT_DIR)/4_version_spliced.def: $(VERSION_LAYOUT_DIR)/1_version_log
 		[ $$round -lt 4 ] || { echo "version routing: markers left after four rounds"; exit 1; }; \
 	done
 	@python3 scripts/version_route.py splice $(VERSION_LAYOUT_DIR)/1_version_logic.def --routed $(VERSION_LAYOUT_DIR)/3_version_routed.def \
-		$(VERSION_LISTS) --out $@
+		$(VERSION_LISTS) --pin-order $(VERSION_LAYOUT_DIR)/version_pin_order.txt --out $@
 
 $(VERSION_LAYOUT_DIR)/final.def: $(VERSION_LAYOUT_DIR)/4_version_spliced.def flow/version_final.tcl
 	@echo "version database and parasitics: $(VERSION_LAYOUT_DIR)/logs/5_version_final.log"
@@ -159,7 +159,8 @@ VERSION_CHECK_OVERRIDES := CHECK_LAYOUT_DIR=$(VERSION_LAYOUT_DIR) CHECKS_DIR=$(V
 	PLACED_STAGE=final FINAL_STAGE=final CHECKED_STAGES=final USED_SPARES=$(VERSION_USED)
 VERSION_OWN_CHECKS := check-scan check-reset check-gating check-topmetal2
 VERSION_VIEW_CHECKS := version-power check-version-view-timing check-version-view-timing-nominal check-version-abstract \
-	check-version-lef version-liberty-delta version-compare version-equivalence version-spare-reach version-reset-unlisted
+	check-version-lef version-liberty-delta version-compare version-equivalence version-spare-reach version-reset-unlisted \
+	version-masks version-masks-bad check-release-digests-bad version-mutants
 
 .PHONY: version-power version-compare version-spare-reach version-reset-unlisted version-checks version-signoff \
 	$(VERSION_OWN_CHECKS:%=version-%)

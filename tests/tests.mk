@@ -51,6 +51,7 @@ signoff-early: place
 # Every step runs even after a failure, so the log shows them all; the last line counts them.
 CI_STEPS := signoff-function bench model-float model-cases model-rtl place check-place equivalence signoff-early
 CI_STEPS += eco-function eco-bench eco-model-cases eco eco-equivalence eco-early
+CI_STEPS += version-function version-bench version-model-cases version version-equivalence version-masks check-release-digests
 
 ci:
 	@passed=0; failed=0; failures=""; \
