@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import shlex
@@ -32,8 +33,12 @@ def analyse(database, parasitics, corner, log, through=None):
     missing = [name for name in PATHS if name not in paths]
     if missing:
         raise SystemExit(f'compare: {", ".join(missing)} missing, see {log}')
-    arrivals = {pin: (float(early), float(late)) for pin, early, late in re.findall(r'^arrival: (\S+) (\S+) (\S+)$', text, re.M)}
-    if len(arrivals) < 1000:
+    arrivals = {}
+    for pin, early, late in re.findall(r'^arrival: (\S+) (\S+) (\S+)$', text, re.M):
+        early, late = float(early), float(late)
+        # a sink with a tied clock (the spare flops) has no arrival
+        arrivals[pin] = (early, late) if math.isfinite(early) and math.isfinite(late) else None
+    if sum(value is not None for value in arrivals.values()) < 1000:
         raise SystemExit(f'compare: only {len(arrivals)} clock sinks read, see {log}')
     return paths, arrivals
 
@@ -104,13 +109,14 @@ def main():
             failed.append(f'{corner} held address into the read data misses its bound')
 
         # every clock sink, early and late
-        if set(early) != set(late):
-            failed.append(f'{corner}: the clock sinks differ ({len(set(early) ^ set(late))} pins)')
+        timed = {pin for pin, value in early.items() if value is not None}
+        if timed != {pin for pin, value in late.items() if value is not None}:
+            failed.append(f'{corner}: the timed clock sinks differ')
         moves = sorted(((abs(late[pin][index] - early[pin][index]) * 1000, pin, index)
-                        for pin in set(early) & set(late) for index in (0, 1)), reverse=True)
+                        for pin in timed & set(late) if late[pin] is not None for index in (0, 1)), reverse=True)
         largest = moves[0] if moves else (0.0, '', 0)
         over = [move for move in moves if move[0] > arguments.arrival_ps]
-        lines.append(f'{corner:5} clock arrival at {len(early)} sinks: largest move {largest[0]:.2f} ps '
+        lines.append(f'{corner:5} clock arrival at {len(timed)} timed sinks: largest move {largest[0]:.2f} ps '
                      f'({"early" if largest[2] == 0 else "late"} at {largest[1]}), {len(over)} over {arguments.arrival_ps:g} ps')
         if over:
             failed.append(f'{corner}: {len(over)} clock arrivals moved by more than {arguments.arrival_ps:g} ps')
