@@ -745,6 +745,7 @@ A net that only gains a pin keeps its wires, because ``bus_address[0]`` runs on 
 ``scripts/version_route.py`` builds a scratch layout in which every other routed net is fixed metal, as in release 1.1.
 A branch net's old wires are fixed metal too, under a name of their own, and the router joins the new pin to the nearest old pin of that net.
 Global and detailed routing run on Metal2 and Metal3 only, without antenna repair, which would add cells.
+Held clock wires are grown by 0.6 um on their own layer in the scratch layout, so that no new wire runs beside them and the clock arrivals stay as in 1.1 (within 0.3 ps at each sink).
 A marker on a changed net fails the stage, except where a branch touches its own old wires.
 When the access to a branch's old pin leaves a marker, the next round joins the next nearest pin, for at most four rounds (two were needed: the pin of ``u_reg_file.host_kb_addr[0]`` gave a Metal1 spacing marker and ``_18417_/A`` routed clean).
 The splice writes the 13 new routes in place of their nets and adds the three branches to their nets' old wires, and ``flow/version_final.tcl`` reads the result, checks the antenna rules (no violation), and writes the database, netlist and parasitics.

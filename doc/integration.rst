@@ -51,18 +51,18 @@ Integration must reload every view but the LEF.
    * - slow
      - maximum
      - 1.498 to 1.802
-     - 1.506 to 1.811
+     - 1.507 to 1.811
    * - typical
      - nominal
      - 0.934 to 1.129
-     - 0.939 to 1.135
+     - 0.940 to 1.135
    * - fast
      - minimum
      - 0.607 to 0.745
-     - 0.610 to 0.748
+     - 0.611 to 0.748
 
 The insertion delay of ``cfg_clk`` is 0.736 to 0.777 ns at slow and 0.301 to 0.324 ns at fast, within 1 ps of 1.0's.
-The figures for the 1.0 layout come from the same scripts run on it (run views-02).
+The figures for the 1.0 layout come from the same scripts run on it (run views-02), and those of 1.1 from the views of the release run release-03.
 
 The block carries 103 clusters of spare cells on a 119 um grid over the whole standard-cell area, named ``spare_<column>_<row>_<kind><n>`` (Floorplan, section Spare cells).
 Each holds two NAND2, two NOR2, two inverters, a multiplexer and a scan flop, with tied inputs and open outputs, for changes that touch only the metal layers.
@@ -105,7 +105,7 @@ Integration must reload every view but the LEF.
    * - ``rbw_filter_func.sdc``, ``rbw_filter_shift.sdc``
      - No change in content.
    * - ``clock_insertion.txt``
-     - The earliest arrival of ``clk`` is 1 ps later at the slow, typical and fast corners, a rounding step. No clock wire or cell changed, and every clock sink's arrival is within 0.7 ps of 1.1's, from the coupling of new wires beside clock nets.
+     - None. No clock wire or cell changed, and the new wires keep 0.6 um from clock wires on their own layer, so every clock sink's arrival at sign-off's parasitics is within 0.3 ps of 1.1's.
 
 The spares used are ``spare_5_3_nand0``, ``spare_5_3_nor0``, ``spare_5_3_nor1``, ``spare_5_3_inv1``, ``spare_4_3_nor1`` and ``spare_4_3_inv1`` (Floorplan, section ECO of release 1.2).
 They keep their names and dont_touch, and the stage lists them in ``used_spares.txt``.

@@ -87,6 +87,10 @@ $(VERSION_LAYOUT_DIR)/1_version_logic.def: $(STAMP_DIR)/version_logic.sum $(VERS
 		|| { tail -20 $(VERSION_LAYOUT_DIR)/logs/1_version_logic.log; exit 1; }
 	@grep '^version:' $(VERSION_LAYOUT_DIR)/logs/1_version_logic.log
 
+# New wires keep 0.6 um from clock wires on the same layer, so that their coupling leaves the clock
+# arrivals of 1.1 as they are.
+VERSION_CLOCK_MARGIN := 600
+
 # A branch joins the nearest old pin of its net. Where the access to that pin leaves markers, the next
 # round takes the next pin; four rounds at most.
 VERSION_LISTS = --nets $(VERSION_LAYOUT_DIR)/version_route_nets.txt --branches $(VERSION_LAYOUT_DIR)/version_branch_nets.txt
@@ -97,7 +101,8 @@ $(VERSION_LAYOUT_DIR)/4_version_spliced.def: $(VERSION_LAYOUT_DIR)/1_version_log
 	@for round in 1 2 3 4; do \
 		python3 scripts/version_route.py hold $(VERSION_LAYOUT_DIR)/1_version_logic.def --base $(BASE_VERSION_LAYOUT)/final.def \
 			$(VERSION_LISTS) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --avoid $(VERSION_LAYOUT_DIR)/avoid.txt \
-			--anchors $(VERSION_LAYOUT_DIR)/anchors.txt --out $(VERSION_LAYOUT_DIR)/2_version_hold.def || exit 1; \
+			--anchors $(VERSION_LAYOUT_DIR)/anchors.txt --clock-margin $(VERSION_CLOCK_MARGIN) \
+			--out $(VERSION_LAYOUT_DIR)/2_version_hold.def || exit 1; \
 		echo "version routing, round $$round: $(VERSION_LAYOUT_DIR)/logs/3_version_route_$$round.log"; \
 		$(VERSION_ENV) $(LAYOUT) flow/version_route.tcl > $(VERSION_LAYOUT_DIR)/logs/3_version_route_$$round.log 2>&1 \
 			|| { tail -20 $(VERSION_LAYOUT_DIR)/logs/3_version_route_$$round.log; exit 1; }; \

@@ -89,15 +89,19 @@ Results
      - +0.189, +0.041 ns
    * - largest move of a clock sink's arrival, slow and fast
      -
-     - 0.68 and 0.25 ps
+     - 0.29 and 0.09 ps (1.62 and 0.56 ps without the keep-out)
 
 ``frozen`` keeps ``base_layers`` and every layer from Metal4 up, so no wire above Metal3 moved. The
 address branch adds about 17 fF to ``bus_address[0]``, which costs the worst address path 195 ps of
 its 2.9 ns slack.
 
-No clock net was routed. The arrivals of the clock sinks still move by up to 0.68 ps at slow, because
-the extraction counts the coupling of new wires beside clock nets (``clknet_leaf_3__00359_`` gained
-1.1 fF); in the hand-off file this shows as the earliest ``clk`` arrival 1 ps later at each corner.
+No clock net was routed. The first layouts still moved the arrival of clock sinks by up to 1.62 ps at
+slow, because the extraction counts the coupling of new wires beside clock nets
+(``clknet_leaf_3__00359_``, which clocks the dechirp's accumulators, gained 1.1 fF). The scratch layout
+now keeps 0.6 um of room around every clock wire on its own layer, which left the largest move at
+0.29 ps; the largest clock net gain is 0.11 fF, from crossings on the next layer. A keep-out on the
+next layers as well left global routing congested, so crossings stay. The hand-off file of clock
+insertion delays equals 1.1's.
 
 The first layouts of 1.2 listed the supply pins first in the final DEF, so their abstract differed
 from 1.0's in pin order only (``check-version-lef``). The logic step now writes the database's pin

@@ -67,7 +67,7 @@ def main():
     parser.add_argument('--work', required=True)
     parser.add_argument('--summary', required=True)
     parser.add_argument('--hold-loss-ps', type=float, default=10.0)
-    parser.add_argument('--arrival-ps', type=float, default=2.0)
+    parser.add_argument('--arrival-ps', type=float, default=0.5)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 

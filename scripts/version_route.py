@@ -32,10 +32,28 @@ def pins(statement):
     return re.findall(r'\( (\S+) (\S+) \)', connections(statement))
 
 
-def held_statement(name, pin_list, statement, widths):
+ROUTING = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
+
+
+def keep_out(rectangles, margin):
+    """Room around a clock net's wires on their own layer.
+
+    New wires beside a clock wire would add coupling to it and move the clock's arrival."""
+    boxes = []
+    for layer, x1, y1, x2, y2 in rectangles:
+        if layer not in ROUTING:
+            continue
+        index = ROUTING.index(layer)
+        boxes.append((layer, x1 - margin, y1 - margin, x2 + margin, y2 + margin))
+    return boxes
+
+
+def held_statement(name, pin_list, statement, widths, margin=0):
     rectangles, vias = wiring_shapes(statement, widths)
     lines = [f'    - {name} ' + ' '.join(f'( {instance} {pin} )' for instance, pin in pin_list) + f' + USE {use_of(statement)}']
     first = True
+    if margin and use_of(statement) == 'CLOCK':
+        rectangles = rectangles + keep_out(rectangles, margin)
     for layer, *box in rectangles:
         x1, y1, x2, y2 = obstacle(box)
         lines.append(f'      + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )')
@@ -88,7 +106,7 @@ def hold(arguments):
                 raise SystemExit(f'hold: {name} is to be routed but still has wires')
             kept.append(statement)
             continue
-        shapes, count = held_statement(name, pins(statement), statement, widths)
+        shapes, count = held_statement(name, pins(statement), statement, widths, arguments.clock_margin)
         special.append(shapes)
         held_shapes += count
 
@@ -215,6 +233,7 @@ def main():
     held.add_argument('--out', required=True)
     held.add_argument('--avoid', help='anchors that left markers in an earlier round, one "net instance pin" a line')
     held.add_argument('--anchors', required=True)
+    held.add_argument('--clock-margin', type=int, default=0, help='room kept around clock wires, in database units')
     spliced = commands.add_parser('splice')
     spliced.add_argument('patched')
     spliced.add_argument('--routed', required=True)
