@@ -26,6 +26,25 @@ address, 0x003, whose plan has one connection over the reach: 153.5 um from the 
 ``spare_5_3`` to the bit 8 NOR2 in ``spare_4_3`` (the plan's report counts it at both ends). No cluster
 lies within 140 um of both the decoder and the bit 8 read select.
 
+The plan's report (``build/version/plan/plan.txt``, written before any routing), less the tie-break
+lines::
+
+    read value bit 1: _16964_ into _34101_/A1, proved over the 4,096 addresses and 8 registers (8 gates)
+    read value bit 8: _17033_ into _34168_/A1, proved over the 4,096 addresses and 8 registers (8 gates)
+
+    chosen: 0x003, NOR2(_01281_, NAND2(eco_net_33, u_reg_bridge.bus_address[0]))
+
+    gate       spare                at (um)            inputs -> output, Manhattan distances to sources and sinks (um)
+    decode0    spare_5_3_nand0        620.6   396.9   NAND2(eco_net_33, u_reg_bridge.bus_address[0]) -> version_decode0: eco_net_33 93.1, u_reg_bridge.bus_address[0] 47.3, decode1 0.0
+    decode1    spare_5_3_nor1         634.1   393.1   NOR2(_01281_, version_decode0) -> version_decode1: _01281_ 127.3, decode0 0.0, clear1 0.0, clear8 153.5
+    clear1     spare_5_3_nor0         618.7   396.9   NOR2(_16964_, version_decode1) -> version_clear1: _16964_ 81.1, decode1 0.0, read1 0.0
+    read1      spare_5_3_inv1         615.4   396.9   INV(version_clear1) -> version_read1: _34101_ 113.3, clear1 0.0
+    clear8     spare_4_3_nor1         493.4   359.1   NOR2(_17033_, version_decode1) -> version_clear8: _17033_ 32.2, decode1 153.5, read8 0.0
+    read8      spare_4_3_inv1         522.7   359.1   INV(version_clear8) -> version_read8: _34168_ 33.7, clear8 0.0
+    longest distance 153.5 um, reach 140 um
+
+    nets to route: 6 new, 2 read value nets moved to a spare, 3 nets tapped by a branch (_01281_, eco_net_33, u_reg_bridge.bus_address[0]), 5 tie nets of the used spares: 16
+
 The read value nets ``_16964_`` (bit 1) and ``_17033_`` (bit 8) were proved against the register map
 over the 4,096 addresses and eight registers each, and the select into each read data flop over its
 four inputs. ``u_reg_file.idle_status`` is held inverted in its flop, since it resets to 1, and the
