@@ -172,7 +172,7 @@ VERSION_VIEW_CHECKS := version-power check-version-view-timing check-version-vie
 
 $(VERSION_USED): $(VERSION_LAYOUT_DIR)/final.def
 
-$(VERSION_OWN_CHECKS:%=version-%): version-%: $(VERSION_LAYOUT_DIR)/final.gds $(VERSION_USED)
+$(VERSION_OWN_CHECKS:%=version-%): version-%: $(VERSION_LAYOUT_DIR)/final.gds $(VERSION_USED) $(VERSION_DIR)/src/.patched
 	@$(MAKE) --no-print-directory $* $(VERSION_CHECK_OVERRIDES)
 
 # The reset check must reject the 1.2 netlist when the used spares are not listed, because their
@@ -213,7 +213,9 @@ version-checks:
 	echo "version checks: all passed"
 
 # the whole sign-off of release 1.2
-version-signoff: $(VERSION_LAYOUT_DIR)/final.gds version-views
+# The layout needs neither the patched sources nor their synthesis, so they are named here for the bench,
+# equivalence and RTL checks.
+version-signoff: $(VERSION_LAYOUT_DIR)/final.gds version-views $(VERSION_DIR)/src/.patched $(VERSION_NETLIST)
 	@mkdir -p $(BUILD)/signoff
 	@echo "version sign-off: $(VERSION_SIGNOFF_DIR).log"
 	@signoff run $(VERSION_CONFIG) -j 8 --out $(VERSION_SIGNOFF_DIR) > $(VERSION_SIGNOFF_DIR).log 2>&1; status=$$?; \
