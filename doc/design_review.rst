@@ -212,7 +212,7 @@ Change review of release 1.2
 
 The plan of release 1.2, a metal-only ECO on the routed 1.1 database that adds the read-only ``VERSION`` register from spare cells, was reviewed against the requirements and the project as released at 1.1.
 Rows G1 to G3 are its findings.
-The status column gives the result of the release run of 1.2, recorded in runs/.
+The status column gives the result of the release run of 1.2, signoff-09 and release-04, recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -229,16 +229,16 @@ The status column gives the result of the release run of 1.2, recorded in runs/.
      - serious
      - 1.2 has its own patch folder (``eco_version/``), make rules (``eco_version/version.mk``), design description, build folder (``build/version``) and configuration ``signoff/rbw_filter_version.toml``. Its sources are 1.1's patches and then its own, and 1.1's rules take only ``eco/*.patch``.
      - ``make signoff`` from a clean checkout: 1.0, 1.1 and 1.2 each signed off, ``frozen`` of 1.1 and of 1.2
-     - see runs/release-04.rst
+     - passes: 1.1's ``frozen`` and goals as released (1,316 added, 14 removed, 648 nets), 1.2 SIGNOFF PASS
    * - G2
      - The project's checks find spares by name, so a used spare that keeps its name fails the four-state reset check and still counts as free for the reach. Renaming it counts as a removed and an added cell and fails ``frozen``. The spares' dont_touch stops the reconnection.
      - serious
      - Used spares keep their names. dont_touch is lifted on the six planned spares only and set again, the stage writes ``used_spares.txt``, and the scan, gating and reset checks take the listed spares as logic while the reach is measured over the unused ones. NAND2, NOR2 and inverters are used, no multiplexer or flop, and one cluster gives both NOR2 cells to keep its wires within reach (Floorplan, section ECO of release 1.2).
      - ``make version-checks`` (scan, gating, reset with the list, the reset check rejecting the netlist without it, spare reach over the unused spares), ``frozen``
-     - see runs/release-04.rst
+     - passes: 6 spares used under their names, reach 136.1 um over the 1,230 left
    * - G3
      - ``frozen`` compares 1.2 with whatever the checkout rebuilds for 1.1, so a tool or script change can move the base away from the taped-out one unseen, GDS-only differences go unseen, and the chip's fill may sit where the new wires go.
      - serious
      - The per-layer digests of the 1.0 and 1.1 GDS and of their placed components, taken from clean builds of the release commits, are committed with their script (``releases/``), and a rebuild that differs fails. The masks of 1.2 come from a per-layer XOR of the 1.1 and 1.2 GDS, which fails on any layer outside Metal1 to Metal3, Via1 and Via2. The integration notes say that the chip's fill on the changed metals is generated again.
      - ``make check-release-digests``, ``make version-masks``, each seen to fail on a GDS with one cell moved
-     - see runs/release-04.rst
+     - passes: both rebuilds equal on all 37 entries, masks Metal1 to Metal3, Via1, Via2

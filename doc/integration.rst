@@ -101,7 +101,7 @@ Integration must reload every view but the LEF.
    * - ``rbw_filter_max.spef``, ``rbw_filter.spef``, ``rbw_filter_min.spef``
      - The changed nets and their neighbours' coupling.
    * - ``rbw_filter_slow.lib``, ``rbw_filter_typical.lib``, ``rbw_filter_fast.lib``
-     - Against 1.1's views, 3 of the 346 arcs moved, by at most 0.6 ps (slow, ``s_axis_tuser`` and ``s_axis_tvalid`` setup and hold).
+     - None of the 346 arcs moved by 0.1 ps or more against 1.1's views.
    * - ``rbw_filter_func.sdc``, ``rbw_filter_shift.sdc``
      - No change in content.
    * - ``clock_insertion.txt``

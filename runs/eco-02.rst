@@ -2,7 +2,8 @@ eco-02: the VERSION register as a metal-only ECO on the routed 1.1 database
 ===========================================================================
 
 The runs of ``make version`` on the routed database of release 1.1 (commit 06c1e90), up to the release
-commit of 1.2. Each took about 90 s, most of it in the router's scratch layout.
+commit of 1.2. Each took about 90 s, most of it in the router's scratch layout. The table below gives
+the figures of the last layout, which the release run signoff-09 rebuilt byte for byte.
 
 The plan
 --------
@@ -90,16 +91,16 @@ Results
      - Metal1, Metal2, Metal3, Via1, Via2
    * - XOR area on Metal2 and Metal3
      -
-     - 109.7 and 97.4 um2
+     - 120.1 and 107.0 um2
    * - held address into the read data, through the new gates, slow
      -
-     - +3.483 ns against the 8.51 ns bound
+     - +3.468 ns against the 8.51 ns bound
    * - held address into the read data, worst, slow
      - +2.935 ns
-     - +2.740 ns (into ``bus_read_data[0]``, on the longer ``bus_address[0]``)
+     - +2.726 ns (into ``bus_read_data[0]``, on the longer ``bus_address[0]``)
    * - shift setup, slow
      - +14.425 ns
-     - +14.230 ns (the same path at 25 MHz)
+     - +14.216 ns (the same path at 25 MHz)
    * - func setup, slow and fast
      - +0.820, +2.780 ns
      - +0.820, +2.780 ns
@@ -111,7 +112,7 @@ Results
      - 0.29 and 0.09 ps (1.62 and 0.56 ps without the keep-out)
 
 ``frozen`` keeps ``base_layers`` and every layer from Metal4 up, so no wire above Metal3 moved. The
-address branch adds about 17 fF to ``bus_address[0]``, which costs the worst address path 195 ps of
+address branch adds about 17 fF to ``bus_address[0]``, which costs the worst address path 209 ps of
 its 2.9 ns slack.
 
 No clock net was routed. The first layouts still moved the arrival of clock sinks by up to 1.62 ps at

@@ -21,4 +21,6 @@ views-02,views at sign-off's RC corners on the 1.0 layout,uncommitted,views,,,,,
 eco-01,first ECO layouts on the routed 1.0 database,uncommitted,eco sign-off,0.820,0.000,0.039,0,0,432435,28427
 signoff-08,release run of 1.1: make signoff from a clean checkout,06c1e90,sign-off,0.820,0.000,0.041,0,0,432435,28427
 release-03,release bars of 1.1 on the build of signoff-08,06c1e90,sign-off --release,0.820,0.000,0.041,0,0,432435,28427
-eco-02,VERSION register as a metal-only ECO on the routed 1.1 database,uncommitted,version sign-off subset,0.820,0.000,0.041,0,0,432435,28427
+eco-02,VERSION register as a metal-only ECO on the routed 1.1 database,uncommitted,version sign-off subsets,0.820,0.000,0.041,0,0,432435,28427
+signoff-09,release run of 1.2: make signoff from a clean checkout,7ce5c7c,sign-off,0.820,0.000,0.041,0,0,432435,28427
+release-04,release bars of 1.2 on the build of signoff-09,7ce5c7c,sign-off --release,0.820,0.000,0.041,0,0,432435,28427
