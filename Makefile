@@ -14,7 +14,7 @@ export RESULTS_DIR := $(CURDIR)/$(LAYOUT_DIR)
 export REPORTS_DIR := $(CURDIR)/$(LAYOUT_DIR)/reports
 export SYNTH_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan place clock-tree global-route route gds picture views signoff check-place equivalence clean FORCE
+.PHONY: all synth floorplan place clock-tree global-route route gds picture signoff check-place equivalence clean FORCE
 all: place check-place
 
 # A stamp holds the hash of its inputs and is rewritten only when that changes, so a stage reruns
@@ -58,7 +58,7 @@ $(eval $(call layout_stage,4_pins,pins,$(LAYOUT_DIR)/3_macros.odb))
 $(eval $(call layout_stage,5_power_grid,power_grid,$(LAYOUT_DIR)/4_pins.odb))
 $(eval $(call layout_stage,6_global_place,global_place,$(LAYOUT_DIR)/5_power_grid.odb))
 $(eval $(call layout_stage,7_scan_stitch,scan_stitch,$(LAYOUT_DIR)/6_global_place.odb))
-$(eval $(call layout_stage,8_detail_place,detail_place,$(LAYOUT_DIR)/7_scan_stitch.odb))
+$(eval $(call layout_stage,8_detail_place,detail_place,$(LAYOUT_DIR)/7_scan_stitch.odb flow/spares.tcl))
 
 $(eval $(call layout_stage,9_clock_tree,clock_tree,$(LAYOUT_DIR)/8_detail_place.odb $(CLOCK_TREE_HOOK)))
 $(eval $(call layout_stage,10_global_route,global_route,$(LAYOUT_DIR)/9_clock_tree.odb))
@@ -87,7 +87,11 @@ gds: $(LAYOUT_DIR)/final.gds
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/11_detail_route.odb
 	cp $(LAYOUT_DIR)/11_detail_route.odb $(LAYOUT_DIR)/final.odb
 	cp $(LAYOUT_DIR)/11_detail_route.spef $(LAYOUT_DIR)/final.spef
+	cp $(LAYOUT_DIR)/11_detail_route.v $(LAYOUT_DIR)/final.v
 	cp $(LAYOUT_DIR)/11_detail_route.def $@
+
+# the routed database, netlist and parasitics come with the DEF
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.def ;
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def scripts/stream_gds.py
 	$(PYTHON_EXE) scripts/stream_gds.py $< $@ --top $(TOP) --map $(PLATFORM_DIR)/sg13g2.map \
@@ -103,82 +107,29 @@ picture: $(LAYOUT_DIR)/final.png
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def scripts/layout_picture.tcl
 	$(PICTURE) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -5 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 
-# hand-off views
-export VIEWS_DIR := $(CURDIR)/$(BUILD)/views
-export VIEW_WORK := $(VIEWS_DIR)/work
-CORNERS := slow typical fast
-MODES := func shift
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _power.v .spef $(MODES:%=_%.sdc) $(CORNERS:%=_%.lib)) \
-	$(VIEWS_DIR)/clock_insertion.txt
+# the hand-off views, and the sign-off of the routed block with the project's own checks; every check
+# runs, and the target fails at the end if any failed
+include scripts/views.mk
 
-views: $(VIEWS)
-
-$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The kit's default extraction rules, which the flow uses, give one nominal corner.
-$(VIEWS_DIR)/$(TOP).spef: $(LAYOUT_DIR)/final.def
-	@mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/final.spef $@
-
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v &: $(LAYOUT_DIR)/final.def flow/abstract.tcl scripts/abstract_lef.py
-	@mkdir -p $(VIEW_WORK)
-	$(LAYOUT) flow/abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
-	$(PYTHON_EXE) scripts/abstract_lef.py $(VIEW_WORK)/$(TOP)_box.lef $(LAYOUT_DIR)/final.def \
-		$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(VIEWS_DIR)/$(TOP).lef --free TopMetal2
-
-# constraints of each mode with the port delays resolved against the built tree
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.def flow/setup.tcl flow/constraints_view.tcl constraints/%.sdc
-	@mkdir -p $(VIEW_WORK)
-	VIEW_MODE=$* $(LAYOUT) flow/constraints_view.tcl > $(VIEW_WORK)/constraints_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/constraints_$*.log; exit 1; }
-
-# Each corner's view is written in a session of its own.
-$(VIEWS_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/final.def $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_view.tcl
-	@mkdir -p $(VIEW_WORK)
-	VIEW_CORNER=$* $(LAYOUT) flow/timing_view.tcl > $(VIEW_WORK)/timing_view_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/timing_view_$*.log; exit 1; }
-
-# insertion delay of each clock at each corner, one corner a session
-$(VIEWS_DIR)/clock_insertion.txt: $(LAYOUT_DIR)/final.def scripts/clock_insertion.tcl constraints/func.sdc
-	@mkdir -p $(VIEW_WORK)
-	@rm -f $@.new
-	@for corner in $(CORNERS); do \
-		log=$(VIEW_WORK)/clock_insertion_$$corner.log; \
-		DATABASE=$(LAYOUT_DIR)/final.odb PARASITICS=$(LAYOUT_DIR)/final.spef CLOCK_CORNER=$$corner \
-			$(QUERY) scripts/clock_insertion.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
-		grep -q '^Clock clk$$' $$log && grep -q '^Clock cfg_clk$$' $$log || { echo "clock insertion $$corner: no report"; exit 1; }; \
-		{ echo "corner $$corner"; sed -n '/^Clock /,/ skew$$/p' $$log; echo; } >> $@.new; \
-	done
-	@mv $@.new $@
-
-# Release 1.0's sign-off of its routed block, the ECO of release 1.1 on that block and the metal-only
-# ECO of release 1.2 on 1.1's, each with its own sign-off and the project's own checks, and the rebuilt
-# 1.0 and 1.1 layouts against the digests of the released ones. Every check runs, and the target fails
-# at the end if any failed.
 SIGNOFF_DIR := $(BUILD)/signoff/full
 
-signoff: $(LAYOUT_DIR)/final.gds
+signoff: $(LAYOUT_DIR)/final.gds views
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	echo "sign-off of 1.0: $(SIGNOFF_DIR).log"; \
+	echo "sign-off: $(SIGNOFF_DIR).log"; \
 	signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1 || status=1; \
 	grep -v "^ *note:" $(SIGNOFF_DIR).log; \
 	$(MAKE) --no-print-directory check-place || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory check-release-digests || status=1; \
-	$(MAKE) --no-print-directory version-signoff || status=1; \
-	$(MAKE) --no-print-directory version-checks || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(BUILD)/equivalence $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(BUILD)/equivalence $(VIEWS_DIR) $(BUILD)/checks
 
 FORCE:
 
 include tools/sim.mk
 include scripts/checks.mk
 include tests/tests.mk
-include eco/eco.mk
-include eco_version/version.mk
+include tests/traces.mk
 include releases/releases.mk

@@ -70,7 +70,8 @@
       "+test=kernel",
       "+test=stall",
       "+test=fullscale",
-      "+test=queue"
+      "+test=queue",
+      "+test=clips"
     ]
   },
   "spec": "doc/specification.rst",

@@ -823,9 +823,9 @@ The changes made since are listed below.
      - The test-mode bypass is one kit multiplexer cell (``sg13g2_mux2_1``), instantiated in the wrapper and kept unsized by synthesis and layout.
      - Design review row D2.
 
-Release 1.1 leaves the frozen RTL as it is.
-Its clip status bits are a patch to a copy of the RTL, taken into the routed layout of release 1.0 as an ECO (Floorplan, section ECO of release 1.1).
-Release 1.2 adds ``VERSION`` in the same way, as a patch applied after those of release 1.1 and taken into the routed layout of release 1.1 from its spare cells.
+Release 1.1 added the clip status bits as a patch to a copy of the RTL, taken into the routed layout of release 1.0 as an ECO (Floorplan, section ECO of release 1.1).
+Release 1.2 added ``VERSION`` in the same way, taken into the routed layout of release 1.1 from its spare cells.
+From release 1.3 the RTL, model, testbench and cases carry both changes, ``VERSION`` reads 0x00000103, and the block is laid out anew from them.
 
 
 Floorplan

@@ -22,6 +22,11 @@ if {[string trim $gaps] ne ""} {
     error "constraints: paths left untimed"
 }
 
+# Spare clusters for metal-only changes go into the gaps that the legal placement leaves. Their flops
+# have a tied clock, so they come after the check for untimed paths.
+source flow/spares.tcl
+check_placement
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -367,7 +367,7 @@ foreach inst [$block getInsts] {
 set ::eco_spare_cells {}
 set ::eco_removed_decap {}
 set ::new_decap {}
-source flow/eco_spares.tcl
+source flow/spares.tcl
 foreach name $::eco_spare_cells {
     foreach iterm [[find_inst $name] getITerms] {
         if {![$iterm isSpecial]} { touch [$iterm getNet] }

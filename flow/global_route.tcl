@@ -9,16 +9,26 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# The router writes the congestion report only where overflow is left, and any overflow stops the flow.
+# The router writes the congestion report only where overflow is left. A few gcell edges one track over
+# the reserve are left to detailed routing, whose markers stop the flow; more, or deeper, stop it here.
 set congestion $::env(REPORTS_DIR)/congestion.rpt
-proc check_overflow {report} {
-    if {[file exists $report] && [file size $report] > 0} {
-        error "global routing left overflow, see $report"
+set overflow_edges_allowed 4
+proc check_overflow {report allowed} {
+    if {![file exists $report] || [file size $report] == 0} return
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set edges [regexp -all {congestion:\d+} $text]
+    set deepest 0
+    foreach {match depth} [regexp -all -inline {congestion:(\d+)} $text] { set deepest [expr {max($deepest, $depth)}] }
+    if {$edges > $allowed || $deepest > 1} {
+        error "global routing left overflow on $edges gcell edges, up to $deepest tracks, see $report"
     }
+    puts "global routing: $edges gcell edges one track over the reserve, left to detailed routing"
 }
 file delete $congestion
-global_route -congestion_report_file $congestion -verbose
-check_overflow $congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+check_overflow $congestion $overflow_edges_allowed
 
 # repair on the global routes
 estimate_parasitics -global_routing
@@ -31,8 +41,9 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement
-global_route -end_incremental
-check_overflow $congestion
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+check_overflow $congestion $overflow_edges_allowed
 
 # antennas
 repair_antennas sg13g2_antennanp -ratio_margin 30

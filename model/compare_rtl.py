@@ -20,7 +20,7 @@ SRAM = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.
 SRAM_MODELS = ["RM_IHPSG13_1P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
                "RM_IHPSG13_2P_512x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
-RUNS = "workload,quarter,regs,resets,sweeps,arm,kernel,stall,fullscale,queue"
+RUNS = "workload,quarter,regs,resets,sweeps,arm,kernel,stall,fullscale,queue,clips"
 
 
 def bench_copy(width, folder):

@@ -14,7 +14,8 @@ Run header:
 
 Register host, in order of execution (reg_addr, data and expected values hex):
     W start addr data                         write
-    R start addr expect other group           read
+    R start addr expect other group [care]    read; care (hex) picks the bits compared,
+                                              all of them if left out
     Q start we addr data expect other group reset_kind delay_ps length_ps
     K start spacing file                      write the 512 kernel words of file
                                               (hex, one word a line, beside the case)
@@ -29,6 +30,14 @@ take the same one of the two. A group of -1 leaves the read unchecked. Q
 raises a reset (kind 1 rst_n, 2 cfg_rst_n, 3 both) delay_ps after reg_req
 rises, for length_ps. When a Q record with kind 1 is acknowledged more than
 length_ps after its reset, its group can only take other.
+
+After every block that stands complete in the output buffer, a STATUS read
+checks SATURATED and INPUT_SATURATED (care 00000018, less any bit still
+open). Its edge is the first, after the block's I9, at which the register host
+is free and every clip of the run has set its bit or cannot yet have, so the
+next block's passes and samples may already be running. A clip's set edge is
+exact for a dechirp output and bounded for an engine result, whose place in
+its pass is the RTL's.
 
 Input beats, at rising edge (previous + delta); flags (hex, 0 if left out):
 bit 0 is s_axis_tuser, bit 1 starts a block_cycles measurement.
@@ -64,14 +73,15 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import rbw_model as model  # noqa: E402
 from rbw_model import (Access, Reset, Stimulus, Simulation, Timing, AFTER_CFG_RESET,  # noqa: E402
-                       AFTER_MAIN_RESET, ASAP, ADDR_CTRL, ADDR_STATUS, ADDR_IDLE_TIMEOUT, ADDR_PHASE,
+                       AFTER_MAIN_RESET, ASAP, ADDR_CTRL, ADDR_STATUS, ADDR_IDLE_TIMEOUT, ADDR_VERSION, ADDR_PHASE,
                        ADDR_FREQ, ADDR_RATE, ADDR_PHASE_PENDING, ADDR_FREQ_PENDING,
                        ADDR_RATE_PENDING, ADDR_KERNEL, CTRL_ENABLE, CTRL_FLUSH, CTRL_ARM,
-                       STATUS_OVERRUN, STATUS_QUEUE_FULL, STATUS_KERNEL_DROPPED)
+                       STATUS_OVERRUN, STATUS_QUEUE_FULL, STATUS_KERNEL_DROPPED, STATUS_SATURATED,
+                       STATUS_INPUT_SATURATED)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RUNS = ["workload", "idle", "quarter", "regs", "resets", "sweeps", "arm", "kernel", "stall",
-        "fullscale", "queue"]
+        "fullscale", "queue", "clips"]
 
 SPACING = 44           # clk cycles between register transfers
 FULL_RATE = 117.5 / 7.5
@@ -99,6 +109,8 @@ class Run:
         self.post_check = None
         self.kernel = None
         self.groups = 0
+        self.checks = set()        # access indices of the block-end clip checks
+        self.check_misses = []
 
     # register host
 
@@ -171,7 +183,12 @@ class Run:
 
     def simulate(self, stim=None, timing=None):
         simulation = Simulation(self.width, timing=timing or CALIBRATED)
-        return simulation.run(stim or self.stim)
+        result = simulation.run(stim or self.stim)
+        # a block-end check compares the clip bits alone
+        others = model.MASK32 & ~(STATUS_SATURATED | STATUS_INPUT_SATURATED)
+        for index in self.checks:
+            result.read_unknown[index] = result.read_unknown.get(index, 0) | others
+        return result
 
     def sort_accesses(self):
         if self.options or self.read_groups or self.kernel_loads.keys() - {0}:
@@ -239,11 +256,19 @@ def compare_results(one, two, other=None):
         if (b.word, b.last, b.user) not in ((a.word, a.last, a.user), (c.word, c.last, c.user)):
             return f"output beat {k} (block {a.block})"
     for index in one.reads:
-        if two.reads.get(index) not in (one.reads[index], other.reads.get(index)):
+        if not any(same_read(two, index, result) for result in (one, other)):
             return f"read {index}"
     if one.beats_before_reset != two.beats_before_reset:
         return "beats before a reset"
     return None
+
+
+def same_read(one, index, two):
+    """Two reads agree on every bit that both know."""
+    if index not in one.reads or index not in two.reads:
+        return False
+    unknown = one.read_unknown.get(index, 0) | two.read_unknown.get(index, 0)
+    return not (one.reads[index] ^ two.reads[index]) & ~unknown
 
 
 # output
@@ -265,16 +290,102 @@ def merge_alternatives(run, base, other):
     reads = {}
     for index, value in base.reads.items():
         second = other.reads.get(index)
+        unknown = base.read_unknown.get(index, 0) | other.read_unknown.get(index, 0)
         group = 0
-        if value != second:
+        if not same_read(base, index, other):
             group = run.read_groups.get(index)
             if group is None:
                 raise model.ModelError(f"run {run.name}: read {index} differs without a group")
-        reads[index] = [value, second, group]
+        reads[index] = [value & ~unknown, second & ~unknown, group, ~unknown & model.MASK32]
     return beats, reads
 
 
+# clip checks at block ends
+
+CHECK_SEARCH = 3000    # cycles after a block's I9 in which its check read is placed
+
+
+def block_ends(result):
+    """Cycle at which each block stands complete in the output buffer."""
+    ends = {}
+    for cycle, text in result.log:
+        if text.startswith("block ") and text.endswith(" complete"):
+            ends[int(text.split()[1])] = cycle
+    return ends
+
+
+def insert_access(run, position, access):
+    """Inserts an access and moves every index that refers to the ones behind it."""
+    for first, (count, _, _) in run.kernel_loads.items():
+        if first < position < first + count:
+            raise model.ModelError("an access cannot go inside a kernel load")
+    run.stim.accesses.insert(position, access)
+
+    def moved(index):
+        return index + 1 if index >= position else index
+    run.read_groups = {moved(k): v for k, v in run.read_groups.items()}
+    run.access_groups = {moved(k): v for k, v in run.access_groups.items()}
+    run.kernel_loads = {moved(k): v for k, v in run.kernel_loads.items()}
+    run.options = [(moved(k), first, second) for k, first, second in run.options]
+    run.checks = {moved(k) for k in run.checks}
+
+
+def add_block_checks(run):
+    """A STATUS read after every block's I9, at an edge where both clip bits are settled.
+
+    The read goes into a gap of the register host and moves no other access. Its
+    edge must leave every set window of the run, moved by the perturbation of the
+    register timing, so that both bits are known; the next block's passes and
+    samples may already run. Blocks without such an edge are counted as misses.
+    """
+    if any(beat[1] is None for beat in run.stim.beats):
+        run.fill_words()
+    stim = run.variant(0)
+    simulation = Simulation(run.width, timing=CALIBRATED)
+    result = simulation.run(stim)
+    schedule, main_resets, cfg_resets = simulation._schedule(stim)
+    clocks, timing = simulation.clocks, simulation.timing
+    resets = [(first - 200000, last + 300000) for first, last in main_resets + cfg_resets]
+    chained = {k for k, a in enumerate(stim.accesses) if a.start <= 0}
+    busy = [(entry["drive"], entry["end"]) for entry in schedule]
+    inserts = []
+    misses = []
+    for block, end in sorted(block_ends(result).items()):
+        found = None
+        for start in range(end + 2, end + CHECK_SEARCH, 3):
+            drive = clocks.cfg_falling_after(clocks.edge(start))
+            act = clocks.edge_after(clocks.cfg_edge_after(drive)) + timing.reg_sync
+            finish = clocks.edge(act) + timing.host_tail_cfg * clocks.cfg_ps
+            if any(first < finish + 30000 and drive < last + 30000 for first, last in busy):
+                continue
+            if any(first < finish and drive < last for first, last in resets):
+                continue
+            position = sum(1 for first, _ in busy[:len(schedule)] if first < drive)
+            if position in chained:
+                continue
+            epoch = result.clips.epoch_at(act)
+            seen = {result.clips.status(act + delta, epoch) for delta in range(-run.perturb, run.perturb + 1)}
+            if len(seen) != 1 or next(iter(seen))[1]:
+                continue
+            found = (position, start, drive, finish)
+            break
+        if found is None:
+            misses.append(block)
+            continue
+        position, start, drive, finish = found
+        busy.append((drive, finish))
+        inserts.append((position, start))
+    for position, start in sorted(inserts, reverse=True):
+        insert_access(run, position, Access(start=start, write=False, addr=ADDR_STATUS))
+        run.checks.add(position)
+    schedule_of(run)
+    run.check_misses = misses
+    return len(inserts), misses
+
+
 def write_case(run, folder, command):
+    checks, misses = add_block_checks(run)
+    print(f"{run.name}: {checks} block-end clip checks" + (f", blocks without one: {misses}" if misses else ""))
     base, other = run.result()
     if run.measure_after is not None:
         first_out = {}
@@ -306,7 +417,9 @@ def write_case(run, folder, command):
             if access.write:
                 expect, other, group = 0, 0, run.access_groups.get(index, -1)
             else:
-                expect, other, group = reads.get(index, [None, None, -1])
+                expect, other, group, care = reads.get(index, [None, None, -1, model.MASK32])
+                if care != model.MASK32:
+                    raise model.ModelError(f"run {run.name}: read {index}, cut by a reset, meets a clip")
                 if expect is None or other is None:
                     expect, other, group = 0, 0, -1
                 elif group == 0 and index in run.access_groups:
@@ -317,11 +430,12 @@ def write_case(run, folder, command):
         elif access.write:
             lines.append(f"W {access.start} {access.addr:03x} {access.data:08x}")
         else:
-            expect, other, group = reads.get(index, [None, None, -1])
+            expect, other, group, care = reads.get(index, [None, None, -1, model.MASK32])
             if expect is None:
                 lines.append(f"R {access.start} {access.addr:03x} 00000000 00000000 -1")
             else:
-                lines.append(f"R {access.start} {access.addr:03x} {expect:08x} {other:08x} {group}")
+                lines.append(f"R {access.start} {access.addr:03x} {expect:08x} {other:08x} {group}"
+                             + (f" {care:08x}" if care != model.MASK32 else ""))
 
     previous = 0
     for index, (cycle, word, user) in enumerate(stim.beats):
@@ -429,7 +543,8 @@ def run_quarter(width):
     return run
 
 
-UNMAPPED = (0x003, 0x007, 0x00B, 0x00C, 0x00F, 0x010, 0x0FF, 0x100, 0x1FF, 0x400, 0x7FF, 0x800, 0xC00, 0xFFF)
+UNMAPPED = (0x007, 0x00B, 0x00C, 0x00D, 0x00E, 0x00F, 0x010, 0x0FF, 0x100, 0x1FF, 0x400, 0x7FF, 0x800, 0xC00,
+            0xFFF)
 
 
 def run_regs(width):
@@ -437,7 +552,7 @@ def run_regs(width):
     cycle = PREAMBLE
 
     # reset values and unused addresses
-    for addr in (ADDR_CTRL, ADDR_STATUS, ADDR_IDLE_TIMEOUT, ADDR_PHASE, ADDR_FREQ, ADDR_RATE,
+    for addr in (ADDR_CTRL, ADDR_STATUS, ADDR_IDLE_TIMEOUT, ADDR_VERSION, ADDR_PHASE, ADDR_FREQ, ADDR_RATE,
                  ADDR_PHASE_PENDING, ADDR_FREQ_PENDING, ADDR_RATE_PENDING) + UNMAPPED:
         cycle = run.read(cycle, addr)
 
@@ -448,7 +563,7 @@ def run_regs(width):
             cycle = run.read(cycle, addr)
 
     # read-only and unused addresses ignore writes
-    for addr in (ADDR_PHASE_PENDING, ADDR_FREQ_PENDING, ADDR_RATE_PENDING) + UNMAPPED:
+    for addr in (ADDR_VERSION, ADDR_PHASE_PENDING, ADDR_FREQ_PENDING, ADDR_RATE_PENDING) + UNMAPPED:
         cycle = run.write(cycle, addr, 0xFFFFFFFF)
         cycle = run.read(cycle, addr)
     for addr in (ADDR_CTRL, ADDR_STATUS, ADDR_IDLE_TIMEOUT, ADDR_PHASE, ADDR_FREQ, ADDR_RATE):
@@ -491,6 +606,35 @@ def run_regs(width):
     cycle = run.write(cycle, ADDR_CTRL, 0)
     cycle = run.read(cycle, ADDR_STATUS)
 
+    # VERSION ignores writes of any value
+    cycle = run.write(cycle, ADDR_KERNEL + 3, 0xA5A5A5A5)
+    for value in (0xFFFFFFFF, 0x00000000, 0xFFFFFEFD, 0x00000102, 0x5A5A5A5A):
+        cycle = run.write(cycle, ADDR_VERSION, value)
+        cycle = run.read(cycle, ADDR_VERSION)
+        cycle = run.read(cycle, ADDR_CTRL)
+    for addr in (ADDR_CTRL, ADDR_STATUS, ADDR_IDLE_TIMEOUT, ADDR_PHASE, ADDR_FREQ, ADDR_RATE, ADDR_PHASE_PENDING,
+                 ADDR_FREQ_PENDING, ADDR_RATE_PENDING, ADDR_KERNEL + 3):
+        cycle = run.read(cycle, addr)
+
+    # full decode: addresses one bit away from VERSION read their own value
+    for bit in range(12):
+        cycle = run.read(cycle, ADDR_VERSION ^ (1 << bit))
+    for addr in (0xFFC, 0x0F3, 0xF03, 0x3FF):
+        cycle = run.read(cycle, addr)
+
+    # back to back with other transfers and kernel accesses
+    run.access(ASAP, False, ADDR_VERSION)
+    run.access(ASAP, True, ADDR_IDLE_TIMEOUT, 0x00000103)
+    run.access(ASAP, False, ADDR_VERSION)
+    run.access(ASAP, False, ADDR_KERNEL + 3)
+    run.access(ASAP, False, ADDR_VERSION)
+    run.access(ASAP, True, ADDR_KERNEL + 3, 0x00000102)
+    run.access(ASAP, False, ADDR_VERSION)
+    run.access(ASAP, True, ADDR_VERSION, 0x0000A5A5)
+    run.access(ASAP, False, ADDR_KERNEL + 3)
+    run.access(ASAP, False, ADDR_IDLE_TIMEOUT)
+    cycle += 12 * SPACING
+
     # an access in the first cycle after each reset ends
     cycle = run.write(cycle, ADDR_IDLE_TIMEOUT, 0x0000BEEF)
     run.stim.resets.append(Reset(cycle=cycle + 20, kind=2, offset_ps=1500))
@@ -513,6 +657,13 @@ def run_regs(width):
     cycle = run.read(cycle, ADDR_FREQ)
     cycle = run.read(cycle, ADDR_RATE)
     cycle = run.read(cycle, ADDR_STATUS)
+
+    # VERSION first after each reset
+    for kind, offset_ps, start in ((2, 5500, AFTER_CFG_RESET), (1, 6500, AFTER_MAIN_RESET), (3, 7500, AFTER_CFG_RESET)):
+        run.stim.resets.append(Reset(cycle=cycle + 20, kind=kind, offset_ps=offset_ps))
+        run.access(start, False, ADDR_VERSION)
+        run.access(ASAP, False, ADDR_STATUS)
+        cycle += 160
     run.stim.end = cycle + 100
     return run
 
@@ -891,12 +1042,61 @@ def run_kernel(width):
     run.kernel = kernel
     for address in (0, 5, 255, 511):
         cycle = run.read(cycle, ADDR_KERNEL + address)
-    cycle = run.write(cycle, ADDR_CTRL, CTRL_ENABLE)
-    last = run.stream(cycle + 200, 500, starts=(0, 300))
+    idle = cycle
+    cycle = run.write(cycle + 6 * SPACING, ADDR_CTRL, CTRL_ENABLE)
+    filling = cycle + 200
+    last = run.stream(filling, 500, starts=(0, 300))
     cycle = run.read(last + 13000, ADDR_STATUS)
     run.stim.end = cycle + 100
     run.sort_accesses()
+
+    # VERSION beside kernel accesses, in IDLE, while a block fills and inside a K pass
+    insert_chain(run, idle, [(True, ADDR_KERNEL + 7, 0xC3C35A5A), (False, ADDR_VERSION), (False, ADDR_KERNEL + 7),
+                             (False, ADDR_VERSION), (True, ADDR_VERSION, 0xFFFFFFFF), (False, ADDR_KERNEL + 7)])
+    insert_chain(run, filling + 1000, [(False, ADDR_VERSION), (True, ADDR_VERSION, 0xFFFFFFFF), (False, ADDR_STATUS),
+                                       (True, ADDR_KERNEL + 7, 0x00000102), (True, ADDR_VERSION, 0xFFFFFFFF),
+                                       (False, ADDR_STATUS), (False, ADDR_VERSION), (False, ADDR_CTRL)])
+    k_pass = k_passes(run)[-1]
+    insert_chain(run, k_pass[0] + 60, [(False, ADDR_VERSION), (False, ADDR_KERNEL + 7), (False, ADDR_VERSION)],
+                 k_pass=k_pass)
     return run
+
+
+def k_passes(run):
+    """First and last issue cycle of the K pass of every block that the engine takes."""
+    stim = run.variant(0)
+    stim.beats = sorted((c, 0 if w is None else w, u) for c, w, u in stim.beats)
+    result = run.simulate(stim)
+    lead = sum(length + CALIBRATED.pass_gap for _, length in model.PASSES[:model.PASSES.index(("K", 512))])
+    takes = [cycle for cycle, text in result.log if text.startswith("take block ")]
+    return [(take + lead, take + lead + 511) for take in takes]
+
+
+def insert_chain(run, start, transfers, k_pass=None):
+    """Transfers back to back from cycle start, each (write, addr[, data]).
+
+    With k_pass, every read before the first kernel read must act inside that
+    pass, and the kernel read too, so that it waits for the pass to end.
+    """
+    position = next((k for k, access in enumerate(run.stim.accesses) if access.start > start),
+                    len(run.stim.accesses))
+    first = position
+    for transfer in transfers:
+        write, addr, data = (transfer + (0,))[:3]
+        kernel = ADDR_KERNEL <= addr < ADDR_KERNEL + model.BLOCK
+        access = Access(start=start if position == first else ASAP, write=write, addr=addr, data=data,
+                        may_wait=kernel and not write and k_pass is not None)
+        insert_access(run, position, access)
+        position += 1
+    if k_pass is not None:
+        schedule = schedule_of(run)
+        for index in range(first, position):
+            act = schedule[index]["act"]
+            if not k_pass[0] + 20 <= act <= k_pass[1] - 200:
+                raise model.ModelError(f"run {run.name}: access {index} acts at cycle {act}, outside the K pass "
+                                       f"{k_pass[0]} to {k_pass[1]}")
+            if run.stim.accesses[index].may_wait:
+                break
 
 
 def sweep_starts(count, length=80, first=0):
@@ -1025,6 +1225,189 @@ def run_queue(width):
     return run
 
 
+def dechirp_word(tables, target, phase=0):
+    """An input word that the dechirp at a fixed phase turns into target, or nearest to it, unclipped."""
+    sin, cos = tables.reference(phase)
+    scale = 1 << (tables.coef_width - 1)
+    square = cos * cos + sin * sin
+    real, imag = target
+    guess_real = round((cos * real - sin * imag) * scale / square)
+    guess_imag = round((sin * real + cos * imag) * scale / square)
+    best = None
+    for delta_real in range(-4, 5):
+        for delta_imag in range(-4, 5):
+            word = int(model.join_word(min(max(guess_real + delta_real, -32768), 32767),
+                                       min(max(guess_imag + delta_imag, -32768), 32767)))
+            output, clipped = tables.dechirp_clipped(word, phase)
+            if clipped:
+                continue
+            out_real, out_imag = (int(v) for v in model.split_word(output))
+            error = abs(out_real - real) + abs(out_imag - imag)
+            if best is None or error < best[0]:
+                best = (error, word)
+    if best is None:
+        raise model.ModelError(f"no input word gives {target} at phase {phase:#x}")
+    return best[1]
+
+
+# The kernel passes every bin but bin 0, which it turns by 45 degrees and scales by the square root of 2,
+# so the output is the input plus j times its mean, and bin 0 alone can clip in K.
+CLIP_KERNEL = [0x7FFF7FFF] + [0x00007FFF] * (model.BLOCK - 1)
+# Q clips in the dechirp, and I keeps the output clear of the bound through the transform noise.
+CLIP_SAMPLE = 0x7FFFB1E0
+CLIP_PERIOD = 7600     # cycles from one block's first beat to the next's
+CLIP_WIDTH = 18        # the width at which each block clips exactly the sources it names
+
+FORWARD_PATTERN = [(32000, -32000), (-32000, 32000), (32000, 32000), (-32000, -32000),
+                   (32000, 32000), (32000, -32000), (-32000, 32000), (-32000, 32000)]
+
+
+def edge_word(tables, imaginary):
+    """An input word whose dechirp output, rounded, lies one step past the range in one part alone."""
+    sin, cos = tables.reference(0)
+    shift = tables.coef_width - 1
+    for near in range(32700, 32768):
+        for other in range(19900, 20100):
+            if imaginary:
+                real, imag = other, -near
+                if int(model.rne(imag * cos - real * sin, shift)) == -32769:
+                    return int(model.join_word(real, imag))
+            elif int(model.rne(near * cos + other * sin, shift)) == 32768:
+                return int(model.join_word(near, other))
+    raise model.ModelError("no input word rounds one step past the range")
+
+
+def clip_blocks(tables):
+    """Blocks of the clips run: name, 384 input words, whether a flush comes first, and the clipped sources."""
+
+    def fill(*parts):
+        words = []
+        for target, count in parts:
+            words += [dechirp_word(tables, target)] * count
+        return words
+
+    def sparse(places):
+        words = [0] * model.NEW
+        for position, value in places.items():
+            words[position] = value
+        return words
+
+    # a constant block of 512 points puts its value into bin 0 alone
+    inverse_overlap = (-15000, -28000)
+    inverse_value = (28000, -10000)
+    exact = (-16384, 16385)
+    kernel_value = (8000, -26000)
+    # the overlap of the discard block is large, and the rest cancels j times its mean
+    large = (30000, 0)
+    half = (-15000, 0)
+    cancel = (-3600, -4800)
+    # a QPSK pattern at points 63 + 64 k turns onto an axis in F3 alone; its first two points are the
+    # overlap, written by the block before
+    pattern = [dechirp_word(tables, value) for value in FORWARD_PATTERN]
+    setup_forward = {63 + 256: pattern[0], 127 + 256: pattern[1]}
+    main_forward = {63 + 64 * k - 128: pattern[k] for k in range(2, 8)}
+    # F1 pairs points p and p + 256, and its difference clips on 32767 - (-32768); point 200 puts the
+    # result into a bank of parity 0, point 132 into one of parity 1
+    top, bottom = dechirp_word(tables, (32767, 0)), dechirp_word(tables, (-32768, 0))
+    top_imag, bottom_imag = dechirp_word(tables, (0, 32767)), dechirp_word(tables, (0, -32768))
+    # DC and a tone of bin 17 over all 512 points clip only in I9, because the two halves that I8
+    # adds cancel the tone
+    points = np.arange(2 * model.NEW)
+    tone = complex(8000, -8000) + 17700 * np.exp(2j * np.pi * 17 * points / model.BLOCK)
+    tone = [dechirp_word(tables, (int(round(v.real)), int(round(v.imag)))) for v in tone]
+    return [
+        ("inverse setup", fill(((0, 0), 256), (inverse_overlap, 128)), True, set()),
+        ("inverse", fill((inverse_value, 384)), False, {"I8", "I9"}),
+        ("exact setup", fill((exact, 384)), True, set()),
+        ("exact", fill((exact, 384)), False, set()),
+        ("kernel setup", fill((kernel_value, 384)), False, set()),
+        ("kernel", fill((kernel_value, 384)), False, {"K"}),
+        ("discard setup", fill((half, 256), (large, 128)), True, set()),
+        ("discard", fill((cancel, 384)), False, {"discarded"}),
+        ("dechirp", sparse({100: CLIP_SAMPLE}), True, {"dechirp"}),
+        ("forward setup", sparse(setup_forward), True, set()),
+        ("forward", sparse(main_forward), False, {"F3"}),
+        ("first pass", sparse({72: top, 328: bottom}), True, {"F1"}),
+        ("first pass odd", sparse({4: top, 260: bottom}), True, {"F1"}),
+        ("first pass imaginary", sparse({4: top_imag, 260: bottom_imag}), True, {"F1"}),
+        ("dechirp edge", sparse({100: edge_word(tables, False)}), True, {"dechirp"}),
+        ("dechirp imaginary edge", sparse({100: edge_word(tables, True)}), True, {"dechirp"}),
+        ("last pass setup", tone[:model.NEW], True, set()),
+        ("last pass", tone[model.NEW:], False, {"I9", "discarded"}),
+    ]
+
+
+def run_clips(width):
+    run = Run("clips", width, seed=23)
+    tables = model.Tables(width)
+    cycle = run.load_kernel(PREAMBLE, CLIP_KERNEL, "kernel_clips.hex")
+    cycle = run.write(cycle, ADDR_IDLE_TIMEOUT, 0)
+    cycle = run.configure(cycle, 0, 0, 0)
+
+    # one block a period, checked at its end and then cleared in idle
+    blocks = clip_blocks(tables)
+    first = cycle + 300
+    for number, (name, words, flush, sources) in enumerate(blocks):
+        start = first + number * CLIP_PERIOD
+        if flush and number:
+            run.write(start - 200, ADDR_CTRL, CTRL_ENABLE | CTRL_FLUSH)
+        for k, word in enumerate(words):
+            run.beat(start + 2 * k, word, 1 if number == 0 and k == 0 else 0)
+
+        # each bit is cleared alone, the other one first, so that a write clears only its own bit
+        cycle = start + CLIP_PERIOD - 900
+        if name == "last pass":
+            # SATURATED stays set into the main resets below
+            continue
+        if not sources:
+            run.write(cycle, ADDR_STATUS, STATUS_SATURATED | STATUS_INPUT_SATURATED)
+            continue
+        input_side = sources & {"dechirp", "F1", "F3"}
+        own = STATUS_INPUT_SATURATED if input_side else STATUS_SATURATED
+        other = STATUS_SATURATED if input_side else STATUS_INPUT_SATURATED
+        cycle = run.write(cycle, ADDR_STATUS, other)
+        cycle = run.read(cycle, ADDR_STATUS)
+        cycle = run.write(cycle, ADDR_STATUS, own)
+        cycle = run.read(cycle, ADDR_STATUS)
+        if name == "inverse":
+            # the last inverse slot clipped, and the write in idle must leave the bit clear
+            run.read(cycle + 200, ADDR_STATUS)
+    cycle = first + len(blocks) * CLIP_PERIOD
+
+    # a main reset half a cycle before the set edge of a clipped sample, and one just after it, with
+    # SATURATED set before the first and INPUT_SATURATED before the second
+    run.write(cycle - 200, ADDR_CTRL, CTRL_ENABLE | CTRL_FLUSH)
+    for before, delay_ps in ((1, model.Clocks().clk_ps // 2), (0, 1000)):
+        run.beat(cycle, CLIP_SAMPLE)
+        edge = cycle + CALIBRATED.dechirp_latency + CALIBRATED.sample_set
+        reset = reset_at(edge - before, delay_ps)
+        run.stim.resets.append(reset)
+        run.access(AFTER_MAIN_RESET, False, ADDR_STATUS)
+        cycle = release_edge(reset) + 60
+        cycle = run.write(cycle, ADDR_IDLE_TIMEOUT, 0)
+        cycle = run.write(cycle, ADDR_CTRL, CTRL_ENABLE)
+        cycle += 300
+    cycle = run.read(cycle + 100, ADDR_STATUS)
+    run.stim.end = cycle + 100
+
+    def check(result):
+        if width != CLIP_WIDTH:
+            return
+        kept = [b for b in result.blocks if b.samples]
+        for block, (name, _, flush, sources) in zip(kept, blocks):
+            clipped = {source for source, value in block.clipped.items()
+                       if (value is True and source != "last output") or source == "dechirp"}
+            if clipped != sources or block.zero_overlap != flush:
+                raise model.ModelError(f"clips: block {name} clips {sorted(clipped)}, zero overlap "
+                                       f"{block.zero_overlap}")
+            if name == "exact" and block.clipped["kernel_lowest"] != -32768:
+                raise model.ModelError("clips: no stored kernel component is -32768")
+            if name == "inverse" and not block.clipped["last output"]:
+                raise model.ModelError("clips: the last output of the inverse block is not clipped")
+    run.post_check = check
+    return run
+
+
 BUILDERS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -1037,6 +1420,7 @@ BUILDERS = {
     "stall": run_stall,
     "fullscale": run_fullscale,
     "queue": run_queue,
+    "clips": run_clips,
 }
 
 

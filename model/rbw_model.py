@@ -18,6 +18,7 @@ MASK32 = 0xFFFFFFFF
 ADDR_CTRL = 0x000
 ADDR_STATUS = 0x001
 ADDR_IDLE_TIMEOUT = 0x002
+ADDR_VERSION = 0x003
 ADDR_PHASE = 0x004
 ADDR_FREQ = 0x005
 ADDR_RATE = 0x006
@@ -33,11 +34,17 @@ CTRL_ARM = 1 << 2
 STATUS_OVERRUN = 1 << 0
 STATUS_QUEUE_FULL = 1 << 1
 STATUS_KERNEL_DROPPED = 1 << 2
+STATUS_SATURATED = 1 << 3
+STATUS_INPUT_SATURATED = 1 << 4
+STATUS_STICKY = STATUS_OVERRUN | STATUS_QUEUE_FULL | STATUS_KERNEL_DROPPED | STATUS_SATURATED | STATUS_INPUT_SATURATED
 STATUS_IDLE = 1 << 8
 STATUS_ARMED = 1 << 9
 STATUS_ENGINE_BUSY = 1 << 10
 
 IDLE_TIMEOUT_RESET = 1024
+
+# release 1.2: major release in bits 15:8, minor in bits 7:0
+VERSION = 0x00000103
 
 
 # arithmetic
@@ -53,6 +60,12 @@ def rne(value, shift):
 
 def sat16(value):
     return np.clip(value, -32768, 32767).astype(np.int64)
+
+
+def clips(value):
+    """True where SAT16 changes a rounded value."""
+    value = np.asarray(value, dtype=np.int64)
+    return bool(np.any((value > 32767) | (value < -32768)))
 
 
 def coefficient(x, width):
@@ -126,12 +139,18 @@ class Tables:
         return ((s, c), (c, s), (c, -s), (s, -c), (-s, -c), (-c, -s), (-c, s), (-s, c))[octant]
 
     def dechirp_sample(self, word, phase):
+        return self.dechirp_clipped(word, phase)[0]
+
+    def dechirp_clipped(self, word, phase):
+        """The dechirped word, and whether either part was clipped."""
         xi, xq = (int(v) for v in split_word(word))
         sin, cos = self.reference(phase)
         shift = self.coef_width - 1
-        yi = int(sat16(rne(xi * cos + xq * sin, shift)))
-        yq = int(sat16(rne(xq * cos - xi * sin, shift)))
-        return int(join_word(yi, yq))
+        ri = int(rne(xi * cos + xq * sin, shift))
+        rq = int(rne(xq * cos - xi * sin, shift))
+        yi = int(sat16(ri))
+        yq = int(sat16(rq))
+        return int(join_word(yi, yq)), (yi != ri or yq != rq)
 
 
 class Dechirp:
@@ -140,6 +159,7 @@ class Dechirp:
         self.phase = 0
         self.frequency = 0
         self.rate = 0
+        self.clipped = False
 
     def load(self, phase, frequency, rate):
         self.phase = phase & MASK32
@@ -147,7 +167,7 @@ class Dechirp:
         self.rate = rate & MASK32
 
     def step(self, word):
-        result = self.tables.dechirp_sample(word, self.phase)
+        result, self.clipped = self.tables.dechirp_clipped(word, self.phase)
         self.phase = (self.phase + self.frequency) & MASK32
         self.frequency = (self.frequency + self.rate) & MASK32
         return result
@@ -155,7 +175,7 @@ class Dechirp:
 
 # transform
 
-def _stage(real, imag, stage, inverse, tables):
+def _stage(real, imag, stage, inverse, tables, stored=None):
     width = tables.engine_width
     half = 1 << (stage - 1)
     index = np.arange(BLOCK)
@@ -176,15 +196,26 @@ def _stage(real, imag, stage, inverse, tables):
         shift = width
     out_real = np.empty_like(real)
     out_imag = np.empty_like(imag)
-    out_real[top] = sat16(rne(ar + pr, shift))
-    out_imag[top] = sat16(rne(ai + pi, shift))
-    out_real[bottom] = sat16(rne(ar - pr, shift))
-    out_imag[bottom] = sat16(rne(ai - pi, shift))
-    return out_real, out_imag
+    out_real[top] = rne(ar + pr, shift)
+    out_imag[top] = rne(ai + pi, shift)
+    out_real[bottom] = rne(ar - pr, shift)
+    out_imag[bottom] = rne(ai - pi, shift)
+    keep = slice(None) if stored is None else stored
+    clipped = clips(out_real[keep]) or clips(out_imag[keep])
+    return sat16(out_real), sat16(out_imag), clipped
 
 
-def transform_block(block_words, kernel_words, tables):
-    """Returns the 512 words y of one block; the valid outputs are y[128:512]."""
+def transform_block(block_words, kernel_words, tables, clipped=None):
+    """Returns the 512 words y of one block; the valid outputs are y[128:512].
+
+    clipped, a dict, receives whether a stored result was clipped, by pass:
+    "F1" to "F9", "K" and "I1" to "I9". K stores one result a slot, and I9
+    only y[128:512], so the unused second result of a kernel slot and the
+    outputs that overlap-save discards never count. For the testbench's cases
+    it also receives "discarded" (a clip in y[0:128]), "last output" (a clip
+    in y[511]) and "kernel_lowest", the lowest stored component of K.
+    """
+    report = {} if clipped is None else clipped
     width = tables.engine_width
     real, imag = split_word(np.asarray(block_words, dtype=np.int64))
     order = bitrev9(np.arange(BLOCK))
@@ -195,24 +226,32 @@ def transform_block(block_words, kernel_words, tables):
     b_real, b_imag = real[1::2], imag[1::2]
     real = np.empty(BLOCK, dtype=np.int64)
     imag = np.empty(BLOCK, dtype=np.int64)
-    real[0::2] = sat16(rne(a_real + b_real, 1))
-    imag[0::2] = sat16(rne(a_imag + b_imag, 1))
-    real[1::2] = sat16(rne(a_real - b_real, 1))
-    imag[1::2] = sat16(rne(a_imag - b_imag, 1))
+    real[0::2] = rne(a_real + b_real, 1)
+    imag[0::2] = rne(a_imag + b_imag, 1)
+    real[1::2] = rne(a_real - b_real, 1)
+    imag[1::2] = rne(a_imag - b_imag, 1)
+    report["F1"] = clips(real) or clips(imag)
+    real, imag = sat16(real), sat16(imag)
 
     for stage in range(2, 10):
-        real, imag = _stage(real, imag, stage, False, tables)
+        real, imag, report[f"F{stage}"] = _stage(real, imag, stage, False, tables)
 
     # K
     hr, hi = split_word(np.asarray(kernel_words, dtype=np.int64))
     hr = hr << (width - 16)
     hi = hi << (width - 16)
-    zr = sat16(rne(real * hr - imag * hi, width - 1))
-    zi = sat16(rne(real * hi + imag * hr, width - 1))
-    real, imag = zr[order], zi[order]
+    zr = rne(real * hr - imag * hi, width - 1)
+    zi = rne(real * hi + imag * hr, width - 1)
+    report["K"] = clips(zr) or clips(zi)
+    real, imag = sat16(zr)[order], sat16(zi)[order]
 
     for stage in range(1, 10):
-        real, imag = _stage(real, imag, stage, True, tables)
+        stored = slice(OVERLAP, BLOCK) if stage == 9 else None
+        if stage == 9:
+            report["discarded"] = _stage(real, imag, stage, True, tables, slice(0, OVERLAP))[2]
+            report["last output"] = _stage(real, imag, stage, True, tables, slice(BLOCK - 1, BLOCK))[2]
+        real, imag, report[f"I{stage}"] = _stage(real, imag, stage, True, tables, stored)
+    report["kernel_lowest"] = int(min(zr.min(), zi.min()))
     return join_word(real, imag)
 
 
@@ -282,6 +321,15 @@ class Timing:
     host_tail_cfg: int = 9
     # extra wait of a kernel read that meets a K pass
     kernel_read_wait: int = 520
+    # writer's store of a clipped sample to the edge at which INPUT_SATURATED is set
+    sample_set: int = 1
+    # cycles between the issue of one pass and the next, beyond its own issue cycles
+    pass_gap: int = 6
+    # a stored result's read address to the edge at which its STATUS bit is set
+    result_set: int = 9
+    # slack of every set edge of an engine result, and of a sample's
+    pass_slack: int = 16
+    sample_slack: int = 2
 
 
 # stimulus
@@ -343,10 +391,70 @@ class Result:
     blocks: list               # per kept block: dict
     lost_blocks: int
     log: list
+    read_unknown: dict = field(default_factory=dict)   # access index -> STATUS bits that a set may reach
+    clips: object = None       # ClipRecord of the run
 
 
 class ModelError(Exception):
     pass
+
+
+# clip status bits
+
+PASSES = [("F1", 512)] + [(f"F{s}", 256) for s in range(2, 10)] + [("K", 512)] + \
+    [(f"I{s}", 256) for s in range(1, 9)]
+
+
+class ClipRecord:
+    """Set windows and clears of SATURATED and INPUT_SATURATED.
+
+    A clip sets its bit at one edge that lies in the window [first, last]. Edges
+    inside the engine's passes are bounded rather than exact, because the order
+    of butterflies in a pass is the RTL's. A main reset clears both bits and
+    voids every window before it.
+    """
+
+    def __init__(self):
+        self.events = []       # (bit, first, last, epoch, block, source)
+        self.clears = {STATUS_SATURATED: [], STATUS_INPUT_SATURATED: []}
+        self.epoch = 0
+        self.resets = []
+
+    def epoch_at(self, cycle):
+        return sum(1 for reset in self.resets if reset <= cycle)
+
+    def reset(self, cycle):
+        self.resets.append(cycle)
+        self.epoch += 1
+        for bit in self.clears:
+            self.clears[bit].append((cycle, self.epoch))
+
+    def clear(self, bit, cycle):
+        self.clears[bit].append((cycle, self.epoch))
+
+    def add(self, bit, first, last, block, source):
+        self.events.append((bit, first, last, self.epoch, block, source))
+
+    def status(self, cycle, epoch=None):
+        """Bits known set, and bits unknown, for a read performed at edge cycle."""
+        epoch = self.epoch if epoch is None else epoch
+        value = 0
+        unknown = 0
+        for bit, clears in self.clears.items():
+            since = max((c for c, e in clears if e == epoch and c <= cycle), default=0)
+            known = maybe = False
+            for event_bit, first, last, event_epoch, _, _ in self.events:
+                if event_bit != bit or event_epoch != epoch:
+                    continue
+                if first >= since and last < cycle:
+                    known = True
+                elif last >= since and first < cycle:
+                    maybe = True
+            if known:
+                value |= bit
+            elif maybe:
+                unknown |= bit
+        return value, unknown
 
 
 # simulation
@@ -365,6 +473,7 @@ class Block:
         self.take_cycle = 0
         self.output = None
         self.index = 0
+        self.clipped = {}
 
 
 class Simulation:
@@ -475,6 +584,9 @@ class Simulation:
         self.lost_blocks = 0
         self.log = []
         self.beats_before_reset = []
+        self.read_unknown = {}
+        self.clips = ClipRecord()
+        self.cycle = 0
         self._reset_state()
 
         in_reset = False
@@ -495,6 +607,7 @@ class Simulation:
                     if not in_reset:
                         self.beats_before_reset.append((assert_ps, len(self.outputs)))
                         self._reset_state()
+                        self.clips.reset(cycle)
                         self.log.append((cycle, "reset"))
             in_reset = held
             if held:
@@ -522,7 +635,8 @@ class Simulation:
         return Result(beats=self.outputs, reads=self.reads,
                       access_cycles={i: (s["drive"], s["act"], s["end"]) for i, s in enumerate(schedule)},
                       beats_before_reset=resets_out, blocks=self.blocks,
-                      lost_blocks=self.lost_blocks, log=self.log)
+                      lost_blocks=self.lost_blocks, log=self.log, read_unknown=self.read_unknown,
+                      clips=self.clips)
 
     def _drained(self):
         return (not self.loads and not self.pipe and not self.closed and self.engine_block is None
@@ -566,12 +680,13 @@ class Simulation:
                 self.dechirp.load(*self.pending)
                 self.armed = False
             record["sample"] = self.dechirp.step(record["word"])
+            record["clipped"] = self.dechirp.clipped
 
     def _port(self, beat):
         if beat is None or not self.enable:
             return
         index, word, user = beat
-        record = dict(index=index, word=word, user=user, cycle=self.cycle, sample=None)
+        record = dict(index=index, word=word, user=user, cycle=self.cycle, sample=None, clipped=False)
         self.loads.append(record)
         self.pipe.append((self.cycle + self.timing.dechirp_latency, "sample", record))
         self.last_accept = self.cycle
@@ -589,7 +704,7 @@ class Simulation:
                 and not self.closed and self.engine_block is None)
 
     def _status(self):
-        value = self.status
+        value = self.status | self.clips.status(self.cycle)[0]
         if self._idle():
             value |= STATUS_IDLE
         if self.armed:
@@ -614,6 +729,8 @@ class Simulation:
             self._write(addr, access.data & MASK32)
         else:
             self.reads[index] = self._read(addr)
+            if addr == ADDR_STATUS:
+                self.read_unknown[index] = self.clips.status(self.cycle)[1]
 
     def _read(self, addr):
         if addr == ADDR_CTRL:
@@ -622,6 +739,8 @@ class Simulation:
             return self._status()
         if addr == ADDR_IDLE_TIMEOUT:
             return self.idle_timeout
+        if addr == ADDR_VERSION:
+            return VERSION
         if addr in (ADDR_PHASE, ADDR_FREQ, ADDR_RATE):
             return self.staging[addr - ADDR_PHASE]
         if addr in (ADDR_PHASE_PENDING, ADDR_FREQ_PENDING, ADDR_RATE_PENDING):
@@ -652,6 +771,9 @@ class Simulation:
                 self.armed = True
         elif addr == ADDR_STATUS:
             self.status &= ~(data & (STATUS_OVERRUN | STATUS_QUEUE_FULL | STATUS_KERNEL_DROPPED))
+            for bit in (STATUS_SATURATED, STATUS_INPUT_SATURATED):
+                if data & bit:
+                    self.clips.clear(bit, self.cycle)
         elif addr == ADDR_IDLE_TIMEOUT:
             self.idle_timeout = data & 0xFFFF
         elif addr in (ADDR_PHASE, ADDR_FREQ, ADDR_RATE):
@@ -744,6 +866,11 @@ class Simulation:
             block = self.open
             position = len(block.samples)
             block.samples.append(sample)
+            if record["clipped"]:
+                edge = self.cycle + self.timing.sample_set
+                slack = self.timing.sample_slack
+                self.clips.add(STATUS_INPUT_SATURATED, edge - slack, edge + slack, block.index, "dechirp")
+                block.clipped.setdefault("dechirp", []).append(position)
             if record["user"]:
                 self._enqueue(block.tag, position)
             if position >= NEW - OVERLAP:
@@ -770,8 +897,18 @@ class Simulation:
             if not block.zero_overlap:
                 words[:OVERLAP] = block.overlap
             words[OVERLAP:OVERLAP + len(block.samples)] = block.samples
-            block.output = transform_block(words, self.kernel, self.tables)[OVERLAP:]
+            report = {}
+            block.output = transform_block(words, self.kernel, self.tables, report)[OVERLAP:]
+            block.clipped.update(report)
             block.i9_start = None
+            start = self.cycle
+            for name, length in PASSES:
+                if report[name]:
+                    bit = STATUS_INPUT_SATURATED if name.startswith("F") else STATUS_SATURATED
+                    first = start + timing.result_set - timing.pass_slack
+                    last = start + length + timing.result_set + timing.pass_slack
+                    self.clips.add(bit, first, last, block.index, name)
+                start += length + timing.pass_gap
             self.engine_block = block
             self.log.append((self.cycle, f"take block {block.index}"))
         block = self.engine_block
@@ -781,6 +918,9 @@ class Simulation:
             self.owner[block.buffer] = None
         if block.i9_start is None and self.cycle >= block.take_cycle + timing.i9_ready_cycles and self._ob_free():
             block.i9_start = self.cycle
+            if block.clipped["I9"]:
+                self.clips.add(STATUS_SATURATED, self.cycle + timing.result_set - timing.pass_slack,
+                               self.cycle + timing.i9_cycles + timing.pass_slack, block.index, "I9")
         if block.i9_start is not None and self.cycle == block.i9_start + timing.i9_cycles:
             block.sent = 0
             block.out_start = self.cycle + timing.output_latency

@@ -1,69 +1,165 @@
-# digests of the released layouts, and the masks of release 1.2
+# earlier releases rebuilt from their commits, and release 1.2's abstract and clock arrival as references
 
 LAYER_NAMES := $(PLATFORM_DIR)/sg13g2.lyp
-DIGEST_DIR := $(BUILD)/checks/digests
-RELEASE_BUILDS := $(BUILD)/releases
 MOVED_CELL := sg13g2_nand2_1
 
-.PHONY: release-digests check-release-digests check-release-digests-bad version-masks version-masks-bad
+.PHONY: release-build rebuild-release compare-release release-digests check-release-digests-bad \
+	check-release-lef check-release-lef-bad clock-arrival check-clock-arrival check-clock-arrival-bad release-clock-arrival
 
-# Each release is built in a clean clone of its commit, so that the digests stand for the released layout
-# and not for what this checkout's scripts would make of it today.
-RELEASES := 1.0,32697fa,gds,layout 1.1,06c1e90,eco,eco/layout
+# release, commit, the make target that builds its GDS there, and its layout and views folders under build/
+RELEASES := 1.0,32697fa,gds,layout,views 1.1,06c1e90,eco,eco/layout,eco/views 1.2,7ce5c7c,version,version/layout,version/views
 
-release-digests:
-	@for release in $(RELEASES); do \
-		set -- $$(echo $$release | tr , ' '); clone=$(RELEASE_BUILDS)/$$1; \
-		rm -rf $$clone; \
-		git clone -q $(CURDIR) $$clone && git -C $$clone checkout -q $$2 || exit 1; \
-		echo "release $$1: make $$3 at $$2, $$clone.log"; \
-		$(MAKE) -C $$clone $$3 > $$clone.log 2>&1 || { tail -20 $$clone.log; exit 1; }; \
-		(cd $$clone && $(PYTHON_EXE) $(CURDIR)/scripts/layout_digest.py build/$$4/final.gds --def build/$$4/final.def \
-			--names $(LAYER_NAMES) --note "release $$1, built by make $$3 in a clean clone of commit $$2 (make release-digests)" \
-			--out $(CURDIR)/releases/$$1.digests) || exit 1; \
-	done
+comma := ,
+release_row := $(subst $(comma), ,$(filter $(RELEASE)$(comma)%,$(RELEASES)))
+RELEASE_COMMIT := $(word 2,$(release_row))
+RELEASE_TARGET := $(word 3,$(release_row))
+RELEASE_LAYOUT := $(word 4,$(release_row))
+RELEASE_VIEWS := $(word 5,$(release_row))
+RELEASE_NAMES := $(foreach row,$(RELEASES),$(firstword $(subst $(comma), ,$(row))))
+known_release = test -n "$(RELEASE_COMMIT)" || { echo "releases: name one of $(RELEASE_NAMES) as RELEASE"; exit 1; }
 
-# this checkout's rebuilds against the committed digests
-check-release-digests: $(LAYOUT_DIR)/final.gds $(ECO_LAYOUT_DIR)/final.gds
-	@mkdir -p $(DIGEST_DIR)
-	@status=0; \
-	for release in 1.0,$(LAYOUT_DIR) 1.1,$(ECO_LAYOUT_DIR); do \
-		set -- $$(echo $$release | tr , ' '); \
-		$(PYTHON_EXE) scripts/layout_digest.py $$2/final.gds --def $$2/final.def --names $(LAYER_NAMES) \
-			--out $(DIGEST_DIR)/$$1.digests --compare releases/$$1.digests || status=1; \
-	done; \
-	exit $$status
+# The release's commit is extracted into its own folder, with the locked limits alone beside it where
+# its sign-off looks for the lock. The testbench and cases locked now are 1.3's and do not apply to it.
+REBUILD_DIR := $(BUILD)/rebuild/$(RELEASE)
+RELEASE_TREE := $(REBUILD_DIR)/main
+RELEASE_BUILD ?= $(RELEASE_TREE)/build
 
-check-release-digests-bad: $(ECO_LAYOUT_DIR)/final.gds
-	@mkdir -p $(DIGEST_DIR)
-	@$(PYTHON_EXE) scripts/gds_edit.py $< $(DIGEST_DIR)/moved.gds --move $(MOVED_CELL)
-	@$(PYTHON_EXE) scripts/layout_digest.py $(DIGEST_DIR)/moved.gds --def $(ECO_LAYOUT_DIR)/final.def --names $(LAYER_NAMES) \
-		--out $(DIGEST_DIR)/moved.digests --compare releases/1.1.digests > $(DIGEST_DIR)/moved.log 2>&1; \
-	grep '^digest: FAIL' $(DIGEST_DIR)/moved.log; \
-	failed=$$(grep '^digest: FAIL, .* differ from releases/1.1.digests: ' $(DIGEST_DIR)/moved.log); \
+# The release's make runs in the caller's environment, without the variables that this make defines or
+# exports, so that none of them leaks into the older rules.
+own_variables = $(foreach name,$(filter-out SHELL,$(.VARIABLES)),$(if $(filter file override command,$(firstword $(origin $(name)))),$(name)))
+RELEASE_ENV = env $(foreach name,$(own_variables) MAKEFLAGS MFLAGS MAKELEVEL MAKEOVERRIDES,-u '$(name)')
+RELEASE_MAKE ?= make
+
+release-build:
+	@$(known_release)
+	@git -C $(CURDIR) cat-file -e '$(RELEASE_COMMIT)^{commit}' 2> /dev/null \
+		|| { echo "rebuild: commit $(RELEASE_COMMIT) of release $(RELEASE) is not in this repository's history (a shallow clone, or no repository), so it cannot be rebuilt here"; exit 1; }
+	@rm -rf $(REBUILD_DIR)
+	@mkdir -p $(RELEASE_TREE) $(REBUILD_DIR)/shared/lock/signoff
+	@git -C $(CURDIR) archive -o $(REBUILD_DIR)/source.tar $(RELEASE_COMMIT) && tar -xf $(REBUILD_DIR)/source.tar -C $(RELEASE_TREE)
+	@rm $(REBUILD_DIR)/source.tar
+	@cp signoff/$(TOP).limits.toml $(REBUILD_DIR)/shared/lock/signoff/
+	@echo "rebuild: release $(RELEASE), make $(RELEASE_TARGET) at $(RELEASE_COMMIT) in $(RELEASE_TREE), $(REBUILD_DIR)/make.log"
+	@cd $(RELEASE_TREE) && $(RELEASE_ENV) $(RELEASE_MAKE) $(RELEASE_TARGET) > $(abspath $(REBUILD_DIR))/make.log 2>&1 \
+		|| { tail -20 $(abspath $(REBUILD_DIR))/make.log; echo "rebuild: make $(RELEASE_TARGET) failed"; exit 1; }
+
+rebuild-release: release-build
+	@$(MAKE) --no-print-directory compare-release
+
+# RELEASE_BUILD may name another build of the release, such as its release run's
+DIGEST_OUT ?= $(REBUILD_DIR)/$(RELEASE).digests
+
+compare-release:
+	@$(known_release)
+	@test -f $(RELEASE_BUILD)/$(RELEASE_LAYOUT)/final.gds && test -f $(RELEASE_BUILD)/$(RELEASE_LAYOUT)/final.def \
+		|| { echo "digest: FAIL, no final.gds and final.def in $(RELEASE_BUILD)/$(RELEASE_LAYOUT)"; exit 1; }
+	@mkdir -p $(dir $(DIGEST_OUT))
+	@$(PYTHON_EXE) scripts/layout_digest.py $(RELEASE_BUILD)/$(RELEASE_LAYOUT)/final.gds --def $(RELEASE_BUILD)/$(RELEASE_LAYOUT)/final.def \
+		--names $(LAYER_NAMES) --out $(DIGEST_OUT) --compare releases/$(RELEASE).digests
+
+# the digests of a new release, from a rebuild of its commit
+release-digests: release-build
+	@cd $(RELEASE_TREE) && $(PYTHON_EXE) $(CURDIR)/scripts/layout_digest.py build/$(RELEASE_LAYOUT)/final.gds \
+		--def build/$(RELEASE_LAYOUT)/final.def --names $(LAYER_NAMES) --out $(CURDIR)/releases/$(RELEASE).digests \
+		--note "release $(RELEASE), built by make $(RELEASE_TARGET) in a clean extract of commit $(RELEASE_COMMIT) (make release-digests)"
+
+# the release's layout with one cell moved, beside its own DEF
+MOVED_BUILD := $(REBUILD_DIR)/moved
+
+check-release-digests-bad:
+	@$(known_release)
+	@rm -rf $(MOVED_BUILD) && mkdir -p $(MOVED_BUILD)/$(RELEASE_LAYOUT)
+	@$(PYTHON_EXE) scripts/gds_edit.py $(RELEASE_BUILD)/$(RELEASE_LAYOUT)/final.gds $(MOVED_BUILD)/$(RELEASE_LAYOUT)/final.gds --move $(MOVED_CELL)
+	@ln -s $(abspath $(RELEASE_BUILD)/$(RELEASE_LAYOUT)/final.def) $(MOVED_BUILD)/$(RELEASE_LAYOUT)/final.def
+	@$(MAKE) --no-print-directory compare-release RELEASE_BUILD=$(MOVED_BUILD) DIGEST_OUT=$(MOVED_BUILD)/moved.digests \
+		> $(MOVED_BUILD)/compare.log 2>&1; \
+	grep '^digest: FAIL' $(MOVED_BUILD)/compare.log; \
+	failed=$$(grep '^digest: FAIL, .* differ from releases/$(RELEASE).digests: ' $(MOVED_BUILD)/compare.log); \
 	echo "$$failed" | grep -q ' Activ\.drawing' && echo "$$failed" | grep -q ' GatPoly\.drawing' \
-		|| { echo "release digests: the check did not reject the 1.1 layout with one cell moved"; exit 1; }; \
-	echo "release digests: rejected the 1.1 layout with one cell moved, see $(DIGEST_DIR)/moved.log"
+		|| { echo "release digests: the check did not reject the $(RELEASE) layout with one cell moved"; exit 1; }; \
+	echo "release digests: rejected the $(RELEASE) layout with one cell moved, see $(MOVED_BUILD)/compare.log"
 
-# the masks of 1.2 from a per-layer XOR against 1.1
-VERSION_GDS ?= $(BUILD)/version/layout/final.gds
-VERSION_CHECKS_DIR ?= $(BUILD)/version/checks
-MASK_PLAN := Metal1 Metal2 Metal3 Via1 Via2
-MASK_XOR := $(PYTHON_EXE) scripts/mask_xor.py --plan $(MASK_PLAN) --names $(LAYER_NAMES) --threads 4
+# The abstract must stay release 1.2's. The released file's first line, a comment that names the
+# generator, is not committed, so a built abstract is compared without such a line.
+RELEASED_LEF := releases/1.2/$(TOP).lef
+BUILT_LEF ?= $(BUILD)/views/$(TOP).lef
+LEF_WORK := $(BUILD)/checks/lef
 
-version-masks: $(ECO_LAYOUT_DIR)/final.gds $(VERSION_GDS)
-	@mkdir -p $(VERSION_CHECKS_DIR)
-	@$(MASK_XOR) $^ --report $(VERSION_CHECKS_DIR)/masks.txt
+check-release-lef: $(BUILT_LEF)
+	@test -f $(RELEASED_LEF) || { echo "lef: FAIL, $(RELEASED_LEF) is missing"; exit 1; }
+	@mkdir -p $(LEF_WORK)
+	@sed '1{/^#/d}' $(BUILT_LEF) | diff $(RELEASED_LEF) - > $(LEF_WORK)/lef.diff; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+		echo "lef: PASS, $(BUILT_LEF) equals release 1.2's abstract ($$(wc -l < $(RELEASED_LEF)) lines)"; \
+	elif [ $$status -eq 1 ]; then \
+		head -10 $(LEF_WORK)/lef.diff; \
+		echo "lef: FAIL, $(BUILT_LEF) differs from release 1.2's abstract in $$(grep -c '^[<>]' $(LEF_WORK)/lef.diff) lines, see $(LEF_WORK)/lef.diff"; \
+		exit 1; \
+	else \
+		echo "lef: FAIL, the comparison could not run"; exit 1; \
+	fi
 
-# Until 1.2 has a layout, the moved cell goes into a copy of 1.1's.
-version-masks-bad: $(ECO_LAYOUT_DIR)/final.gds
-	@mkdir -p $(VERSION_CHECKS_DIR)
-	@source=$(VERSION_GDS); test -f $$source || source=$<; \
-	$(PYTHON_EXE) scripts/gds_edit.py $$source $(VERSION_CHECKS_DIR)/moved.gds --move $(MOVED_CELL) || exit 1; \
-	$(MASK_XOR) $< $(VERSION_CHECKS_DIR)/moved.gds --report $(VERSION_CHECKS_DIR)/masks_moved.txt \
-		> $(VERSION_CHECKS_DIR)/masks_moved.log 2>&1; \
-	failed=$$(grep '^masks: FAIL, changed outside the plan: ' $(VERSION_CHECKS_DIR)/masks_moved.log); \
-	echo "$$failed"; \
-	echo "$$failed" | grep -qw Activ && echo "$$failed" | grep -qw GatPoly \
-		|| { echo "mask list: the check did not reject $$source with one cell moved"; exit 1; }; \
-	echo "mask list: rejected $$source with one cell moved, see $(VERSION_CHECKS_DIR)/masks_moved.txt"
+check-release-lef-bad:
+	@mkdir -p $(LEF_WORK)
+	@awk '!moved && $$1 == "RECT" { $$2 += 0.2; $$4 += 0.2; moved = 1; print "        " $$0; next } { print }' \
+		$(RELEASED_LEF) > $(LEF_WORK)/moved.lef
+	@$(MAKE) --no-print-directory check-release-lef BUILT_LEF=$(LEF_WORK)/moved.lef > $(LEF_WORK)/moved.log 2>&1; \
+	grep '^lef: ' $(LEF_WORK)/moved.log; \
+	grep -q '^lef: FAIL, .* differs from release 1.2.s abstract in 2 lines' $(LEF_WORK)/moved.log \
+		|| { echo "lef: the check did not reject an abstract with one pin moved"; exit 1; }; \
+	echo "lef: rejected an abstract with one pin moved by 0.2 um, see $(LEF_WORK)/moved.log"
+
+# clock arrival at every register, one corner a session at sign-off's RC corners, against release 1.2's
+CLOCK_DIR := $(BUILD)/checks/clock
+ARRIVAL_DATABASE ?= $(LAYOUT_DIR)/final.odb
+ARRIVAL_SPEF_slow ?= $(BUILD)/views/$(TOP)_max.spef
+ARRIVAL_SPEF_fast ?= $(BUILD)/views/$(TOP)_min.spef
+ARRIVAL_REFERENCE := releases/1.2
+ARRIVAL_LIMIT_PS := 25
+
+clock-arrival: $(CLOCK_DIR)/clock_arrival_slow.txt $(CLOCK_DIR)/clock_arrival_fast.txt
+
+define clock_arrival
+$(CLOCK_DIR)/clock_arrival_$(1).txt: $(ARRIVAL_DATABASE) $(ARRIVAL_SPEF_$(1)) scripts/clock_arrival.tcl constraints/func.sdc
+	@mkdir -p $$(@D)
+	@DATABASE=$(ARRIVAL_DATABASE) PARASITICS=$(ARRIVAL_SPEF_$(1)) ARRIVAL_CORNER=$(1) ARRIVAL_OUT=$$@ \
+		$(QUERY) scripts/clock_arrival.tcl > $$(@D)/clock_arrival_$(1).log 2>&1 || { tail -5 $$(@D)/clock_arrival_$(1).log; exit 1; }
+	@sed -n 's/^# \(.*port registers.*\)/$(1): \1/p' $$@
+endef
+$(foreach corner,slow fast,$(eval $(call clock_arrival,$(corner))))
+
+check-clock-arrival: clock-arrival scripts/compare_clock_arrival.py
+	@$(PYTHON_EXE) scripts/compare_clock_arrival.py --reference $(ARRIVAL_REFERENCE) --new $(CLOCK_DIR) \
+		--limit-ps $(ARRIVAL_LIMIT_PS) > $(CLOCK_DIR)/compare.txt 2>&1; status=$$?; cat $(CLOCK_DIR)/compare.txt; exit $$status
+
+# Every arrival of the reference 30 ps later must fail at both clocks and both corners.
+check-clock-arrival-bad:
+	@mkdir -p $(CLOCK_DIR)/shifted
+	@for corner in slow fast; do \
+		awk '/^#/ { print; next } { $$3 = sprintf("%.6f", $$3 + 0.030); print }' $(ARRIVAL_REFERENCE)/clock_arrival_$$corner.txt \
+			> $(CLOCK_DIR)/shifted/clock_arrival_$$corner.txt || exit 1; \
+	done
+	@$(PYTHON_EXE) scripts/compare_clock_arrival.py --reference $(ARRIVAL_REFERENCE) --new $(CLOCK_DIR)/shifted \
+		--limit-ps $(ARRIVAL_LIMIT_PS) > $(CLOCK_DIR)/shifted.log 2>&1; \
+	grep '^clock arrival: ' $(CLOCK_DIR)/shifted.log; \
+	test "$$(grep -o 'mean moved by +30.0 ps' $(CLOCK_DIR)/shifted.log | wc -l)" -eq 4 \
+		|| { echo "clock arrival: the check did not reject every clock and corner shifted by 30 ps"; exit 1; }; \
+	echo "clock arrival: rejected the reference shifted by 30 ps, see $(CLOCK_DIR)/shifted.log"
+
+# The reference of a release, from a build of it that holds its views (its release run's, or a rebuild
+# after its views target). A link names that build build/, as the release's own tree does.
+ARRIVAL_WORK := $(REBUILD_DIR)/clock
+
+release-clock-arrival:
+	@$(known_release)
+	@rm -rf $(ARRIVAL_WORK) && mkdir -p $(ARRIVAL_WORK) releases/$(RELEASE)
+	@ln -s $(abspath $(RELEASE_BUILD)) $(ARRIVAL_WORK)/build
+	@for corner in slow fast; do \
+		case $$corner in slow) spef=$(TOP)_max.spef ;; fast) spef=$(TOP)_min.spef ;; esac; \
+		log=$(ARRIVAL_WORK)/clock_arrival_$$corner.log; \
+		(cd $(ARRIVAL_WORK) && DATABASE=build/$(RELEASE_LAYOUT)/final.odb PARASITICS=build/$(RELEASE_VIEWS)/$$spef \
+			ARRIVAL_CORNER=$$corner ARRIVAL_SDC=$(CURDIR)/constraints/func.sdc ARRIVAL_OUT=$(CURDIR)/releases/$(RELEASE)/clock_arrival_$$corner.txt \
+			ARRIVAL_NOTE="release $(RELEASE) at commit $(RELEASE_COMMIT)" $(QUERY) $(CURDIR)/scripts/clock_arrival.tcl) > $$log 2>&1 \
+			|| { tail -5 $$log; exit 1; }; \
+		sed -n "s/^# \(.*port registers.*\)/$$corner: \1/p" releases/$(RELEASE)/clock_arrival_$$corner.txt; \
+	done

@@ -6,6 +6,7 @@ module block_writer (
     input  logic [31:0] sample_data,
     input  logic        sample_start,
     input  logic        sample_flush,
+    input  logic        sample_clipped,
     input  logic [15:0] idle_timeout,
     input  logic        engine_busy,
     output logic        blk_valid,
@@ -36,6 +37,7 @@ module block_writer (
     input  logic        queue_pop,
     output logic        overrun_event,
     output logic        queue_full_event,
+    output logic        sample_saturated_event,
     output logic        writer_idle
 );
 
@@ -380,6 +382,19 @@ module block_writer (
     always_ff @(posedge data_clk) begin
         write_data <= sample_data;
     end
+
+    // the clip flag follows the data, and counts only with the write that takes it
+    logic write_clipped;
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_clipped <= 1'b0;
+        end else begin
+            write_clipped <= sample_clipped;
+        end
+    end
+
+    assign sample_saturated_event = write_clipped & (write_enable != 2'b00);
 
     // sample buffer ports, engine reads first
     logic [1:0] engine_read;

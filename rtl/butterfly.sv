@@ -27,6 +27,8 @@ module butterfly #(
     input  logic [31:0]           sample_data,
     output logic                  write_5,
     output logic [31:0]           result [2],
+    output logic                  result_clipped [2],
+    output logic                  result_forward,
     output logic                  clock_request
 );
 
@@ -84,6 +86,8 @@ module butterfly #(
     logic [SUM-1:0] difference [2];
     logic [15:0] rounded_sum [2];
     logic [15:0] rounded_difference [2];
+    logic sum_overflow [2];
+    logic difference_overflow [2];
 
     // slot control
     clock_gate u_clock_gate_control (
@@ -280,14 +284,16 @@ module butterfly #(
             .FRACTION(WIDTH)
         ) u_round_sum (
             .biased(sum[i]),
-            .result(rounded_sum[i])
+            .result(rounded_sum[i]),
+            .overflow(sum_overflow[i])
         );
 
         fft_round #(
             .FRACTION(WIDTH)
         ) u_round_difference (
             .biased(difference[i]),
-            .result(rounded_difference[i])
+            .result(rounded_difference[i]),
+            .overflow(difference_overflow[i])
         );
     end
 
@@ -301,6 +307,21 @@ module butterfly #(
     always_ff @(posedge result_clk) begin
         result[0] <= {rounded_sum[1], rounded_sum[0]};
         result[1] <= {rounded_difference[1], rounded_difference[0]};
+    end
+
+    // Clip flags load with the results but have a reset, unlike them. They outlive their
+    // results, so they count only beside a write enable registered at the same edge.
+    // The pass is taken here too, because it changes at this edge after the last write.
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_clipped[0] <= 1'b0;
+            result_clipped[1] <= 1'b0;
+            result_forward <= 1'b0;
+        end else begin
+            result_clipped[0] <= sum_overflow[0] | sum_overflow[1];
+            result_clipped[1] <= difference_overflow[0] | difference_overflow[1];
+            result_forward <= pass_forward;
+        end
     end
 
 endmodule

@@ -16,6 +16,7 @@ module dechirp #(
     output logic [31:0] sample_data,
     output logic        sample_start,
     output logic        sample_flush,
+    output logic        sample_clipped,
     output logic        empty
 );
 
@@ -317,6 +318,18 @@ module dechirp #(
         return rounded[15:0];
     endfunction
 
+    // the range compare of round_saturate, for the clip flag
+    function automatic logic round_clips(input logic signed [SUM_WIDTH-1:0] value);
+        logic signed [QUOTIENT-1:0] quotient;
+        logic round_up;
+        logic signed [QUOTIENT:0] rounded;
+
+        quotient = value[SUM_WIDTH-1:MAGNITUDE];
+        round_up = value[MAGNITUDE-1] & ((|value[MAGNITUDE-2:0]) | quotient[0]);
+        rounded = (QUOTIENT + 1)'(quotient) + (QUOTIENT + 1)'(round_up);
+        return (rounded > 18'sd32767) || (rounded < -18'sd32768);
+    endfunction
+
     clock_gate u_sample_gate (
         .clk(unit_clk),
         .enable(sum_valid),
@@ -327,6 +340,14 @@ module dechirp #(
     always_ff @(posedge sample_clk) begin
         sample_data <= {round_saturate(sum_q), round_saturate(sum_i)};
         sample_start <= sum_start;
+    end
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_clipped <= 1'b0;
+        end else begin
+            sample_clipped <= round_clips(sum_q) | round_clips(sum_i);
+        end
     end
 
 endmodule

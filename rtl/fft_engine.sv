@@ -62,7 +62,10 @@ module fft_engine #(
     output logic [8:0]  out_fill,
     output logic        out_lost_mark,
     output logic [3:0]  out_tag,
-    output logic        busy
+    output logic        busy,
+
+    output logic        saturated_event,
+    output logic        forward_saturated_event
 );
 
     localparam int WIDTH = (COEF_WIDTH > 16) ? COEF_WIDTH : 16;
@@ -313,6 +316,9 @@ module fft_engine #(
     logic [7:0]  bank_address [4];
     logic [31:0] bank_data [4];
     logic [31:0] result [2];
+    logic        result_clipped [2];
+    logic        result_forward;
+    logic        clipped_write;
     logic        output_address_clk;
 
     for (genvar i = 0; i < 4; i++) begin : g_bank
@@ -450,8 +456,20 @@ module fft_engine #(
         .sample_data(pp_rd_data),
         .write_5(write_5),
         .result(result),
+        .result_clipped(result_clipped),
+        .result_forward(result_forward),
         .clock_request(butterfly_request)
     );
+
+    // clips of results that a port takes at the next edge
+    assign clipped_write = (result_clipped[0] & (bank_write_enable[0] | bank_write_enable[2] | ob_wr_en))
+                           | (result_clipped[1] & (bank_write_enable[1] | bank_write_enable[3]));
+    assign saturated_event = clipped_write & ~result_forward;
+    assign forward_saturated_event = clipped_write & result_forward;
+
+    // every write enable belongs to the results loaded at the same edge
+    assert property (@(posedge clk) disable iff (!rst_n)
+        ((bank_write_enable != 4'b0000) || ob_wr_en) |-> $past(write_5));
 
     // latency bound: the write of index w in a pass, which the memory takes at the
     // next edge, finds the slot of index w among the seven edges before it, so no

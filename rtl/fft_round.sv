@@ -2,12 +2,12 @@ module fft_round #(
     parameter int FRACTION = 16
 ) (
     input  logic [FRACTION+17:0] biased,
-    output logic [15:0]          result
+    output logic [15:0]          result,
+    output logic                 overflow
 );
 
     logic [17:0] whole;
     logic        tie;
-    logic        overflow;
 
     // the input already holds half an LSB, so its top bits are the value rounded
     // half up; a tie (zero fraction) clears the LSB to round half to even

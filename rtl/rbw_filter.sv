@@ -63,6 +63,7 @@ module rbw_filter #(
     logic [31:0] sample_data;
     logic sample_start;
     logic sample_flush;
+    logic sample_clipped;
     logic pipeline_empty;
 
     stream_in u_stream_in (
@@ -98,6 +99,7 @@ module rbw_filter #(
         .sample_data(sample_data),
         .sample_start(sample_start),
         .sample_flush(sample_flush),
+        .sample_clipped(sample_clipped),
         .empty(pipeline_empty)
     );
 
@@ -132,6 +134,7 @@ module rbw_filter #(
     logic queue_pop;
     logic overrun_event;
     logic queue_full_event;
+    logic sample_saturated_event;
     logic writer_idle;
 
     block_writer u_block_writer (
@@ -142,6 +145,7 @@ module rbw_filter #(
         .sample_data(sample_data),
         .sample_start(sample_start),
         .sample_flush(sample_flush),
+        .sample_clipped(sample_clipped),
         .idle_timeout(idle_timeout),
         .engine_busy(engine_busy),
         .blk_valid(blk_valid),
@@ -172,6 +176,7 @@ module rbw_filter #(
         .queue_pop(queue_pop),
         .overrun_event(overrun_event),
         .queue_full_event(queue_full_event),
+        .sample_saturated_event(sample_saturated_event),
         .writer_idle(writer_idle)
     );
 
@@ -231,6 +236,8 @@ module rbw_filter #(
     logic [8:0] out_fill;
     logic out_lost_mark;
     logic [3:0] out_tag;
+    logic saturated_event;
+    logic forward_saturated_event;
 
     fft_engine #(
         .COEF_WIDTH(COEF_WIDTH)
@@ -289,7 +296,9 @@ module rbw_filter #(
         .out_fill(out_fill),
         .out_lost_mark(out_lost_mark),
         .out_tag(out_tag),
-        .busy(engine_busy)
+        .busy(engine_busy),
+        .saturated_event(saturated_event),
+        .forward_saturated_event(forward_saturated_event)
     );
 
     logic bank_clk;
@@ -447,6 +456,9 @@ module rbw_filter #(
         .start_taken(start_taken),
         .overrun_event(overrun_event),
         .queue_full_event(queue_full_event),
+        .saturated_event(saturated_event),
+        .forward_saturated_event(forward_saturated_event),
+        .sample_saturated_event(sample_saturated_event),
         .pipeline_empty(pipeline_empty),
         .writer_idle(writer_idle),
         .engine_busy(engine_busy),

@@ -18,6 +18,9 @@ module reg_file (
     input  logic        start_taken,
     input  logic        overrun_event,
     input  logic        queue_full_event,
+    input  logic        saturated_event,
+    input  logic        forward_saturated_event,
+    input  logic        sample_saturated_event,
     input  logic        pipeline_empty,
     input  logic        writer_idle,
     input  logic        engine_busy,
@@ -32,12 +35,16 @@ module reg_file (
     localparam logic [11:0] ADDRESS_CTRL = 12'h000;
     localparam logic [11:0] ADDRESS_STATUS = 12'h001;
     localparam logic [11:0] ADDRESS_IDLE_TIMEOUT = 12'h002;
+    localparam logic [11:0] ADDRESS_VERSION = 12'h003;
     localparam logic [11:0] ADDRESS_PHASE = 12'h004;
     localparam logic [11:0] ADDRESS_FREQ = 12'h005;
     localparam logic [11:0] ADDRESS_RATE = 12'h006;
     localparam logic [11:0] ADDRESS_PHASE_PENDING = 12'h008;
     localparam logic [11:0] ADDRESS_FREQ_PENDING = 12'h009;
     localparam logic [11:0] ADDRESS_RATE_PENDING = 12'h00a;
+
+    // release of the block: major in bits 15:8, minor in bits 7:0
+    localparam logic [31:0] VERSION = 32'h0000_0103;
 
     localparam logic [1:0] IDLE = 2'd0;
     localparam logic [1:0] KERNEL = 2'd1;
@@ -63,6 +70,9 @@ module reg_file (
     logic overrun;
     logic queue_full;
     logic kernel_dropped;
+    logic saturated;
+    logic input_saturated;
+    logic input_saturated_event;
     logic idle_status;
     logic idle_next;
     logic [31:0] read_value;
@@ -77,11 +87,14 @@ module reg_file (
         .q(request_sync)
     );
 
+    assign input_saturated_event = forward_saturated_event | sample_saturated_event;
+
     // unit clock, open through each transfer, for events and status changes, and in reset
     clock_gate u_unit_gate (
         .clk(clk),
         .enable(!rst_n | !main_ready | request_sync | (state != IDLE) | flush_request | start_taken
-                | overrun_event | queue_full_event | (idle_status != idle_next)),
+                | overrun_event | queue_full_event | saturated_event | input_saturated_event
+                | (idle_status != idle_next)),
         .test_enable(scan_en),
         .gclk(unit_clk)
     );
@@ -212,11 +225,15 @@ module reg_file (
             overrun <= 1'b0;
             queue_full <= 1'b0;
             kernel_dropped <= 1'b0;
+            saturated <= 1'b0;
+            input_saturated <= 1'b0;
             idle_status <= 1'b1;
         end else begin
             overrun <= overrun_event | (overrun & !(write_status & bus_write_data[0]));
             queue_full <= queue_full_event | (queue_full & !(write_status & bus_write_data[1]));
             kernel_dropped <= (start & kernel_drop) | (kernel_dropped & !(write_status & bus_write_data[2]));
+            saturated <= saturated_event | (saturated & !(write_status & bus_write_data[3]));
+            input_saturated <= input_saturated_event | (input_saturated & !(write_status & bus_write_data[4]));
             idle_status <= idle_next;
         end
     end
@@ -310,8 +327,9 @@ module reg_file (
     always_comb begin
         case (bus_address)
             ADDRESS_CTRL: read_value = {29'd0, armed, 1'b0, enable};
-            ADDRESS_STATUS: read_value = {21'd0, engine_busy, armed, idle_status, 5'd0, kernel_dropped, queue_full, overrun};
+            ADDRESS_STATUS: read_value = {21'd0, engine_busy, armed, idle_status, 3'd0, input_saturated, saturated, kernel_dropped, queue_full, overrun};
             ADDRESS_IDLE_TIMEOUT: read_value = {16'd0, idle_timeout};
+            ADDRESS_VERSION: read_value = VERSION;
             ADDRESS_PHASE: read_value = phase_staging;
             ADDRESS_FREQ: read_value = frequency_staging;
             ADDRESS_RATE: read_value = rate_staging;

@@ -108,8 +108,9 @@ def main():
     args = parser.parse_args()
 
     units, outline, shapes = read_design(args.def_file)
+    # the writer's own comment line goes, so that the abstract of an unchanged layout is unchanged
     with open(args.lef_in) as stream:
-        lines = stream.read().splitlines()
+        lines = [line for line in stream.read().splitlines() if not line.startswith("# generated-by:")]
     start = next((index for index, line in enumerate(lines) if line.strip() == "OBS"), None)
     if start is None:
         sys.exit(f"abstract: {args.lef_in} has no OBS")

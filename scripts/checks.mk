@@ -23,10 +23,11 @@ GATE_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERI
 
 SCAN_TARGETS := $(CHECKED_STAGES:%=check-scan-%)
 RESET_TARGETS := check-reset-rtl $(CHECKED_STAGES:%=check-reset-%)
-CHECKS := check-scan check-reset check-gating check-topmetal2 power
-CHECKS += check-view-timing check-abstract
+CHECKS := check-scan check-reset check-gating check-topmetal2 spare-reach spare-sites power traces-gates
+CHECKS += check-view-timing check-view-timing-nominal check-abstract liberty-delta
+CHECKS += check-release-lef check-release-lef-bad check-clock-arrival check-clock-arrival-bad
 
-.PHONY: checks $(CHECKS) $(SCAN_TARGETS) $(RESET_TARGETS)
+.PHONY: checks spare-reach spare-sites $(CHECKS) $(SCAN_TARGETS) $(RESET_TARGETS)
 
 # Every check runs, and the target fails at the end if any of them failed.
 checks:
@@ -81,6 +82,16 @@ $(CHECKED_STAGES:%=check-reset-%): check-reset-%: $(CHECK_LAYOUT_DIR)/%.odb
 	@grep '^reset' $(CHECKS_DIR)/reset/$*.log
 	@grep -q '^reset: control outputs known' $(CHECKS_DIR)/reset/$*.log || { echo "reset $*: no verdict"; exit 1; }
 
+# every row point within a fix's reach of an unused spare of each kind (Floorplan, section Spare cells)
+SPARE_REACH_UM := 140
+
+spare-reach: $(CHECK_LAYOUT_DIR)/final.def
+	@python3 scripts/spare_reach.py $< --reach-um $(SPARE_REACH_UM) $(if $(USED_SPARES),--used $(USED_SPARES))
+
+# a cluster within the same reach of both a read select and the held address's decoder
+spare-sites: $(CHECK_LAYOUT_DIR)/final.def
+	@python3 scripts/spare_sites.py $< $(CHECK_LAYOUT_DIR)/final.v --reach-um $(SPARE_REACH_UM)
+
 # share of flops behind clock gates
 check-gating: $(CHECK_LAYOUT_DIR)/$(FINAL_STAGE).odb
 	@mkdir -p $(CHECKS_DIR)
@@ -100,15 +111,3 @@ power: $(CHECK_LAYOUT_DIR)/final.def
 		--models $(GATE_MODELS) --bench tb/rbw_filter_tb.sv --runs workload idle quarter \
 		--limits idle=$(IDLE_POWER_MAX) quarter=$(QUARTER_POWER_MAX) \
 		--work $(CHECKS_DIR)/power --summary $(CHECKS_DIR)/power.txt
-
-# timing views in a wrapper against flat timing of the routed block, at the slow and fast corners
-check-view-timing: $(VIEWS_DIR)/rbw_filter_slow.lib $(VIEWS_DIR)/rbw_filter_fast.lib $(VIEWS_DIR)/rbw_filter_func.sdc \
-		$(VIEWS_DIR)/rbw_filter.v $(VIEWS_DIR)/rbw_filter.spef $(VIEWS_DIR)/rbw_filter.lef scripts/view_timing.tcl
-	@mkdir -p $(CHECKS_DIR)
-	@ANALYSE='$(QUERY)' $(PYTHON_EXE) scripts/check_view_timing.py --views $(VIEWS_DIR) --work $(CHECKS_DIR)/view_timing \
-		--corners slow fast
-
-# the abstract against the routed layout
-check-abstract: $(VIEWS_DIR)/rbw_filter.lef $(CHECK_LAYOUT_DIR)/final.def
-	@$(PYTHON_EXE) scripts/check_abstract.py --lef $(VIEWS_DIR)/rbw_filter.lef --def $(CHECK_LAYOUT_DIR)/final.def \
-		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef

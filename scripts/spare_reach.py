@@ -37,7 +37,7 @@ def main():
     spares = {kind: [] for kind in KINDS}
     found = set()
     for name, x, y in re.findall(r'^\s*- (spare_\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', text, re.M):
-        kind = re.match(r'spare_\d+_\d+_([a-z]+)\d+$', name)
+        kind = re.match(r'spare_\w+?_([a-z]+)\d+$', name)
         found.add(name)
         if name in used:
             continue

@@ -88,3 +88,23 @@ reason = "register port reset asserts at once and is released through the two-fl
 # the kit's extra rules too, about 18 minutes at this size
 [decks]
 extra_rules = true
+
+# The block drops into the chip in place of release 1.2, so its abstract is 1.2's.
+[[rebuilt]]
+committed = "releases/1.2/rbw_filter.lef"
+built = "build/views/rbw_filter.lef"
+
+# release 1.3 against release 1.2: the same latency, the same outline and no more power
+[[goal]]
+figure = "bench_block_cycles"
+min = 5632
+max = 5632
+
+[[goal]]
+figure = "die_area_um2"
+min = 2459049
+max = 2459050
+
+[[goal]]
+figure = "power_mw"
+max = 8.78

@@ -1,9 +1,13 @@
 # testbench, model and landing checks; included by the Makefile
 
 SIGNOFF_CONFIG := signoff/rbw_filter.toml
-BENCH_RUNS := workload idle quarter regs resets sweeps arm kernel stall fullscale queue
+BENCH_RUNS := workload idle quarter regs resets sweeps arm kernel stall fullscale queue clips
 
-.PHONY: bench model-float model-cases model-rtl signoff-function signoff-early ci
+.PHONY: lock bench model-float model-cases model-rtl signoff-function signoff-early ci
+
+# the locked limits, testbench and cases
+lock:
+	signoff lock
 
 # every bench run in the simulator, beside the sign-off's own runs
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
@@ -49,9 +53,7 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def --out $(BUILD)/signoff/early
 
 # Every step runs even after a failure, so the log shows them all; the last line counts them.
-CI_STEPS := signoff-function bench model-float model-cases model-rtl place check-place equivalence signoff-early
-CI_STEPS += eco-function eco-bench eco-model-cases eco eco-equivalence eco-early
-CI_STEPS += version-function version-bench version-model-cases version version-equivalence version-masks check-release-digests
+CI_STEPS := lock signoff-function bench traces model-float model-cases model-rtl place check-place equivalence signoff-early
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -129,6 +129,13 @@ proc row_gaps {bottom taken} {
     return $gaps
 }
 
+# The reach counts every row as the database has it, halos included, as the reach check does.
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+
 set segments_by_row {}
 foreach segment $segments { dict lappend segments_by_row [lindex $segment 2] $segment }
 set row_bottoms [lsort -integer [dict keys $segments_by_row]]
@@ -288,7 +295,7 @@ proc farthest {points} {
     set points [lsort -integer -index 0 $points]
     set infinite [expr {1 << 60}]
     set worst [list 0 0 0]
-    foreach segment $::segments {
+    foreach segment $::rows {
         lassign $segment a b y0 y1
         foreach y [list $y0 $y1] {
             # Points farther off in y than the reach cannot be nearest where the distance is within it.
@@ -380,11 +387,9 @@ while 1 {
 set ::eco_removed_decap {}
 set ::eco_removed_decap_masters {}
 set ::eco_spare_cells {}
-foreach planned $clusters {
-    lassign $planned column row window
-    lassign $window x0 y0 x1 y1
-    set prefix spare_${column}_${row}
-    lassign [plan_cluster [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] window places
+proc place_cluster {prefix x y} {
+    global decaps fixed members low_ties high_ties block row_bottoms
+    lassign [plan_cluster $x $y] window places
     if {[llength $places] == 0} { error "spares: no room left for $prefix" }
     foreach place $places {
         lassign $place left bottom orient width
@@ -441,6 +446,75 @@ foreach planned $clusters {
         if {$bottom >= $y0 && $bottom < $y1} { find_gaps $bottom }
     }
 }
+
+foreach planned $clusters {
+    lassign $planned column row window
+    lassign $window x0 y0 x1 y1
+    place_cluster spare_${column}_${row} [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+
+# A change to the register map joins a bit's read select to the held address's decoder (release 1.2
+# found no cluster within reach of both). Each bit that no cluster serves within the margin gets one
+# halfway between its select and the nearest decoder cell.
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# cells that read a net, through any buffers that repair put on it
+proc readers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend found {*}[readers [[$inst findITerm X] getNet]]
+        } else {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set selects {}
+set decoder {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first {u_reg_file.bus_read_data\[} $name] == 0 && [$inst findITerm D] ne "NULL"} {
+        foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { lappend selects [centre [$iterm getInst]] }
+        }
+    }
+    if {[string first {u_reg_bridge.bus_address\[} $name] == 0 && [$inst findITerm Q] ne "NULL"} {
+        foreach reader [readers [[$inst findITerm Q] getNet]] { lappend decoder [centre $reader] }
+    }
+}
+if {[llength $selects] != 32 || [llength $decoder] == 0} { error "spares: read selects or address decoder not found" }
+
+set site_margin [ord::microns_to_dbu 110]
+set sites {}
+foreach planned $clusters {
+    lassign [lindex $planned 2] x0 y0 x1 y1
+    lappend sites [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set added 0
+foreach select $selects {
+    set nearest [lindex [lsort -integer -index 0 [lmap cell $decoder { list [distance $cell $select] {*}$cell }]] 0]
+    set served 0
+    foreach site $sites {
+        set to_decoder [tcl::mathfunc::min {*}[lmap cell $decoder { distance $cell $site }]]
+        if {[distance $site $select] <= $site_margin && $to_decoder <= $site_margin} { set served 1; break }
+    }
+    if {$served} continue
+    set site [list [expr {([lindex $select 0] + [lindex $nearest 1]) / 2}] [expr {([lindex $select 1] + [lindex $nearest 2]) / 2}]]
+    place_cluster spare_register_$added {*}$site
+    lappend sites $site
+    incr added
+}
 global_connect
 
 # the placed cells against the reach
@@ -458,8 +532,8 @@ foreach name $::eco_spare_cells {
 lassign [coverage $cells] distance far_x far_y kind
 if {$distance > $reach} { error "spares: part of the cell area is out of reach of a spare $kind" }
 
-puts [format "spares: %d clusters at a pitch of %.0f um, %d cells, %.1f um2" [llength $clusters] \
-    [expr {$pitch / double($dbu)}] [llength $::eco_spare_cells] $area]
+puts [format "spares: %d clusters on a pitch of %.0f um and %d at the register map, %d cells, %.1f um2" [llength $clusters] \
+    [expr {$pitch / double($dbu)}] $added [llength $::eco_spare_cells] $area]
 foreach master [lsort [dict keys $masters]] {
     puts [format "spares: %5d %s" [dict get $masters $master] $master]
 }

@@ -1,0 +1,105 @@
+# hand-off views of the routed layout, at sign-off's RC corners
+
+EXTRACT ?= openroad -no_init -threads 4 -exit
+VIEWS_DIR := $(BUILD)/views
+VIEW_WORK := $(VIEWS_DIR)/work
+CORNERS := slow typical fast
+MODES := func shift
+
+# environment of a session on the routed layout
+VIEW_ENV = RESULTS_DIR=$(abspath $(LAYOUT_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_WORK=$(abspath $(VIEW_WORK))
+
+# RC of each corner: maximum for slow, minimum for fast
+SPEF_slow := $(VIEWS_DIR)/$(TOP)_max.spef
+SPEF_typical := $(VIEWS_DIR)/$(TOP).spef
+SPEF_fast := $(VIEWS_DIR)/$(TOP)_min.spef
+SPEFS := $(SPEF_slow) $(SPEF_typical) $(SPEF_fast)
+
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _power.v $(MODES:%=_%.sdc) $(CORNERS:%=_%.lib)) \
+	$(SPEFS) $(VIEWS_DIR)/clock_insertion.txt
+
+.PHONY: views check-view-timing check-view-timing-nominal check-abstract liberty-delta
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(TOP).gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# nominal, maximum and minimum RC from one extraction
+$(SPEFS) &: $(LAYOUT_DIR)/final.def flow/rc_corners.tcl
+	@mkdir -p $(VIEW_WORK)
+	$(VIEW_ENV) $(EXTRACT) flow/rc_corners.tcl > $(VIEW_WORK)/rc_corners.log 2>&1 \
+		|| { tail -20 $(VIEW_WORK)/rc_corners.log; exit 1; }
+	@grep -c '^\*D_NET' $(SPEFS) | sed 's/^/nets: /'
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v &: $(LAYOUT_DIR)/final.def flow/abstract.tcl scripts/abstract_lef.py
+	@mkdir -p $(VIEW_WORK)
+	$(VIEW_ENV) $(QUERY) flow/abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
+	$(PYTHON_EXE) scripts/abstract_lef.py $(VIEW_WORK)/$(TOP)_box.lef $(LAYOUT_DIR)/final.def \
+		$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(VIEWS_DIR)/$(TOP).lef --free TopMetal2
+
+# Port delays are resolved with the slow corner at maximum RC and the fast at minimum.
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.def $(SPEF_slow) $(SPEF_fast) flow/setup.tcl flow/constraints_view.tcl constraints/%.sdc
+	@mkdir -p $(VIEW_WORK)
+	$(VIEW_ENV) VIEW_MODE=$* CORNER_PARASITICS="slow $(abspath $(SPEF_slow)) fast $(abspath $(SPEF_fast))" \
+		$(QUERY) flow/constraints_view.tcl > $(VIEW_WORK)/constraints_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/constraints_$*.log; exit 1; }
+
+# one corner a session, each at its own RC
+define timing_view
+$(VIEWS_DIR)/$(TOP)_$(1).lib: $(LAYOUT_DIR)/final.def $(SPEF_$(1)) $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_view.tcl
+	@mkdir -p $(VIEW_WORK)
+	$(VIEW_ENV) VIEW_CORNER=$(1) VIEW_PARASITICS=$(abspath $(SPEF_$(1))) \
+		$(QUERY) flow/timing_view.tcl > $(VIEW_WORK)/timing_view_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/timing_view_$(1).log; exit 1; }
+endef
+$(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
+
+$(VIEWS_DIR)/clock_insertion.txt: $(LAYOUT_DIR)/final.def $(SPEFS) scripts/clock_insertion.tcl constraints/func.sdc
+	@mkdir -p $(VIEW_WORK)
+	@rm -f $@.new
+	@for corner in $(CORNERS); do \
+		case $$corner in slow) spef=$(SPEF_slow) ;; typical) spef=$(SPEF_typical) ;; fast) spef=$(SPEF_fast) ;; esac; \
+		log=$(VIEW_WORK)/clock_insertion_$$corner.log; \
+		DATABASE=$(LAYOUT_DIR)/final.odb PARASITICS=$$spef CLOCK_CORNER=$$corner \
+			$(QUERY) scripts/clock_insertion.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+		grep -q '^Clock clk$$' $$log && grep -q '^Clock cfg_clk$$' $$log || { echo "clock insertion $$corner: no report"; exit 1; }; \
+		{ echo "corner $$corner, $$(basename $$spef)"; sed -n '/^Clock /,/ skew$$/p' $$log; echo; } >> $@.new; \
+	done
+	@mv $@.new $@
+
+# each view against flat timing at its corner's RC
+check-view-timing: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP)_func.sdc \
+		$(VIEWS_DIR)/$(TOP).v $(SPEF_slow) $(SPEF_fast) $(VIEWS_DIR)/$(TOP).lef scripts/view_timing.tcl
+	@ANALYSE='$(QUERY)' $(PYTHON_EXE) scripts/check_view_timing.py --views $(VIEWS_DIR) --work $(VIEW_WORK)/view_timing \
+		--corners slow fast --spef slow=$(SPEF_slow) fast=$(SPEF_fast)
+
+# The slow view characterized at nominal RC must fail against flat timing at maximum RC. This target
+# passes only when the check rejects that view on its comparisons.
+NOMINAL_WORK := $(VIEW_WORK)/nominal
+
+$(NOMINAL_WORK)/$(TOP)_slow.lib: $(LAYOUT_DIR)/final.def $(SPEF_typical) $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_view.tcl
+	@mkdir -p $(@D)
+	RESULTS_DIR=$(abspath $(LAYOUT_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW_WORK=$(abspath $(@D)) \
+		VIEW_CORNER=slow VIEW_PARASITICS=$(abspath $(SPEF_typical)) VIEW_LIBRARY=$(abspath $@) \
+		$(QUERY) flow/timing_view.tcl > $(@D)/timing_view_slow.log 2>&1 || { tail -20 $(@D)/timing_view_slow.log; exit 1; }
+
+check-view-timing-nominal: $(NOMINAL_WORK)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP).v \
+		$(SPEF_slow) scripts/view_timing.tcl
+	@ANALYSE='$(QUERY)' $(PYTHON_EXE) scripts/check_view_timing.py --views $(VIEWS_DIR) --work $(NOMINAL_WORK)/view_timing \
+		--corners slow --lib slow=$(NOMINAL_WORK)/$(TOP)_slow.lib --spef slow=$(SPEF_slow) \
+		> $(NOMINAL_WORK)/check.log 2>&1; \
+	grep -v '^view timing:   ' $(NOMINAL_WORK)/check.log | grep -v '^view timing: FAIL ' ; \
+	grep -q '^view timing against flat: FAIL, [0-9]* of [0-9]* comparisons' $(NOMINAL_WORK)/check.log \
+		|| { echo "view timing at nominal RC: the check did not reject the view"; exit 1; }; \
+	echo "view timing at nominal RC: rejected, see $(NOMINAL_WORK)/check.log"
+
+check-abstract: $(VIEWS_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
+	@$(PYTHON_EXE) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(LAYOUT_DIR)/final.def \
+		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+# Liberty arcs against the released views of 1.2 at the same RC corners
+RELEASED_VIEWS := releases/1.2
+
+liberty-delta: $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(CORNERS:%=$(RELEASED_VIEWS)/$(TOP)_%.lib) scripts/liberty_delta.py
+	@$(PYTHON_EXE) scripts/liberty_delta.py --old $(RELEASED_VIEWS) --new $(VIEWS_DIR) --corners $(CORNERS) \
+		> $(VIEW_WORK)/liberty_delta.txt; status=$$?; cat $(VIEW_WORK)/liberty_delta.txt; exit $$status

@@ -1,128 +1,0 @@
-include = "signoff/rbw_filter.limits.toml"
-design = "eco_version/design.json"
-
-[files]
-synth = "build/version/synth/rbw_filter.v"
-def = "build/version/layout/final.def"
-gds = "build/version/layout/final.gds"
-
-# The routed 1.1 database is the start. Only wiring changes: every cell, filler and decap cell keeps its
-# place, and Metal4 and above keep their wires and vias, so only Metal1 to Metal3, Via1 and Via2 change.
-[frozen]
-start = "build/eco/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
-reason = "a metal-only change on the base layers of release 1.1"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The plan of the patch: six spares join the design and no cell is added, removed, moved or resized.
-# The router takes 16 nets: the six spares' output nets, the two read value nets that move from the
-# read selects to the spares, the three decoder nets that gain a branch, and five tie nets that lose
-# spare inputs.
-[[goal]]
-figure = "nets_rerouted"
-max = 16
-
-# the outline of release 1.0
-[[goal]]
-figure = "die_area_um2"
-min = 2459049
-max = 2459050
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched in layout after global placement"
-
-# scan ports in the functional mode
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.1, 4.25]
-output_ns = [0.0, 4.25]
-
-# every port in shift
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.1, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# drivers and loads in the functional mode
-[[timing.port]]
-name = "*"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# register bridge handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_bridge.bus_request", "u_reg_file.bus_acknowledge", "u_reg_file.main_ready"]
-reason = "request level into clk, acknowledge and main-domain ready levels into cfg_clk, each through a two-flop synchronizer"
-
-# held words of the register bridge
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_bridge.bus_address", "u_reg_bridge.bus_write", "u_reg_bridge.bus_write_data"]
-reason = "address, write data and direction are loaded only while no transfer is outstanding and are read on clk after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_file.bus_read_data"]
-to = ["u_reg_bridge.reg_rdata"]
-reason = "read data stands still from before the acknowledge rises until the request falls, and is captured on cfg_clk through a clock gate opened by the synchronized acknowledge"
-
-# reset synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_rst_sync_clk.stage1", "u_rst_sync_clk.stage2"]
-modes = ["func"]
-reason = "main reset asserts at once and is released through the two-flop reset synchronizer on clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["cfg_rst_n"]
-to = ["u_rst_sync_cfg.stage1", "u_rst_sync_cfg.stage2"]
-modes = ["func"]
-reason = "register port reset asserts at once and is released through the two-flop reset synchronizer on cfg_clk"
-
-# the kit's extra rules too, about 18 minutes at this size
-[decks]
-extra_rules = true
