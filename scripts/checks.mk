@@ -105,9 +105,36 @@ check-topmetal2: $(CHECK_LAYOUT_DIR)/final.gds $(CHECK_LAYOUT_DIR)/final.def $(C
 		--gds $(CHECK_LAYOUT_DIR)/final.gds --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --map $(PLATFORM_DIR)/sg13g2.map
 
 # standard-cell power of the workload, idle and quarter-rate runs at the typical corner
+WORKLOAD_POWER_MAX_MW := 9.140
+IDLE_POWER_MAX_MW := 0.509
+QUARTER_POWER_MAX_MW := 3.139
+WORKLOAD_SRAM_POWER_MAX_MW := 4.393
+IDLE_SRAM_POWER_MAX_MW := 0.001
+QUARTER_SRAM_POWER_MAX_MW := 0.278
+
+# Nets unknown over most of the traffic window, in percent of the design's nets. Release 1.2 has 1.7,
+# 65.7 and 3.8, because its data path holds unknown values until it first loads.
+UNKNOWN_NETS_MAX := workload=2.2 idle=66.2 quarter=4.3
+
 power: $(CHECK_LAYOUT_DIR)/final.def
 	@SIMULATE='$(SIMULATE_GATES_TEMPLATE)' DUMP='$(DUMP_TEMPLATE)' ANALYSE='$(QUERY_ONE)' python3 scripts/power.py \
 		--layout $(CHECK_LAYOUT_DIR) \
 		--models $(GATE_MODELS) --bench tb/rbw_filter_tb.sv --runs workload idle quarter \
 		--limits idle=$(IDLE_POWER_MAX) quarter=$(QUARTER_POWER_MAX) \
+			workload_mw=$(WORKLOAD_POWER_MAX_MW) idle_mw=$(IDLE_POWER_MAX_MW) quarter_mw=$(QUARTER_POWER_MAX_MW) \
+			workload_macros_mw=$(WORKLOAD_SRAM_POWER_MAX_MW) idle_macros_mw=$(IDLE_SRAM_POWER_MAX_MW) \
+			quarter_macros_mw=$(QUARTER_SRAM_POWER_MAX_MW) \
+		--max-unknown $(UNKNOWN_NETS_MAX) \
 		--work $(CHECKS_DIR)/power --summary $(CHECKS_DIR)/power.txt
+
+# power by unit, group, clock network, gate, register and memory access, outside the checks
+BREAKDOWN_LAYOUT_DIR ?= $(CHECK_LAYOUT_DIR)
+BREAKDOWN_DIR ?= $(CHECKS_DIR)/power_breakdown
+
+.PHONY: power-breakdown
+power-breakdown: $(BREAKDOWN_LAYOUT_DIR)/final.def
+	@mkdir -p $(BREAKDOWN_DIR)
+	@SIMULATE='$(SIMULATE_GATES_TEMPLATE)' DUMP='$(DUMP_TEMPLATE)' ANALYSE='$(QUERY_ONE)' python3 scripts/power_breakdown.py \
+		--layout $(BREAKDOWN_LAYOUT_DIR) \
+		--models $(GATE_MODELS) --bench tb/rbw_filter_tb.sv --runs workload idle quarter \
+		--work $(BREAKDOWN_DIR) --report $(BREAKDOWN_DIR)/tables.txt
