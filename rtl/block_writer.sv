@@ -285,8 +285,10 @@ module block_writer (
         end
     end
 
-    // idle counter
+    // Idle counter. Its upper twelve bits change only at a carry out of the lower four or when a
+    // sample clears the count, so they have a gate of their own that opens only then.
     logic idle_clk;
+    logic idle_high_clk;
 
     clock_gate u_idle_gate (
         .clk(clk),
@@ -295,11 +297,26 @@ module block_writer (
         .gclk(idle_clk)
     );
 
+    clock_gate u_idle_high_gate (
+        .clk(clk),
+        .enable((sample_valid | idle_counting) & (next_idle_count[15:4] != idle_count[15:4])),
+        .test_enable(scan_en),
+        .gclk(idle_high_clk)
+    );
+
     always_ff @(posedge idle_clk or negedge rst_n) begin
         if (!rst_n) begin
-            idle_count <= 16'd0;
+            idle_count[3:0] <= 4'd0;
         end else begin
-            idle_count <= next_idle_count;
+            idle_count[3:0] <= next_idle_count[3:0];
+        end
+    end
+
+    always_ff @(posedge idle_high_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_count[15:4] <= 12'd0;
+        end else begin
+            idle_count[15:4] <= next_idle_count[15:4];
         end
     end
 

@@ -43,7 +43,6 @@ module dechirp #(
     logic table_flush;
     logic operand_valid;
     logic operand_flush;
-    logic operand_live;
     logic partial_valid;
     logic partial_flush;
     logic sum_valid;
@@ -52,7 +51,7 @@ module dechirp #(
     // unit clock, open while a beat or marker is in the pipeline and in reset
     clock_gate u_unit_gate (
         .clk(clk),
-        .enable(!rst_n | !empty | operand_live),
+        .enable(!rst_n | !empty),
         .test_enable(scan_en),
         .gclk(unit_clk)
     );
@@ -66,7 +65,6 @@ module dechirp #(
             table_flush <= 1'b0;
             operand_valid <= 1'b0;
             operand_flush <= 1'b0;
-            operand_live <= 1'b0;
             partial_valid <= 1'b0;
             partial_flush <= 1'b0;
             sum_valid <= 1'b0;
@@ -80,7 +78,6 @@ module dechirp #(
             table_flush <= phase_flush;
             operand_valid <= table_valid;
             operand_flush <= table_flush;
-            operand_live <= table_valid;
             partial_valid <= operand_valid;
             partial_flush <= operand_flush;
             sum_valid <= partial_valid;
@@ -219,19 +216,20 @@ module dechirp #(
     assign sine_signed = sine_negative ? -sine_magnitude : sine_magnitude;
     assign cosine_signed = cosine_negative ? -cosine_magnitude : cosine_magnitude;
 
-    // Operands are loaded once with zero after the last beat, so the multipliers stay quiet between beats.
+    // Operands load with a beat and hold between beats, so the multipliers stay quiet and each beat
+    // toggles their inputs once. The products load only behind operand_valid.
     clock_gate u_operand_gate (
         .clk(unit_clk),
-        .enable(table_valid | operand_live),
+        .enable(table_valid),
         .test_enable(scan_en),
         .gclk(operand_clk)
     );
 
     always_ff @(posedge operand_clk) begin
-        operand_sine <= table_valid ? sine_signed : '0;
-        operand_cosine <= table_valid ? cosine_signed : '0;
-        operand_data <= table_valid ? table_data : '0;
-        operand_start <= table_valid & table_start;
+        operand_sine <= sine_signed;
+        operand_cosine <= cosine_signed;
+        operand_data <= table_data;
+        operand_start <= table_start;
     end
 
     // partial products, coefficients split at bit 8

@@ -368,10 +368,13 @@ module fft_engine #(
     assign wb1_addr = bank_address[1];
     assign wb2_addr = bank_address[2];
     assign wb3_addr = bank_address[3];
-    assign wb0_wdata = result[0];
-    assign wb1_wdata = result[1];
-    assign wb2_wdata = result[0];
-    assign wb3_wdata = result[1];
+    // Each result reaches a bank's data pins only while that bank takes it, so the long wires to the
+    // banks of the other pair and to the output buffer stay still. A write enable loads at the edge at
+    // which its result does.
+    assign wb0_wdata = result[0] & {32{bank_write_enable[0]}};
+    assign wb1_wdata = result[1] & {32{bank_write_enable[1]}};
+    assign wb2_wdata = result[0] & {32{bank_write_enable[2]}};
+    assign wb3_wdata = result[1] & {32{bank_write_enable[3]}};
     assign bank_data[0] = wb0_rdata;
     assign bank_data[1] = wb1_rdata;
     assign bank_data[2] = wb2_rdata;
@@ -397,7 +400,7 @@ module fft_engine #(
         ob_wr_addr <= write_count;
     end
 
-    assign ob_wr_data = result[0];
+    assign ob_wr_data = result[0] & {32{ob_wr_en}};
 
     // kernel bank, shared with the host
     logic [31:0] kernel_word;

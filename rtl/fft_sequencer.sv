@@ -137,6 +137,13 @@ module fft_sequencer (
         end
     end
 
+    // The upper five bits of each count change only at a carry out of the lower four or when the count
+    // clears, so they have a gate of their own that opens only then.
+    logic [8:0] write_count_next;
+    logic count_high_clk;
+
+    assign write_count_next = drain_done ? 9'd0 : (write_step ? write_count + 9'd1 : write_count);
+
     clock_gate u_clock_gate_count (
         .clk(clk),
         .enable(busy),
@@ -144,17 +151,30 @@ module fft_sequencer (
         .gclk(count_clk)
     );
 
+    clock_gate u_clock_gate_count_high (
+        .clk(clk),
+        .enable(busy & ((count_next[8:4] != count[8:4]) | (write_count_next[8:4] != write_count[8:4]))),
+        .test_enable(scan_en),
+        .gclk(count_high_clk)
+    );
+
     always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
-            count <= '0;
-            write_count <= '0;
+            count[3:0] <= '0;
+            write_count[3:0] <= '0;
         end else begin
-            count <= count_next;
-            if (drain_done) begin
-                write_count <= '0;
-            end else if (write_step) begin
-                write_count <= write_count + 9'd1;
-            end
+            count[3:0] <= count_next[3:0];
+            write_count[3:0] <= write_count_next[3:0];
+        end
+    end
+
+    always_ff @(posedge count_high_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count[8:4] <= '0;
+            write_count[8:4] <= '0;
+        end else begin
+            count[8:4] <= count_next[8:4];
+            write_count[8:4] <= write_count_next[8:4];
         end
     end
 

@@ -122,9 +122,11 @@ module reg_bridge (
     end
 
     // Address, data and direction have no reset and change only between transfers, so a reset
-    // of either side never alters what the other side is reading.
+    // of either side never alters what the other side is reading. The hold and read gates open only
+    // while the unit gate is open too, so they take cfg_clk itself: one gate less ahead of the port
+    // registers leaves room to set their clock arrival to that of the chip's tree.
     clock_gate u_hold_gate (
-        .clk(unit_clk),
+        .clk(cfg_clk),
         .enable((state == IDLE) & request_rise),
         .test_enable(scan_en),
         .gclk(hold_clk)
@@ -137,7 +139,7 @@ module reg_bridge (
     end
 
     clock_gate u_read_gate (
-        .clk(unit_clk),
+        .clk(cfg_clk),
         .enable(capture & !bus_write),
         .test_enable(scan_en),
         .gclk(read_clk)

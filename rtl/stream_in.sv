@@ -28,9 +28,11 @@ module stream_in (
         end
     end
 
+    // The word loads only with a beat: between beats the input carries no data, and the
+    // dechirp reads the word only behind beat_valid.
     clock_gate u_data_gate (
         .clk(clk),
-        .enable(enable),
+        .enable(s_axis_tvalid & enable),
         .test_enable(scan_en),
         .gclk(data_clk)
     );
