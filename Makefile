@@ -14,7 +14,7 @@ export RESULTS_DIR := $(CURDIR)/$(LAYOUT_DIR)
 export REPORTS_DIR := $(CURDIR)/$(LAYOUT_DIR)/reports
 export SYNTH_NETLIST := $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth floorplan place clock-tree global-route route gds picture signoff check-place equivalence clean FORCE
+.PHONY: all synth floorplan place clock-tree global-route route clock-pass gds picture signoff check-place equivalence clean FORCE
 all: place check-place
 
 # A stamp holds the hash of its inputs and is rewritten only when that changes, so a stage reruns
@@ -56,13 +56,16 @@ $(eval $(call layout_stage,2_scan_swap,scan_swap,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,macros,$(LAYOUT_DIR)/2_scan_swap.odb))
 $(eval $(call layout_stage,4_pins,pins,$(LAYOUT_DIR)/3_macros.odb))
 $(eval $(call layout_stage,5_power_grid,power_grid,$(LAYOUT_DIR)/4_pins.odb))
-$(eval $(call layout_stage,6_global_place,global_place,$(LAYOUT_DIR)/5_power_grid.odb))
+$(eval $(call layout_stage,6_global_place,global_place,$(LAYOUT_DIR)/5_power_grid.odb flow/spares.tcl))
 $(eval $(call layout_stage,7_scan_stitch,scan_stitch,$(LAYOUT_DIR)/6_global_place.odb))
 $(eval $(call layout_stage,8_detail_place,detail_place,$(LAYOUT_DIR)/7_scan_stitch.odb flow/spares.tcl))
 
-$(eval $(call layout_stage,9_clock_tree,clock_tree,$(LAYOUT_DIR)/8_detail_place.odb $(CLOCK_TREE_HOOK)))
+$(eval $(call layout_stage,9_clock_tree,clock_tree,$(LAYOUT_DIR)/8_detail_place.odb $(CLOCK_TREE_HOOK) flow/port_arrival.tcl flow/clock_offsets.tcl $(wildcard $(LAYOUT_DIR)/clock_offsets.tcl)))
 $(eval $(call layout_stage,10_global_route,global_route,$(LAYOUT_DIR)/9_clock_tree.odb))
 $(eval $(call layout_stage,11_detail_route,detail_route,$(LAYOUT_DIR)/10_global_route.odb))
+
+clock-pass: $(LAYOUT_DIR)/11_detail_route.odb
+	$(measure_arrival)
 
 floorplan: $(LAYOUT_DIR)/5_power_grid.odb
 place: $(LAYOUT_DIR)/8_detail_place.odb
@@ -84,7 +87,32 @@ PYTHON_EXE ?= python3
 
 gds: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/11_detail_route.odb
+# The routed layout's clock arrival at the port registers is measured at sign-off's maximum RC. Where a
+# mean misses release 1.2's by over 8 ps, the clock tree stage takes the miss as an offset on its aim
+# and the stages from the tree on run again, in three passes at most. check-clock-arrival judges the
+# result at both corners.
+ARRIVAL_WORK := $(LAYOUT_DIR)/arrival
+CLOCK_PASSES := 3
+
+define measure_arrival
+	@mkdir -p $(ARRIVAL_WORK)
+	@RESULTS_DIR=$(abspath $(LAYOUT_DIR)) VIEWS_DIR=$(abspath $(ARRIVAL_WORK)) EXTRACT_DEF=$(abspath $(LAYOUT_DIR))/11_detail_route.def \
+		$(EXTRACT) flow/rc_corners.tcl > $(ARRIVAL_WORK)/extract.log 2>&1 || { tail -5 $(ARRIVAL_WORK)/extract.log; exit 1; }
+	@DATABASE=$(LAYOUT_DIR)/11_detail_route.odb PARASITICS=$(ARRIVAL_WORK)/$(TOP)_max.spef ARRIVAL_CORNER=slow \
+		ARRIVAL_OUT=$(ARRIVAL_WORK)/clock_arrival_slow.txt $(QUERY) scripts/clock_arrival.tcl > $(ARRIVAL_WORK)/arrival.log 2>&1 \
+		|| { tail -5 $(ARRIVAL_WORK)/arrival.log; exit 1; }
+endef
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/11_detail_route.odb scripts/clock_offsets.py scripts/clock_arrival.tcl flow/rc_corners.tcl
+	@for pass in $$(seq 1 $(CLOCK_PASSES)); do \
+		$(MAKE) --no-print-directory route || exit 1; \
+		$(MAKE) --no-print-directory clock-pass || exit 1; \
+		last=$$([ $$pass -eq $(CLOCK_PASSES) ] && echo --report); \
+		python3 scripts/clock_offsets.py --reference releases/1.2/clock_arrival_slow.txt $$last \
+			--layout $(ARRIVAL_WORK)/clock_arrival_slow.txt --offsets $(LAYOUT_DIR)/clock_offsets.tcl \
+			--start flow/clock_offsets.tcl; status=$$?; \
+		[ $$status -eq 0 ] && break; [ $$status -eq 3 ] || exit 1; \
+	done
 	cp $(LAYOUT_DIR)/11_detail_route.odb $(LAYOUT_DIR)/final.odb
 	cp $(LAYOUT_DIR)/11_detail_route.spef $(LAYOUT_DIR)/final.spef
 	cp $(LAYOUT_DIR)/11_detail_route.v $(LAYOUT_DIR)/final.v

@@ -12,6 +12,142 @@ source $::env(CLOCK_TREE_HOOK)
 clock_tree_synthesis {*}$tree_options
 report_cts -out_file $::env(REPORTS_DIR)/clock_tree.rpt
 
+# The chip balanced its tree and the stream interfaces against the clock arrival of release 1.2 at its
+# port registers, so each clock gets delay at its root until the mean arrival at its port registers
+# reaches that of 1.2 at the slow corner (Floorplan, section Clock tree). This stage's estimate misses
+# the extracted layout by some tens of picoseconds, so the routed layout is measured at sign-off's RC
+# and the miss comes back here as an offset on the aim (clock_offsets.tcl) until the two agree.
+source flow/port_arrival.tcl
+set arrival_aims {clk 1.750 cfg_clk 0.767}
+set offsets $::env(RESULTS_DIR)/clock_offsets.tcl
+source [expr {[file exists $offsets] ? $offsets : "flow/clock_offsets.tcl"}]
+set driver_cell sg13g2_buf_16
+set delay_cell sg13g2_buf_8
+set last_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+unset_timing_derate
+set port_pins [port_register_pins]
+
+proc port_mean {clock} {
+    estimate_parasitics -placement
+    return [lindex [port_arrival $clock $::port_pins max] 0]
+}
+
+# The first cell beside the clock pin drives the root wire as the port did, and cells ahead of it add
+# their own delay in steps. The size of the last step, or none, is the one that brings the mean nearest
+# the aim.
+proc insert_delay {clock index} {
+    set port [[ord::get_db_block] findBTerm $clock]
+    set master [expr {$index == 0 ? $::driver_cell : $::delay_cell}]
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $master -buffer_name ${clock}_delay_$index \
+        -net_name ${clock}_delayed_$index
+    set cell [[lindex [[$port getNet] getITerms] 0] getInst]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $cell setLocation [$box xMin] [expr {[$box yMax] + [ord::microns_to_dbu 4]}]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+foreach {clock aim} $arrival_aims {
+    set aim [expr {$aim + [dict get $estimate_offsets $clock]}]
+    set mean [port_mean $clock]
+    set count 0
+    while {$mean < $aim && $count < 16} {
+        set before $mean
+        set cell [insert_delay $clock $count]
+        incr count
+        set mean [port_mean $clock]
+        if {$mean < $aim} continue
+        set best [list [expr {abs($aim - $before)}] none]
+        foreach master $last_cells {
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            set error [expr {abs([port_mean $clock] - $aim)}]
+            if {$error < [lindex $best 0]} { set best [list $error $master] }
+        }
+        if {[lindex $best 1] eq "none"} {
+            remove_buffers [$cell getName]
+            incr count -1
+        } else {
+            $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        }
+        set mean [port_mean $clock]
+        break
+    }
+    puts [format "clock delay: %s at %d cells, port registers at %.3f ns for an aim of %.3f ns" $clock $count $mean $aim]
+}
+# The root delay comes in steps of some 40 ps. The leaf buffers of the port registers then close the
+# rest: one size up or down moves the arrival of their few sinks, and so the mean, by a few picoseconds.
+set clock_sizes {
+    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+}
+set leaf_tolerance 0.003
+
+proc clock_driver {iterm} {
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} { return [$driver getInst] }
+    }
+    return ""
+}
+
+proc clock_family {cell} {
+    set name [[$cell getMaster] getName]
+    foreach family $::clock_sizes {
+        if {$name in $family} { return $family }
+    }
+    return ""
+}
+
+# the buffers and inverters that drive port registers of a clock, by the count of those they drive
+# Cells further up drive long wires, whose delay this stage's estimate misjudges by tens of picoseconds.
+proc port_clock_cells {clock} {
+    set cells {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {[get_full_name $pin] ni $::port_pins} continue
+        set cell [clock_driver [[ord::get_db_block] findITerm [get_full_name $pin]]]
+        if {$cell ne "" && [clock_family $cell] ne ""} { dict incr cells [$cell getName] }
+    }
+    return [lsort -stride 2 -index 1 -integer -decreasing $cells]
+}
+
+proc resize {cell step} {
+    set family [clock_family $cell]
+    set name [[$cell getMaster] getName]
+    set index [expr {[lsearch $family $name] + $step}]
+    if {$index < 0 || $index >= [llength $family]} { return "" }
+    $cell swapMaster [[ord::get_db] findMaster [lindex $family $index]]
+    return $name
+}
+
+foreach {clock aim} $arrival_aims {
+    set aim [expr {$aim + [dict get $estimate_offsets $clock]}]
+    set mean [port_mean $clock]
+    set moves 0
+    set spent {}
+    while {abs($mean - $aim) > $leaf_tolerance} {
+        set direction [expr {$mean > $aim ? 1 : -1}]
+        set moved 0
+        foreach {name sinks} [port_clock_cells $clock] {
+            if {[dict exists $spent $name]} continue
+            set cell [[ord::get_db_block] findInst $name]
+            set old [resize $cell $direction]
+            if {$old eq ""} continue
+            set trial [port_mean $clock]
+            if {abs($trial - $aim) < abs($mean - $aim)} {
+                set mean $trial
+                incr moves
+                set moved 1
+                break
+            }
+            $cell swapMaster [[ord::get_db] findMaster $old]
+            dict set spent $name 1
+        }
+        if {!$moved} break
+    }
+    set mean [port_mean $clock]
+    puts [format "clock cells: %s, %d resized ahead of the port registers, port registers at %.3f ns for an aim of %.3f ns" $clock $moves $mean $aim]
+}
+detailed_placement
+
 # Port budgets count from the registers' mean clock arrival once the tree stands, so the constraints are
 # read again. scan_en has a delay on each clock, and the first of them would replace the other while the
 # file is read, so both go first.

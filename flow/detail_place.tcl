@@ -15,15 +15,27 @@ repair_design
 detailed_placement
 check_placement
 
-# untimed paths stop the flow
+# Untimed paths stop the flow. Spare flops have a tied clock, so their clock pins are the only ones that
+# may stand unclocked, and a section that lists nothing else is dropped.
 with_output_to_variable gaps { check_setup -verbose }
-if {[string trim $gaps] ne ""} {
-    puts $gaps
+set sections {}
+foreach line [split $gaps \n] {
+    if {[string trim $line] eq ""} continue
+    if {![string match " *" $line]} {
+        lappend sections [list $line]
+    } elseif {![regexp {^\s+spare_\S+/CLK$} $line]} {
+        lset sections end [concat [lindex $sections end] [list $line]]
+    }
+}
+set left [lmap section $sections { expr {[llength $section] > 1 ? [join $section \n] : [continue]} }]
+if {[llength $left] > 0} {
+    puts [join $left \n]
     error "constraints: paths left untimed"
 }
 
-# Spare clusters for metal-only changes go into the gaps that the legal placement leaves. Their flops
-# have a tied clock, so they come after the check for untimed paths.
+# Spare clusters at the register map go into the gaps that the legal placement leaves. Spare flops have
+# a tied clock, so they come after the check for untimed paths.
+set spare_part register
 source flow/spares.tcl
 check_placement
 

@@ -39,6 +39,11 @@ repair_timing -setup -setup_margin 0.05
 # Extracted wires took about 0.1 ns of hold from the SRAM inputs that the global routes had promised,
 # so the margin here is half as large again as at the clock tree.
 repair_timing -hold -hold_margin 0.15
+
+# Cells on paths with slack to spare go down in size, keeping 0.2 ns of setup slack, and hold is
+# mended again after them.
+repair_timing -recover_power 100 -setup_margin 0.2
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement
 file delete $congestion

@@ -9,7 +9,9 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
-read_def $::env(RESULTS_DIR)/final.def
+set layout $::env(RESULTS_DIR)/final.def
+if {[info exists ::env(EXTRACT_DEF)]} { set layout $::env(EXTRACT_DEF) }
+read_def $layout
 
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "CUT"} { puts "cut [$layer getName] [$layer getResistance] ohm" }

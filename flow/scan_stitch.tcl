@@ -55,10 +55,10 @@ proc chain_order {flops} {
     return [lmap entry [concat $north $south] { lindex $entry 0 }]
 }
 
-# flops by clock
+# flops by clock, spare flops left off the chains
 set domains {clk {} cfg_clk {}}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set source [clock_source [[$inst findITerm CLK] getNet]]
     if {![dict exists $domains $source]} { error "scan stitch: [$inst getName] has no clock from clk or cfg_clk" }
     lassign [$inst getLocation] x y

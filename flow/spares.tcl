@@ -8,9 +8,11 @@ set window_half [ord::microns_to_dbu 16]
 set tie_fanout 8
 set cluster {nand sg13g2_nand2_1 2 nor sg13g2_nor2_1 2 inv sg13g2_inv_1 2 mux sg13g2_mux2_1 1 flop sg13g2_sdfrbpq_1 1}
 
+# The grid of clusters goes in ahead of global placement, as fixed cells that the placer flows round,
+# and the clusters at the register map once the placement is legal (spare_part grid or register).
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match spare_* [$inst getName]]} { error "spares: the database already holds spare cells" }
+    if {$::spare_part eq "grid" && [string match spare_* [$inst getName]]} { error "spares: the database already holds spare cells" }
     if {[$master getType] eq "CORE_SPACER" && ![string match *decap* [$master getName]]} {
         error "spares: filler [$inst getName] is still placed"
     }
@@ -89,7 +91,7 @@ set fixed {}
 set decaps {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     set entry [list [$box xMin] [$box xMax] $inst]
     if {[string match *decap* [$master getName]]} {
@@ -370,18 +372,6 @@ proc planned_cells {clusters} {
     return $cells
 }
 
-# Pitch: the largest, in steps of 1 um from the reach down, at which a spare of every kind lies within
-# the reach of every point of the cell area. A full grid can reach no farther than its pitch.
-set step [ord::microns_to_dbu 1]
-set pitch [expr {$reach / $step * $step}]
-while 1 {
-    set clusters [plan $pitch]
-    set worst [coverage [planned_cells $clusters]]
-    if {[lindex $worst 0] <= $reach} break
-    set pitch [expr {$pitch - $step}]
-    if {$pitch < $step} { error "spares: no pitch brings the cell area within reach of every kind of spare" }
-}
-
 # Each cluster is planned again on what is free, because windows of neighbouring clusters may
 # overlap, and the decap cells under its cells go.
 set ::eco_removed_decap {}
@@ -447,73 +437,97 @@ proc place_cluster {prefix x y} {
     }
 }
 
-foreach planned $clusters {
-    lassign $planned column row window
-    lassign $window x0 y0 x1 y1
-    place_cluster spare_${column}_${row} [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+if {$::spare_part eq "grid"} {
+    # Pitch: the largest, in steps of 1 um from the reach down, at which a spare of every kind lies within
+    # the reach of every point of the cell area. A full grid can reach no farther than its pitch.
+    set step [ord::microns_to_dbu 1]
+    set pitch [expr {$reach / $step * $step}]
+    while 1 {
+        set clusters [plan $pitch]
+        set worst [coverage [planned_cells $clusters]]
+        if {[lindex $worst 0] <= $reach} break
+        set pitch [expr {$pitch - $step}]
+        if {$pitch < $step} { error "spares: no pitch brings the cell area within reach of every kind of spare" }
+    }
+
+    foreach planned $clusters {
+        lassign $planned column row window
+        lassign $window x0 y0 x1 y1
+        place_cluster spare_${column}_${row} [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    }
+    foreach name $::eco_spare_cells { [$block findInst $name] setPlacementStatus FIRM }
 }
 
-# A change to the register map joins a bit's read select to the held address's decoder (release 1.2
-# found no cluster within reach of both). Each bit that no cluster serves within the margin gets one
-# halfway between its select and the nearest decoder cell.
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+if {$::spare_part eq "register"} {
+    # A change to the register map joins a bit's read select to the held address's decoder (release 1.2
+    # found no cluster within reach of both). Each bit that no cluster serves within the margin gets one
+    # halfway between its select and the nearest decoder cell.
+    proc centre {inst} {
+        set box [$inst getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
 
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
+    proc distance {a b} {
+        return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    }
 
-# cells that read a net, through any buffers that repair put on it
-proc readers {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            lappend found {*}[readers [[$inst findITerm X] getNet]]
-        } else {
-            lappend found $inst
+    # cells that read a net, through any buffers that repair put on it
+    proc readers {net} {
+        set found {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend found {*}[readers [[$inst findITerm X] getNet]]
+            } else {
+                lappend found $inst
+            }
+        }
+        return $found
+    }
+
+    set selects {}
+    set decoder {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string first {u_reg_file.bus_read_data\[} $name] == 0 && [$inst findITerm D] ne "NULL"} {
+            foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { lappend selects [centre [$iterm getInst]] }
+            }
+        }
+        if {[string first {u_reg_bridge.bus_address\[} $name] == 0 && [$inst findITerm Q] ne "NULL"} {
+            foreach reader [readers [[$inst findITerm Q] getNet]] { lappend decoder [centre $reader] }
         }
     }
-    return $found
-}
+    if {[llength $selects] != 32 || [llength $decoder] == 0} { error "spares: read selects or address decoder not found" }
 
-set selects {}
-set decoder {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first {u_reg_file.bus_read_data\[} $name] == 0 && [$inst findITerm D] ne "NULL"} {
-        foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { lappend selects [centre [$iterm getInst]] }
+    # the centre of each cluster on the grid
+    set site_margin [ord::microns_to_dbu 110]
+    set cluster_points {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(spare_[0-9]+_[0-9]+)_} [$inst getName] -> prefix]} { dict lappend cluster_points $prefix [centre $inst] }
+    }
+    set sites {}
+    dict for {prefix points} $cluster_points {
+        set x [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]]
+        set y [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]]
+        lappend sites [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+    set added 0
+    foreach select $selects {
+        set nearest [lindex [lsort -integer -index 0 [lmap cell $decoder { list [distance $cell $select] {*}$cell }]] 0]
+        set served 0
+        foreach site $sites {
+            set to_decoder [tcl::mathfunc::min {*}[lmap cell $decoder { distance $cell $site }]]
+            if {[distance $site $select] <= $site_margin && $to_decoder <= $site_margin} { set served 1; break }
         }
+        if {$served} continue
+        set site [list [expr {([lindex $select 0] + [lindex $nearest 1]) / 2}] [expr {([lindex $select 1] + [lindex $nearest 2]) / 2}]]
+        place_cluster spare_register_$added {*}$site
+        foreach name [lrange $::eco_spare_cells end-[expr {[llength $members] - 1}] end] { [$block findInst $name] setPlacementStatus FIRM }
+        lappend sites $site
+        incr added
     }
-    if {[string first {u_reg_bridge.bus_address\[} $name] == 0 && [$inst findITerm Q] ne "NULL"} {
-        foreach reader [readers [[$inst findITerm Q] getNet]] { lappend decoder [centre $reader] }
-    }
-}
-if {[llength $selects] != 32 || [llength $decoder] == 0} { error "spares: read selects or address decoder not found" }
-
-set site_margin [ord::microns_to_dbu 110]
-set sites {}
-foreach planned $clusters {
-    lassign [lindex $planned 2] x0 y0 x1 y1
-    lappend sites [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-}
-set added 0
-foreach select $selects {
-    set nearest [lindex [lsort -integer -index 0 [lmap cell $decoder { list [distance $cell $select] {*}$cell }]] 0]
-    set served 0
-    foreach site $sites {
-        set to_decoder [tcl::mathfunc::min {*}[lmap cell $decoder { distance $cell $site }]]
-        if {[distance $site $select] <= $site_margin && $to_decoder <= $site_margin} { set served 1; break }
-    }
-    if {$served} continue
-    set site [list [expr {([lindex $select 0] + [lindex $nearest 1]) / 2}] [expr {([lindex $select 1] + [lindex $nearest 2]) / 2}]]
-    place_cluster spare_register_$added {*}$site
-    lappend sites $site
-    incr added
 }
 global_connect
 
@@ -521,8 +535,9 @@ global_connect
 set cells {}
 set area 0.0
 set masters {}
-foreach name $::eco_spare_cells {
-    set inst [$block findInst $name]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
     set box [$inst getBBox]
     lappend cells [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     set master [$inst getMaster]
@@ -532,8 +547,12 @@ foreach name $::eco_spare_cells {
 lassign [coverage $cells] distance far_x far_y kind
 if {$distance > $reach} { error "spares: part of the cell area is out of reach of a spare $kind" }
 
-puts [format "spares: %d clusters on a pitch of %.0f um and %d at the register map, %d cells, %.1f um2" [llength $clusters] \
-    [expr {$pitch / double($dbu)}] $added [llength $::eco_spare_cells] $area]
+if {$::spare_part eq "grid"} {
+    puts [format "spares: %d clusters on a pitch of %.0f um" [llength $clusters] [expr {$pitch / double($dbu)}]]
+} else {
+    puts "spares: $added clusters at the register map"
+}
+puts [format "spares: %d cells, %.1f um2" [llength $cells] $area]
 foreach master [lsort [dict keys $masters]] {
     puts [format "spares: %5d %s" [dict get $masters $master] $master]
 }

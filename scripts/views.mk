@@ -50,7 +50,7 @@ define timing_view
 $(VIEWS_DIR)/$(TOP)_$(1).lib: $(LAYOUT_DIR)/final.def $(SPEF_$(1)) $(VIEWS_DIR)/$(TOP)_func.sdc flow/timing_view.tcl
 	@mkdir -p $(VIEW_WORK)
 	$(VIEW_ENV) VIEW_CORNER=$(1) VIEW_PARASITICS=$(abspath $(SPEF_$(1))) \
-		$(QUERY) flow/timing_view.tcl > $(VIEW_WORK)/timing_view_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/timing_view_$(1).log; exit 1; }
+		$$(QUERY) flow/timing_view.tcl > $(VIEW_WORK)/timing_view_$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/timing_view_$(1).log; exit 1; }
 endef
 $(foreach corner,$(CORNERS),$(eval $(call timing_view,$(corner))))
 
