@@ -54,7 +54,7 @@ endef
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,2_scan_swap,scan_swap,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,macros,$(LAYOUT_DIR)/2_scan_swap.odb))
-$(eval $(call layout_stage,4_pins,pins,$(LAYOUT_DIR)/3_macros.odb))
+$(eval $(call layout_stage,4_pins,pins,$(LAYOUT_DIR)/3_macros.odb releases/1.2/rbw_filter.lef))
 $(eval $(call layout_stage,5_power_grid,power_grid,$(LAYOUT_DIR)/4_pins.odb))
 $(eval $(call layout_stage,6_global_place,global_place,$(LAYOUT_DIR)/5_power_grid.odb flow/spares.tcl))
 $(eval $(call layout_stage,7_scan_stitch,scan_stitch,$(LAYOUT_DIR)/6_global_place.odb))
@@ -89,18 +89,18 @@ gds: $(LAYOUT_DIR)/final.gds
 
 # The routed layout's clock arrival at the port registers is measured at sign-off's maximum RC. Where a
 # mean misses release 1.2's by over 8 ps, the clock tree stage takes the miss as an offset on its aim
-# and the stages from the tree on run again, in three passes at most. check-clock-arrival judges the
+# and the stages from the tree on run again, in four passes at most. check-clock-arrival judges the
 # result at both corners.
-ARRIVAL_WORK := $(LAYOUT_DIR)/arrival
-CLOCK_PASSES := 3
+CLOCK_PASS_DIR := $(LAYOUT_DIR)/clock_pass
+CLOCK_PASSES := 4
 
 define measure_arrival
-	@mkdir -p $(ARRIVAL_WORK)
-	@RESULTS_DIR=$(abspath $(LAYOUT_DIR)) VIEWS_DIR=$(abspath $(ARRIVAL_WORK)) EXTRACT_DEF=$(abspath $(LAYOUT_DIR))/11_detail_route.def \
-		$(EXTRACT) flow/rc_corners.tcl > $(ARRIVAL_WORK)/extract.log 2>&1 || { tail -5 $(ARRIVAL_WORK)/extract.log; exit 1; }
-	@DATABASE=$(LAYOUT_DIR)/11_detail_route.odb PARASITICS=$(ARRIVAL_WORK)/$(TOP)_max.spef ARRIVAL_CORNER=slow \
-		ARRIVAL_OUT=$(ARRIVAL_WORK)/clock_arrival_slow.txt $(QUERY) scripts/clock_arrival.tcl > $(ARRIVAL_WORK)/arrival.log 2>&1 \
-		|| { tail -5 $(ARRIVAL_WORK)/arrival.log; exit 1; }
+	@mkdir -p $(CLOCK_PASS_DIR)
+	@RESULTS_DIR=$(abspath $(LAYOUT_DIR)) VIEWS_DIR=$(abspath $(CLOCK_PASS_DIR)) EXTRACT_DEF=$(abspath $(LAYOUT_DIR))/11_detail_route.def \
+		$(EXTRACT) flow/rc_corners.tcl > $(CLOCK_PASS_DIR)/extract.log 2>&1 || { tail -5 $(CLOCK_PASS_DIR)/extract.log; exit 1; }
+	@DATABASE=$(LAYOUT_DIR)/11_detail_route.odb PARASITICS=$(CLOCK_PASS_DIR)/$(TOP)_max.spef ARRIVAL_CORNER=slow \
+		ARRIVAL_OUT=$(CLOCK_PASS_DIR)/clock_arrival_slow.txt $(QUERY) scripts/clock_arrival.tcl > $(CLOCK_PASS_DIR)/arrival.log 2>&1 \
+		|| { tail -5 $(CLOCK_PASS_DIR)/arrival.log; exit 1; }
 endef
 
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/11_detail_route.odb scripts/clock_offsets.py scripts/clock_arrival.tcl flow/rc_corners.tcl
@@ -109,7 +109,7 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/11_detail_route.odb scripts/clock_offsets
 		$(MAKE) --no-print-directory clock-pass || exit 1; \
 		last=$$([ $$pass -eq $(CLOCK_PASSES) ] && echo --report); \
 		python3 scripts/clock_offsets.py --reference releases/1.2/clock_arrival_slow.txt $$last \
-			--layout $(ARRIVAL_WORK)/clock_arrival_slow.txt --offsets $(LAYOUT_DIR)/clock_offsets.tcl \
+			--layout $(CLOCK_PASS_DIR)/clock_arrival_slow.txt --offsets $(LAYOUT_DIR)/clock_offsets.tcl \
 			--start flow/clock_offsets.tcl; status=$$?; \
 		[ $$status -eq 0 ] && break; [ $$status -eq 3 ] || exit 1; \
 	done

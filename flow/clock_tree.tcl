@@ -22,8 +22,8 @@ set arrival_aims {clk 1.750 cfg_clk 0.767}
 set offsets $::env(RESULTS_DIR)/clock_offsets.tcl
 source [expr {[file exists $offsets] ? $offsets : "flow/clock_offsets.tcl"}]
 set driver_cell sg13g2_buf_16
-set delay_cell sg13g2_buf_8
-set last_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set delay_cell sg13g2_buf_4
+set delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 unset_timing_derate
 set port_pins [port_register_pins]
 
@@ -32,9 +32,11 @@ proc port_mean {clock} {
     return [lindex [port_arrival $clock $::port_pins max] 0]
 }
 
-# The first cell beside the clock pin drives the root wire as the port did, and cells ahead of it add
-# their own delay in steps. The size of the last step, or none, is the one that brings the mean nearest
-# the aim.
+# The first delay cell stands beside the clock pin and drives the root wire, which the port drove. The
+# estimate misjudges that wire by tens of picoseconds when a weak driver takes it. Further cells go in
+# between the pin and the first, on short wires, until the mean reaches the aim. Then the sizes of the
+# last cells, or one cell fewer, are chosen to bring the mean nearest below the aim, and the leaf
+# buffers close the rest by steps of a few picoseconds.
 proc insert_delay {clock index} {
     set port [[ord::get_db_block] findBTerm $clock]
     set master [expr {$index == 0 ? $::driver_cell : $::delay_cell}]
@@ -47,32 +49,54 @@ proc insert_delay {clock index} {
     return $cell
 }
 
+proc size_choices {cells} {
+    if {[llength $cells] == 0} { return [list {}] }
+    set choices {}
+    foreach rest [size_choices [lrange $cells 1 end]] {
+        foreach master $::delay_sizes { lappend choices [concat [list $master] $rest] }
+    }
+    return $choices
+}
+
+proc best_sizes {clock aim cells} {
+    set tuned [lrange $cells end-2 end]
+    if {[llength $cells] > 1} { set tuned [lrange [lrange $cells 1 end] end-2 end] }
+    set best {}
+    foreach choice [size_choices $tuned] {
+        foreach cell $tuned master $choice { $cell swapMaster [[ord::get_db] findMaster $master] }
+        set mean [port_mean $clock]
+        set error [expr {$mean <= $aim ? $aim - $mean : 1e9}]
+        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $choice] }
+    }
+    foreach cell $tuned master [lindex $best 1] { $cell swapMaster [[ord::get_db] findMaster $master] }
+    return [lindex $best 0]
+}
+
 foreach {clock aim} $arrival_aims {
     set aim [expr {$aim + [dict get $estimate_offsets $clock]}]
     set mean [port_mean $clock]
-    set count 0
-    while {$mean < $aim && $count < 16} {
-        set before $mean
-        set cell [insert_delay $clock $count]
-        incr count
+    set cells {}
+    while {$mean < $aim && [llength $cells] < 12} {
+        lappend cells [insert_delay $clock [llength $cells]]
         set mean [port_mean $clock]
-        if {$mean < $aim} continue
-        set best [list [expr {abs($aim - $before)}] none]
-        foreach master $last_cells {
-            $cell swapMaster [[ord::get_db] findMaster $master]
-            set error [expr {abs([port_mean $clock] - $aim)}]
-            if {$error < [lindex $best 0]} { set best [list $error $master] }
-        }
-        if {[lindex $best 1] eq "none"} {
-            remove_buffers [$cell getName]
-            incr count -1
-        } else {
-            $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-        }
-        set mean [port_mean $clock]
-        break
     }
-    puts [format "clock delay: %s at %d cells, port registers at %.3f ns for an aim of %.3f ns" $clock $count $mean $aim]
+    if {[llength $cells] > 0} {
+        set with_all [best_sizes $clock $aim $cells]
+        set last [lindex $cells end]
+        set sizes [lmap cell $cells { [$cell getMaster] getName }]
+        remove_buffers [$last getName]
+        set fewer [expr {[llength $cells] > 1 ? [best_sizes $clock $aim [lrange $cells 0 end-1]] : $aim - [port_mean $clock]}]
+        if {$fewer <= $with_all} {
+            set cells [lrange $cells 0 end-1]
+        } else {
+            set cell [insert_delay $clock [llength $cells]]
+            set cells [lreplace $cells end end $cell]
+            foreach cell $cells master $sizes { $cell swapMaster [[ord::get_db] findMaster $master] }
+        }
+        set mean [port_mean $clock]
+    }
+    puts [format "clock delay: %s at %d cells (%s), port registers at %.3f ns for an aim of %.3f ns" $clock [llength $cells] \
+        [join [lmap cell $cells { string map {sg13g2_ ""} [[$cell getMaster] getName] }] " "] $mean $aim]
 }
 # The root delay comes in steps of some 40 ps. The leaf buffers of the port registers then close the
 # rest: one size up or down moves the arrival of their few sinks, and so the mean, by a few picoseconds.

@@ -40,9 +40,10 @@ repair_timing -setup -setup_margin 0.05
 # so the margin here is half as large again as at the clock tree.
 repair_timing -hold -hold_margin 0.15
 
-# Cells on paths with slack to spare go down in size, keeping 0.2 ns of setup slack, and hold is
+# Cells on paths with slack to spare go down in size, keeping 0.35 ns of setup slack against the global
+# routes (sign-off's maximum RC read a path 0.16 ns slower than this estimate at 0.2), and hold is
 # mended again after them.
-repair_timing -recover_power 100 -setup_margin 0.2
+repair_timing -recover_power 100 -setup_margin 0.35
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement

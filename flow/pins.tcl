@@ -2,46 +2,37 @@ source flow/setup.tcl
 load_stage 3_macros
 
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set half_width [expr {[ord::dbu_to_microns [$die xMax]] / 2.0}]
-set half_height [expr {[ord::dbu_to_microns [$die yMax]] / 2.0}]
-proc sram_box {owner} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [lindex [split [$inst getName] ./] 0] eq $owner} {
-            set box [$inst getBBox]
-            return [lmap side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $side }]
+# Every pin stands where release 1.2 has it, so that the block drops into the chip in its place. The
+# shapes come from 1.2's released abstract: the first rectangle of each signal pin, on its layer. The
+# supply pins are the grid's.
+set released releases/1.2/rbw_filter.lef
+set stream [open $released]
+set pin ""
+set placed 0
+foreach line [split [read $stream] \n] {
+    set words [string map {";" ""} [string trim $line]]
+    switch -- [lindex $words 0] {
+        PIN { set pin [lindex $words 1]; set layer "" }
+        USE { if {[lindex $words 1] in {POWER GROUND}} { set pin "" } }
+        LAYER { if {$pin ne ""} { set layer [lindex $words 1] } }
+        RECT {
+            if {$pin eq "" || $layer eq ""} continue
+            lassign [lrange $words 1 4] x0 y0 x1 y1
+            place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+                -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+            incr placed
+            set pin ""
         }
+        END { if {[lindex $words 1] eq $pin} { set pin "" } }
     }
-    error "pins: no memory under $owner"
 }
-set halo 10.0
-set channel 40.0
+close $stream
 
-# Input stream on the notch's south edge, beside the inner corner, four tracks apart. The router takes the
-# notch for an obstruction, so each pin stands one Metal2 spacing inside the edge, and the abstract leaves
-# that gap open to the parent. The notch edge need not fall on a boundary of the global router's 7.2 um
-# cells, so each pin reaches a whole cell into the die, or the router finds it in the blocked cell above.
-set pin_length 7.2
-set pin_gap [ord::dbu_to_microns [[[ord::get_db_tech] findLayer Metal2] getSpacing]]
-set x [expr {$half_width + 20.16}]
-set data [lsort -dictionary [lmap port [get_ports s_axis_tdata*] { get_full_name $port }]]
-foreach name [concat s_axis_tvalid s_axis_tuser $data] {
-    place_pin -pin_name $name -layer Metal2 -location [list $x [expr {$half_height - $pin_gap - $pin_length / 2.0}]] \
-        -pin_size [list 0.2 $pin_length]
-    set x [expr {$x + 1.92}]
+set ports [llength [$block getBTerms]]
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} { incr ports -1 }
 }
-
-# output stream on the west edge, between the output buffer's channel and the west column
-set bottom [expr {[lindex [sram_box u_ob] 3] + $channel}]
-set top [expr {[lindex [sram_box u_wb2] 1] - $halo}]
-set_io_pin_constraint -region left:$bottom-$top -pin_names [get_ports {m_axis_*}]
-
-# register port, clocks, resets and scan on the south edge, between the output buffer and the sample buffers
-set left [expr {[lindex [sram_box u_ob] 2] + $halo}]
-set right [expr {[lindex [sram_box u_pp0] 0] - $halo}]
-set_io_pin_constraint -region bottom:$left-$right \
-    -pin_names [get_ports {reg_* clk cfg_clk rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*}]
-
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+if {$placed != $ports} { error "pins: $placed pins placed from $released for $ports signal ports" }
+puts "pins: $placed pins placed as in $released"
 
 save_stage 4_pins

@@ -15,7 +15,7 @@ SPEF_typical := $(VIEWS_DIR)/$(TOP).spef
 SPEF_fast := $(VIEWS_DIR)/$(TOP)_min.spef
 SPEFS := $(SPEF_slow) $(SPEF_typical) $(SPEF_fast)
 
-VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _power.v $(MODES:%=_%.sdc) $(CORNERS:%=_%.lib)) \
+VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _geometry.lef .v _power.v $(MODES:%=_%.sdc) $(CORNERS:%=_%.lib)) \
 	$(SPEFS) $(VIEWS_DIR)/clock_insertion.txt
 
 .PHONY: views check-view-timing check-view-timing-nominal check-abstract liberty-delta
@@ -38,6 +38,10 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v &: $(L
 	$(VIEW_ENV) $(QUERY) flow/abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
 	$(PYTHON_EXE) scripts/abstract_lef.py $(VIEW_WORK)/$(TOP)_box.lef $(LAYOUT_DIR)/final.def \
 		$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(VIEWS_DIR)/$(TOP).lef --free TopMetal2
+
+# the abstract without its antenna lines, for the comparison with release 1.2's
+$(VIEWS_DIR)/$(TOP)_geometry.lef: $(VIEWS_DIR)/$(TOP).lef
+	grep -v ANTENNA $< > $@
 
 # Port delays are resolved with the slow corner at maximum RC and the fast at minimum.
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(LAYOUT_DIR)/final.def $(SPEF_slow) $(SPEF_fast) flow/setup.tcl flow/constraints_view.tcl constraints/%.sdc

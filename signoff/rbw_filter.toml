@@ -89,10 +89,11 @@ reason = "register port reset asserts at once and is released through the two-fl
 [decks]
 extra_rules = true
 
-# The block drops into the chip in place of release 1.2, so its abstract is 1.2's.
+# The block drops into the chip in place of release 1.2, so its abstract's pins, outline and obstructions
+# are 1.2's. The antenna lines describe the new wiring behind each pin and are compared by the project.
 [[rebuilt]]
-committed = "releases/1.2/rbw_filter.lef"
-built = "build/views/rbw_filter.lef"
+committed = "releases/1.2/rbw_filter_geometry.lef"
+built = "build/views/rbw_filter_geometry.lef"
 
 # release 1.3 against release 1.2: the same latency, the same outline and no more power
 [[goal]]
