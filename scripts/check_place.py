@@ -291,9 +291,14 @@ def source_port(net):
     return None
 
 
+# Spare flops stand on no chain with their inputs tied; the checks take them apart.
 flops = {}
+spare_flops = 0
 for inst in placed.getInsts():
     master = inst.getMaster().getName()
+    if re.match(r"sg13g2_(s?df|dl[hl])", master) and inst.getName().startswith("spare_"):
+        spare_flops += 1
+        continue
     if re.match(r"sg13g2_(s?df|dl[hl])", master):
         if not re.fullmatch(r"sg13g2_sdfrbpq_[12]", master):
             fail(f"{inst.getName()} is {master}, not a scan flop")
@@ -302,7 +307,7 @@ for inst in placed.getInsts():
         enable = inst.findITerm("SCE").getNet()
         if enable is None or source_port(enable) != "scan_en":
             fail(f"{inst.getName()} has no scan enable from scan_en")
-print(f"scan flops: {len(flops)}")
+print(f"scan flops: {len(flops)}, and {spare_flops} spare flops on no chain")
 
 
 def reaches_port(net, name):
