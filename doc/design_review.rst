@@ -242,3 +242,52 @@ The status column gives the result of the release run of 1.2, signoff-09 and rel
      - The per-layer digests of the 1.0 and 1.1 GDS and of their placed components, taken from clean builds of the release commits, are committed with their script (``releases/``), and a rebuild that differs fails. The masks of 1.2 come from a per-layer XOR of the 1.1 and 1.2 GDS, which fails on any layer outside Metal1 to Metal3, Via1 and Via2. The integration notes say that the chip's fill on the changed metals is generated again.
      - ``make check-release-digests``, ``make version-masks``, each seen to fail on a GDS with one cell moved
      - passes: both rebuilds equal on all 37 entries, masks Metal1 to Metal3, Via1, Via2
+
+
+Change review of release 1.3
+============================
+
+The plan of release 1.3, a power recovery on a new layout of 1.2's function that must drop into the chip in place of 1.2, was reviewed against the requirements and the project as released at 1.2.
+Rows H1 to H5 are its findings.
+The status column gives the result of the release run of 1.3, signoff-10 and release-05, recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or the reason for none
+     - test or run
+     - status
+   * - H1
+     - A reshaped clock tree moves every insertion delay (one level less moves a sink by about 0.17 ns at slow and 0.07 ns at fast), while the chip balanced its tree and the stream interfaces, with 0.1 ns of minimum input delay, against 1.2.
+     - serious
+     - Delay at each clock's root and the sizes of the port registers' leaf buffers set the mean arrival at the port registers to 1.2's, measured on the routed layout at sign-off's RC and fed back to the tree stage until it is within 8 ps at slow (Floorplan, section Release 1.3). The register bridge's hold and read gates take ``cfg_clk`` directly, so that clock arrives early enough to be delayed.
+     - ``make check-clock-arrival`` (mean, earliest and latest of both clocks at slow and fast against 1.2's, fails beyond 25 ps, seen to fail on a reference shifted by 30 ps), run place-03
+     - passes: means -7.4 / -4.6 ps (clk) and -1.6 / -0.3 ps (cfg_clk) at slow / fast
+   * - H2
+     - The locked bench checks data, order and handshakes but not the cycle of each event, so a gate that opens a cycle late would pass bench, gate runs, mutants and the record check.
+     - serious
+     - The port traces of all twelve runs are compared cycle by cycle with release 1.2's RTL, for 1.3's RTL and for its routed netlist; the only allowed difference is ``VERSION`` read as 0x00000103 in place of 0x00000102. ``bench_block_cycles`` is a goal of exactly 5,632 in 1.3's configuration.
+     - ``make traces`` (CI), ``make traces-gates`` (sign-off), each seen to fail on an RTL copy with a read acknowledge or an output stream one cycle late; sign-off ``goals``
+     - passes: all twelve runs equal but for 229 and 1,057 ``VERSION`` read cycles, RTL and routed netlist; 5,632 cycles
+   * - H3
+     - The fold names only sources, so after it the views would be written from nominal parasitics again, up to 134 ps optimistic on slow setup and 51 ps on fast hold, and the view check could not see it.
+     - serious
+     - The main view rules write the SPEF at nominal, maximum and minimum RC with sign-off's scaling and each corner's view in a session of its own at its RC, the check rejects a slow view written at nominal RC, spare cells are placed by the flow, and the clock arrival is compared per register with 1.2's. Liberty arcs are compared with 1.2's released views at the same RC.
+     - ``make check-view-timing``, ``check-view-timing-nominal``, ``liberty-delta``, ``spare-reach``, ``spare-sites``, ``check-clock-arrival``
+     - passes: views within 1.3 ps of flat timing, nominal-RC view rejected (626 of 680 over), reach 137.0 um, 32 of 32 bits served, every arc reported
+   * - H4
+     - The power script measured a run that failed on the routed netlist and cut its window at the end of the dump with a note, so an enable left unknown in a four-state gate run would read as a large saving.
+     - serious
+     - The power check fails unless each of the three runs passes its bench on the routed netlist, prints its window, and the dump covers that whole window, and it fails on any clock net, gated clock or gate enable that is unknown in the window. The method is otherwise 1.2's, so 1.2's figures read as before (10.156 mW with 1.2's own cases).
+     - ``make power``, seen to fail on an inverted output, a stopped run, a window past the dump and an undriven gate enable (run power-02)
+     - passes: all three runs pass and are measured over their whole windows; 9.091, 0.365, 2.926 mW
+   * - H5
+     - Unlocked ``VERSION`` cases and generator let a broken read or w1c clear pass through a matching model edit; the power targets stood only in the plan; the pending row ``*`` lets a failing locked bench land as an open item.
+     - serious
+     - Every case file is locked, and the generator must write them unchanged (``make model-cases``). The power targets are limits of the project's power check and ``power_mw`` a goal of 1.3's configuration, not locked limits. The ``*`` row stays in the locked pending list, and every miss is listed in the README.
+     - ``make lock``, ``make model-cases`` (CI), ``make power``, sign-off ``goals``
+     - passes: lock, cases and goals pass; every miss listed in the README

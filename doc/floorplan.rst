@@ -157,7 +157,7 @@ The input stream pins therefore end 0.21 um (the Metal2 spacing) below the notch
      - south edge, in the same stretch
 
 The notch's west edge is the back of the east column, so the input stream uses the south edge of the notch only, beside ``stream_in`` in the south leg.
-Within its stretch the pin placer orders the pins for the shortest wires.
+Within its stretch the pin placer ordered the pins for the shortest wires in release 1.0, and that order held through 1.2. From release 1.3 every signal pin is placed where release 1.2's abstract has it (section Release 1.3).
 Every port but the two clocks gets a buffer next to its pin, ``test_mode`` included, which its constant in the functional mode would otherwise leave out.
 The clock ports get theirs from the clock trees.
 
@@ -390,7 +390,7 @@ The library's slew limit of 2.51 ns would allow about 940 um, so the delay budge
 Delays are the worst of both inputs and both edges in the slow Liberty, with the wire's Elmore delay added (under 6 ps at 140 um).
 The inverter, the multiplexer and the flop add about half as much delay per unit of load as the NOR2 (4.4 to 4.5 ns/pF against 9.1 ns/pF), so a wire of the same length costs them less.
 
-``flow/eco_spares.tcl`` takes the cell area from the database as the rows less the macros with their halos, the hard placement blockages and the notch.
+``flow/spares.tcl`` takes the cell area from the database as the rows less the macros with their halos, the hard placement blockages and the notch.
 A grid point that falls on a macro, a channel or the notch moves to the nearest row within half a pitch, or is dropped.
 Each cluster is centred on the free stretch nearest its grid point that takes the flop, and is packed within 16 um either side over three rows, a window that grows where the rows are full.
 Free sites are used first, and decap cells are removed only under the spare cells.
@@ -424,6 +424,68 @@ The gated-flop share leaves out spare flops as long as their clock pin is tied.
 The four-state reset check reports how many spare cells the netlist holds and does not check them, and it fails on a spare cell with a pin on a net outside its own cluster.
 A fix that takes a spare cell into use keeps its name, because a renamed cell counts as removed and added and breaks the base layers of a metal-only change.
 The fix's stage lists the spares that it used instead, and every check takes that list (``USED_SPARES``): a listed spare counts as logic in the scan, gating and reset checks, and the spare reach is measured over the unused spares only.
+
+
+Release 1.3
+===========
+
+Release 1.3 lays the folded sources out anew with the stages below, changed as follows for power and
+for the drop-in at the chip. The figures are those of run place-03 and the release run release-05.
+
+Pins
+----
+
+``flow/pins.tcl`` reads release 1.2's released abstract (``releases/1.2/rbw_filter.lef``) and places
+each of the 172 signal pins on its layer with its first rectangle, so pins, pin order and pin shapes are
+1.2's. The stage fails if any signal port is left without a pin.
+
+Placement and spares
+--------------------
+
+Global placement aims at a density of 0.70, up from 0.60, which keeps the butterfly's wires and its
+clock branches shorter (2% of the workload's power in run power-03). The setup slack after routing
+stays above 0.2 ns at sign-off.
+
+The grid of spare clusters is planned and placed ahead of global placement, on the empty rows, and
+its cells are fixed, so the placer flows round them and every point of the rows stays within the reach
+of a spare of each kind (84 clusters on a pitch of 138 um). After legal placement, clusters are added at
+the register map: for every bit of the register read data whose read select and nearest cell of the
+held address's decoder have no cluster within 110 um of both, a cluster goes halfway between them.
+Ten were added in the release layout. ``make spare-sites`` checks that each of the 32 bits has a
+cluster within the 140 um reach of both its select and the decoder, and fails at a reach of 100 um on the
+same layout. Release 1.2 had no such cluster for bit 8 (section ECO of release 1.2).
+
+Clock trees
+-----------
+
+The tree builder takes ``sg13g2_buf_2`` for the leaf buffers and clusters of at most 80 um. The
+leaves drive up to eight flops at a slew of up to 160 ps at the slow corner, within sign-off's limits.
+
+The chip balanced its tree and the stream interfaces against 1.2's clock arrival at the port registers,
+which is 1.750 ns (``clk``) and 0.767 ns (``cfg_clk``) at the slow corner with maximum RC. After the
+tree is built, each clock gets delay at its root until the mean arrival at its port registers reaches
+that figure. The first cell stands beside the clock pin and drives the root wire, further cells go
+between the pin and it, and the sizes of the last cells are chosen for the mean nearest below the aim.
+The leaf buffers of the port registers then close the rest, one size at a time, each step moving the
+mean by a few picoseconds. The stage's estimate of the wires misses the extracted layout by tens of
+picoseconds, so the routed layout is measured at sign-off's maximum RC (``scripts/clock_arrival.tcl``),
+and a miss over 8 ps goes back to the tree stage as an offset on its aim for another pass, four passes at
+most (``scripts/clock_offsets.py``). The offsets that the release layout needed are committed in
+``flow/clock_offsets.tcl``, so a clean build meets them in one pass. ``make check-clock-arrival``
+compares the mean, earliest and latest arrival at the port registers of both clocks at the slow and
+the fast corner with 1.2's and fails beyond 25 ps.
+
+The register bridge's hold and read gates open only while its unit gate is open too, so from 1.3 they
+take ``cfg_clk`` directly. One gate less ahead of the register port's registers lets ``cfg_clk`` arrive
+early enough to be delayed to 1.2's arrival.
+
+Repair
+------
+
+Before detailed routing, cells on paths with slack are downsized while 0.35 ns of setup slack is kept
+against the global routes (``repair_timing -recover_power``), and hold is repaired again after it. A
+margin of 0.2 ns left one path 16 ps short at sign-off's maximum RC. Global routing leaves up to four
+gcell edges that are one track over the reserve to detailed routing, whose markers stop the flow.
 
 
 Layout stages
@@ -479,6 +541,8 @@ The flow stops on a constraint that prints a complaint when read, such as a patt
 
 ECO of release 1.1
 ==================
+
+This section and the next describe the ECOs of releases 1.1 and 1.2 as they were built, with the make rules, patch folders and configurations of their release commits (README, section Releases). Their scripts stay in ``flow/`` and ``scripts/`` as the method of the next metal change on the routed layout of 1.3.
 
 Release 1.1 takes the clip status bits into the routed database of release 1.0 by a scripted ECO, so that pins, outline, the place of every cell and the clock tree of 1.0 stay.
 ``make eco`` applies the patches in ``eco/`` to a copy of the sources under ``build/eco/src``, synthesizes the patched RTL with 1.0's script and constraints, and runs the stages below on ``11_detail_route`` of release 1.0.

@@ -5,7 +5,78 @@ Integration
 Cortez-RBW is handed over as one hard block, ``rbw_filter``, in IHP SG13G2.
 It is an L-shaped block with eight SRAM macros, full scan and two asynchronous clocks, ``clk`` at 117.5 MHz and ``cfg_clk`` at 40 MHz.
 Its ports, registers and stream protocols are described in the Interface, and its outline, pins and grid in the Floorplan.
-The figures below are those of the release run release-02 (commit 32697fa) of release 1.0, recorded in runs/, except in the section Release 1.1.
+The figures below are those of the release run release-02 (commit 32697fa) of release 1.0, recorded in runs/, except in the sections of later releases.
+The make targets that the sections of releases 1.1 and 1.2 name are those of their release commits.
+
+
+Release 1.3
+===========
+
+Release 1.3 is laid out anew from release 1.2's function, for lower power, and every mask changes.
+It drops into the chip in place of 1.2: the outline, the pins, their order, layers and shapes are 1.2's, and the abstract equals 1.2's in every line but the pins' antenna lines, which describe the new wiring behind each pin.
+``VERSION`` reads 0x00000103 (Interface, section Registers).
+Its figures come from the release run release-05, recorded in runs/.
+
+The mean clock arrival at the port registers of each clock is 1.2's within 25 ps at the slow and the fast corner, so the chip's clock balance and the stream and register interfaces need no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 26 26
+
+   * - clock, corner
+     - 1.2 mean
+     - 1.3 mean
+     - 1.2 earliest to latest
+     - 1.3 earliest to latest
+   * - ``clk``, slow
+     - 1.750 ns
+     - 1.743 ns
+     - 1.644 to 1.767 ns
+     - 1.619 to 1.792 ns
+   * - ``clk``, fast
+     - 0.722 ns
+     - 0.717 ns
+     - 0.677 to 0.730 ns
+     - 0.665 to 0.728 ns
+   * - ``cfg_clk``, slow
+     - 0.767 ns
+     - 0.765 ns
+     - 0.737 to 0.777 ns
+     - 0.729 to 0.807 ns
+   * - ``cfg_clk``, fast
+     - 0.320 ns
+     - 0.320 ns
+     - 0.301 to 0.324 ns
+     - 0.304 to 0.336 ns
+
+The port registers are the 80 registers of ``clk`` and the 79 of ``cfg_clk`` that a data input reaches, or that reach a data output, through logic alone (``releases/1.2/README.rst``).
+The insertion delay of ``clk`` over all its sinks is 1.487 to 1.792 ns at slow and 0.622 to 0.739 ns at fast (1.2: 1.507 to 1.811 and 0.611 to 0.748 ns), and of ``cfg_clk`` 0.729 to 0.807 ns and 0.304 to 0.336 ns.
+
+The chip must reload every view, the LEF for its antenna lines, and time the block again with the new Liberty views, whose arcs moved against 1.2's at the same RC corners as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - change in 1.3
+   * - ``rbw_filter.lef``
+     - Pins, outline and obstructions as in 1.2. 507 antenna lines of the pins differ.
+   * - ``rbw_filter.gds``, ``rbw_filter.v``, ``rbw_filter_power.v``
+     - A new layout on every mask.
+   * - ``rbw_filter_max.spef``, ``rbw_filter.spef``, ``rbw_filter_min.spef``
+     - New.
+   * - ``rbw_filter_slow.lib``, ``rbw_filter_typical.lib``, ``rbw_filter_fast.lib``
+     - All 346 arcs moved. The largest moves at the slow corner are the ``cfg_clk`` minimum pulse width (-3.67 ns), the ``clk`` minimum period (+594 ps), the hold of ``m_axis_tready`` (+426 ps) and the clock to ``reg_rdata`` (+335 ps); at the fast corner the hold of ``m_axis_tready`` (+211 ps) and the ``clk`` minimum period (+181 ps) (``make liberty-delta``).
+   * - ``rbw_filter_func.sdc``, ``rbw_filter_shift.sdc``
+     - Port delays against the new port registers.
+   * - ``clock_insertion.txt``
+     - New figures, as above.
+
+Standard-cell power on the 1.3 layout at the typical corner is 9.091 mW in the workload run, 0.365 mW idle (4.0%) and 2.926 mW at quarter rate (32.2%), against 10.155, 0.566 and 3.488 mW in 1.2, with SRAM estimates of 4.075, 0.001 and 0.186 mW; sign-off's ``power_mw`` is 7.885 mW.
+The spare cells stand in 84 clusters on a 138 um grid and in 10 clusters at the register map, 1,128 cells, and every point of the cell rows lies within 137.0 um of a spare of each kind (Floorplan, section Release 1.3).
+
+An earlier release is rebuilt from its release commit with ``make rebuild-release RELEASE=1.0``, ``1.1`` or ``1.2``, which compares the rebuilt GDS and placement with the digests of the released layout (README, section Releases).
 
 
 Release 1.1

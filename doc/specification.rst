@@ -717,9 +717,10 @@ Every gate enable comes from a register, never from SRAM read data.
 
 The gates stand on two levels.
 Each unit that idles (``fft_engine``, ``dechirp``, ``block_writer``, ``stream_out``, ``reg_file`` and the ``cfg_clk`` side of ``reg_bridge``) has one unit gate, which feeds the unit's fine gates and its state, valid and handshake flops.
+From release 1.3 the register bridge's hold and read gates stand beside its unit gate on ``cfg_clk``, since their enables imply the unit gate's.
 The unit gate's enable is the OR of the enables of the fine gates below it and of the conditions under which a flop behind it can change, and it is open while the main reset is asserted, so every flop sees exactly the edges that it would see on the free-running clock.
 The memories are gated in three groups ahead of their wrappers' gates: the sample buffers, the working and kernel banks, and the output buffer.
-The idle counter of ``block_writer`` has a gate of its own on ``clk``, because it counts every cycle of an input gap.
+The idle counter of ``block_writer`` has a gate of its own on ``clk``, because it counts every cycle of an input gap, and its upper twelve bits a second one that opens only when they change.
 Only the synchronizers, the reset synchronizers, the port flops of ``stream_in`` and ``reg_req``, and the unit gates themselves stay on the free-running clocks, so the clock tree that runs while the block idles has few sinks.
 At least 90% of the flops must be behind clock gates.
 
@@ -826,6 +827,31 @@ The changes made since are listed below.
 Release 1.1 added the clip status bits as a patch to a copy of the RTL, taken into the routed layout of release 1.0 as an ECO (Floorplan, section ECO of release 1.1).
 Release 1.2 added ``VERSION`` in the same way, taken into the routed layout of release 1.1 from its spare cells.
 From release 1.3 the RTL, model, testbench and cases carry both changes, ``VERSION`` reads 0x00000103, and the block is laid out anew from them.
+Release 1.3 changes the RTL for power and for the clock arrival at the port registers, without moving any port's cycle behaviour or the block latency of 5,632 cycles.
+The port traces of all twelve runs are compared cycle by cycle with release 1.2's, for the RTL and for the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - unit
+     - change in release 1.3
+     - reason
+   * - ``stream_in``
+     - ``beat_data`` loads only with a beat, behind ``s_axis_tvalid`` and the enable.
+     - It loaded the input bus in every cycle while enabled, idle included, and the dechirp reads it only behind ``beat_valid``.
+   * - ``dechirp``
+     - The operands load with a beat and hold between beats, and the redundant ``operand_live`` flag is gone.
+     - Loading zero after each beat toggled the multipliers twice a beat. The products load only behind ``operand_valid``.
+   * - ``fft_engine``
+     - Each bank's and the output buffer's write data is the result ANDed with that memory's registered write enable.
+     - The results' long wires to the memories of the other pair stay still. The enable loads at the edge at which its result does.
+   * - ``block_writer``, ``fft_sequencer``
+     - The upper bits of the idle counter and of the sequencer's two counts have a gate of their own, open only when those bits change.
+     - They change only at a carry out of the lower four bits or at a clear.
+   * - ``reg_bridge``
+     - The hold and read gates take ``cfg_clk`` directly instead of the unit clock.
+     - They open only inside the unit gate's window, and one gate less ahead of the register port's registers lets their clock arrival be set to 1.2's (Floorplan, section Release 1.3).
 
 
 Floorplan

@@ -24,3 +24,9 @@ release-03,release bars of 1.1 on the build of signoff-08,06c1e90,sign-off --rel
 eco-02,VERSION register as a metal-only ECO on the routed 1.1 database,uncommitted,version sign-off subsets,0.820,0.000,0.041,0,0,432435,28427
 signoff-09,release run of 1.2: make signoff from a clean checkout,7ce5c7c,sign-off,0.820,0.000,0.041,0,0,432435,28427
 release-04,release bars of 1.2 on the build of signoff-09,7ce5c7c,sign-off --release,0.820,0.000,0.041,0,0,432435,28427
+power-02,power breakdown of release 1.2 and the power check's rules for broken runs,ac86775,power on the 1.2 release build,,,,,,,
+power-03,baseline of the folded sources and each power change measured on a routed layout,85bc8a6,routed layouts and power,0.226,0.000,0.063,0,0,423104,28137
+place-03,pins from 1.2's abstract and clock arrival at the port registers set to 1.2's,85bc8a6,clock tree to detailed route,0.226,0.000,0.063,0,0,423104,28137
+signoff-10,release run of 1.3: make signoff from a clean checkout,8d1b2cc,sign-off,0.226,0.000,0.063,0,0,423104,28137
+release-05,release bars of 1.3 on the build of signoff-10,8d1b2cc,sign-off --release,0.226,0.000,0.063,0,0,423104,28137
+rebuild-01,releases 1.2 1.0 and 1.1 rebuilt from their commits against their digests,8d1b2cc,rebuild-release,,,,,,,
