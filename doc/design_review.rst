@@ -163,7 +163,7 @@ Change review of release 1.1
 
 The plan of release 1.1, the clip status bits taken into the routed layout of 1.0 as an ECO with spare cells and views at sign-off's RC corners, was reviewed before design work in the same way.
 Rows E1 to E5 are its findings.
-The status column gives the result of the release run of 1.1, signoff-08, recorded in runs/.
+The status column gives the result of the release run of 1.1, signoff-08, recorded in runs/, and the make targets that it names are those of commit 06c1e90.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ Change review of release 1.2
 
 The plan of release 1.2, a metal-only ECO on the routed 1.1 database that adds the read-only ``VERSION`` register from spare cells, was reviewed against the requirements and the project as released at 1.1.
 Rows G1 to G3 are its findings.
-The status column gives the result of the release run of 1.2, signoff-09 and release-04, recorded in runs/.
+The status column gives the result of the release run of 1.2, signoff-09 and release-04, recorded in runs/, and the make targets that it names are those of commit 7ce5c7c.
 
 .. list-table::
    :header-rows: 1
