@@ -292,8 +292,8 @@ Addresses that the table does not list read as 0 and ignore writes.
    * - 0x003
      - ``VERSION``
      - r
-     - 0x00000103
-     - Release of the block, bits 15:8 major release (1), bits 7:0 minor release (3), other bits 0. Release 1.2 reads 0x00000102.
+     - 0x00000104
+     - Release of the block, bits 15:8 major release (1), bits 7:0 minor release (4), other bits 0. Release 1.2 reads 0x00000102, release 1.3 0x00000103.
    * - 0x004
      - ``PHASE``
      - rw

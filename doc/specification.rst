@@ -853,6 +853,8 @@ The port traces of all twelve runs are compared cycle by cycle with release 1.2'
      - The hold and read gates take ``cfg_clk`` directly instead of the unit clock.
      - They open only inside the unit gate's window, and one gate less ahead of the register port's registers lets their clock arrival be set to 1.2's (Floorplan, section Release 1.3).
 
+Release 1.4 is a faster speed grade of release 1.3's function. Its RTL changes nothing but ``VERSION``, which reads 0x00000104.
+
 
 Floorplan
 =========

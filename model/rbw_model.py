@@ -44,7 +44,7 @@ STATUS_ENGINE_BUSY = 1 << 10
 IDLE_TIMEOUT_RESET = 1024
 
 # release 1.2: major release in bits 15:8, minor in bits 7:0
-VERSION = 0x00000103
+VERSION = 0x00000104
 
 
 # arithmetic

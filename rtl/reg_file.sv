@@ -44,7 +44,7 @@ module reg_file (
     localparam logic [11:0] ADDRESS_RATE_PENDING = 12'h00a;
 
     // release of the block: major in bits 15:8, minor in bits 7:0
-    localparam logic [31:0] VERSION = 32'h0000_0103;
+    localparam logic [31:0] VERSION = 32'h0000_0104;
 
     localparam logic [1:0] IDLE = 2'd0;
     localparam logic [1:0] KERNEL = 2'd1;

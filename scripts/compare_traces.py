@@ -33,8 +33,9 @@ os.makedirs(arguments.work, exist_ok=True)
 
 VERSION_ADDRESS = "000000000011"
 VERSION_REFERENCE = format(0x00000102, "032b")
-VERSION_CURRENT = format(0x00000103, "032b")
-RULE = ("the one allowed difference: reg_rdata reads 0x00000103 where the reference reads 0x00000102, "
+VERSION_CURRENT = format(0x00000104, "032b")
+RULE = (f"the one allowed difference: reg_rdata reads 0x{int(VERSION_CURRENT, 2):08x} where the reference reads "
+        f"0x{int(VERSION_REFERENCE, 2):08x}, "
         "in the cfg_clk cycles from a read of address 0x003 returning (reg_ack rises while reg_req is high, "
         "reg_we low and reg_addr 0x003, in both traces) until the next read returns")
 SCAN_RULE = ("scan_out is not compared on a netlist: in the functional mode it carries the last flop of each "
