@@ -6,20 +6,21 @@ MOVED_CELL := sg13g2_nand2_1
 .PHONY: release-build rebuild-release compare-release release-digests check-release-digests-bad \
 	check-release-lef check-release-lef-bad clock-arrival check-clock-arrival check-clock-arrival-bad release-clock-arrival
 
-# release, commit, the make target that builds its GDS there, and its layout and views folders under build/
-RELEASES := 1.0,32697fa,gds,layout,views 1.1,06c1e90,eco,eco/layout,eco/views 1.2,7ce5c7c,version,version/layout,version/views
+# release, commit, the make targets (joined by +) that build its GDS there, and its layout and views folders under build/
+RELEASES := 1.0,32697fa,gds,layout,views 1.1,06c1e90,eco,eco/layout,eco/views 1.2,7ce5c7c,version,version/layout,version/views \
+	1.3,8d1b2cc,gds+views,layout,views
 
 comma := ,
 release_row := $(subst $(comma), ,$(filter $(RELEASE)$(comma)%,$(RELEASES)))
 RELEASE_COMMIT := $(word 2,$(release_row))
-RELEASE_TARGET := $(word 3,$(release_row))
+RELEASE_TARGET := $(subst +, ,$(word 3,$(release_row)))
 RELEASE_LAYOUT := $(word 4,$(release_row))
 RELEASE_VIEWS := $(word 5,$(release_row))
 RELEASE_NAMES := $(foreach row,$(RELEASES),$(firstword $(subst $(comma), ,$(row))))
 known_release = test -n "$(RELEASE_COMMIT)" || { echo "releases: name one of $(RELEASE_NAMES) as RELEASE"; exit 1; }
 
 # The release's commit is extracted into its own folder, with the locked limits alone beside it where
-# its sign-off looks for the lock. The testbench and cases locked now are 1.3's and do not apply to it.
+# its sign-off looks for the lock. The testbench and cases locked now are 1.4's and do not apply to it.
 REBUILD_DIR := $(BUILD)/rebuild/$(RELEASE)
 RELEASE_TREE := $(REBUILD_DIR)/main
 RELEASE_BUILD ?= $(RELEASE_TREE)/build
