@@ -2,6 +2,11 @@
 """Writes the testbench cases, tests/cases/<run>.vec, from the reference model.
 
     python3 model/gen_cases.py [--width W] [--out DIR] [--runs NAME,...]
+                               [--clk-ns 8.51] [--cfg-ns 25] [--rate 7.5]
+
+The clock pair and the full input rate (MS/s) set every clock-dependent figure of
+the scenarios; the defaults write the 117.5 MHz set, and --clk-ns 8 --rate 8 the
+125 MHz set.
 
 Each case is a text file with one record per line. Lines that start with '#'
 are comments. Numbers are decimal, except the fields marked hex. Cycles count
@@ -63,6 +68,7 @@ tlast, bits 2:1 tuser, bit 3 ends a block_cycles measurement):
 
 import argparse
 import copy
+import math
 import os
 import sys
 from dataclasses import replace
@@ -83,9 +89,55 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RUNS = ["workload", "idle", "quarter", "regs", "resets", "sweeps", "arm", "kernel", "stall",
         "fullscale", "queue", "clips"]
 
-SPACING = 44           # clk cycles between register transfers
-FULL_RATE = 117.5 / 7.5
-PREAMBLE = 40          # first register transfer, after both power-on resets
+
+
+class Grade:
+    """Clock pair and full input rate of a speed grade; the defaults are release 1.3's."""
+
+    def __init__(self, clk_ns=8.51, cfg_ns=25.0, rate=7.5):
+        self.clocks = model.Clocks(clk_ps=round(clk_ns * 1000), cfg_ps=round(cfg_ns * 1000))
+        self.clk_ns, self.cfg_ns, self.rate = clk_ns, cfg_ns, rate
+        # the grade's frequency as the Specification states it (8.51 ns is 117.5 MHz to 10 ps)
+        self.clock_mhz = round(1000 / clk_ns, 1)
+        self.full_rate = self.clock_mhz / rate
+        self.block_period = round(model.NEW * self.full_rate)
+
+    def kept_in_time(self, cycles):
+        """Cycles that last as long as the given number of 8.51 ns cycles, for windows that hold register transfers."""
+        return math.ceil(cycles * 8510 / self.clocks.clk_ps)
+
+    def absorbed_stall(self):
+        """Longest single output stall that the Specification absorbs at the full rate (section Output stall)."""
+        engine = PROCESSING + model.NEW + I9_CYCLES + F1_CYCLES
+        overlap = 2 * self.block_period + math.floor((OVERLAP_BEAT + 1) * self.full_rate)
+        return overlap - engine - HAND_OVER
+
+    def describe(self):
+        return (f"clk {self.clk_ns:.3f} ns ({self.clock_mhz:.1f} MHz), cfg_clk {self.cfg_ns:.1f} ns, "
+                f"{self.rate:.1f} MS/s")
+
+
+# the Specification's bounds behind the absorbed stall, section Output stall
+PROCESSING = 5700
+I9_CYCLES = 392
+F1_CYCLES = 520
+OVERLAP_BEAT = 256
+HAND_OVER = 62
+
+GRADE = Grade()
+CLOCKS = GRADE.clocks
+FULL_RATE = GRADE.full_rate
+SPACING = GRADE.kept_in_time(44)       # clk cycles between register transfers
+PREAMBLE = GRADE.kept_in_time(40)      # first register transfer, after both power-on resets
+
+
+def set_grade(grade):
+    global GRADE, CLOCKS, FULL_RATE, SPACING, PREAMBLE
+    GRADE = grade
+    CLOCKS = grade.clocks
+    FULL_RATE = grade.full_rate
+    SPACING = grade.kept_in_time(44)
+    PREAMBLE = grade.kept_in_time(40)
 
 
 class Run:
@@ -162,9 +214,10 @@ class Run:
             self.stim.beats[k] = (cycle, word, user)
         self.generated = set(generated)
 
-    def stream(self, first_cycle, count, mean=FULL_RATE, jitter=4, words=None, starts=()):
+    def stream(self, first_cycle, count, mean=None, jitter=4, words=None, starts=()):
         """Beats at a mean spacing with random jitter; returns the cycle of the last beat."""
         words = self.samples(count) if words is None else words
+        mean = FULL_RATE if mean is None else mean
         cycles = []
         for k in range(count):
             cycle = first_cycle + int(round(k * mean)) + int(self.rng.integers(-jitter, jitter + 1))
@@ -182,7 +235,7 @@ class Run:
     # model
 
     def simulate(self, stim=None, timing=None):
-        simulation = Simulation(self.width, timing=timing or CALIBRATED)
+        simulation = Simulation(self.width, timing=timing or CALIBRATED, clocks=CLOCKS)
         result = simulation.run(stim or self.stim)
         # a block-end check compares the clip bits alone
         others = model.MASK32 & ~(STATUS_SATURATED | STATUS_INPUT_SATURATED)
@@ -234,7 +287,7 @@ def check_timing(run, base, other):
     """The expected outputs must not depend on timing constants within the perturbation."""
     stims = [run.variant(0), run.variant(1)] if run.options else [run.stim]
     for name in ("dechirp_latency", "take_latency", "release_cycles", "i9_ready_cycles",
-                 "i9_cycles", "output_latency", "reg_sync", "arm_offset"):
+                 "i9_cycles", "output_latency", "reg_sync", "reg_sync_floor", "arm_offset"):
         for delta in (-run.perturb, run.perturb):
             value = getattr(CALIBRATED, name) + delta
             if value < 0:
@@ -341,7 +394,7 @@ def add_block_checks(run):
     if any(beat[1] is None for beat in run.stim.beats):
         run.fill_words()
     stim = run.variant(0)
-    simulation = Simulation(run.width, timing=CALIBRATED)
+    simulation = Simulation(run.width, timing=CALIBRATED, clocks=CLOCKS)
     result = simulation.run(stim)
     schedule, main_resets, cfg_resets = simulation._schedule(stim)
     clocks, timing = simulation.clocks, simulation.timing
@@ -354,7 +407,7 @@ def add_block_checks(run):
         found = None
         for start in range(end + 2, end + CHECK_SEARCH, 3):
             drive = clocks.cfg_falling_after(clocks.edge(start))
-            act = clocks.edge_after(clocks.cfg_edge_after(drive)) + timing.reg_sync
+            act = timing.access_edge(clocks, drive)
             finish = clocks.edge(act) + timing.host_tail_cfg * clocks.cfg_ps
             if any(first < finish + 30000 and drive < last + 30000 for first, last in busy):
                 continue
@@ -483,7 +536,8 @@ def nominal_kernel(rng, gain=0.85):
     return [int(w) for w in model.join_word(real, imag)]
 
 
-def preamble(run, cycle=PREAMBLE, kernel=True, timeout=None, enable=True, kernel_file="kernel_nominal.hex"):
+def preamble(run, cycle=None, kernel=True, timeout=None, enable=True, kernel_file="kernel_nominal.hex"):
+    cycle = PREAMBLE if cycle is None else cycle
     if kernel:
         cycle = run.load_kernel(cycle, nominal_kernel(np.random.default_rng(7)), kernel_file)
     if timeout is not None:
@@ -639,21 +693,21 @@ def run_regs(width):
     cycle = run.write(cycle, ADDR_IDLE_TIMEOUT, 0x0000BEEF)
     run.stim.resets.append(Reset(cycle=cycle + 20, kind=2, offset_ps=1500))
     run.access(AFTER_CFG_RESET, False, ADDR_IDLE_TIMEOUT)
-    cycle += 120
+    cycle += GRADE.kept_in_time(120)
     cycle = run.write(cycle, ADDR_CTRL, CTRL_ENABLE)
     run.stim.resets.append(Reset(cycle=cycle + 20, kind=1, offset_ps=2500))
     run.access(AFTER_MAIN_RESET, False, ADDR_IDLE_TIMEOUT)
-    cycle += 120
+    cycle += GRADE.kept_in_time(120)
     cycle = run.read(cycle, ADDR_CTRL)
     cycle = run.read(cycle, ADDR_KERNEL + 0x1FF)
     cycle = run.write(cycle, ADDR_PHASE, 0x00C0FFEE)
     run.stim.resets.append(Reset(cycle=cycle + 20, kind=3, offset_ps=3500))
     run.access(AFTER_CFG_RESET, False, ADDR_PHASE)
-    cycle += 120
+    cycle += GRADE.kept_in_time(120)
     cycle = run.write(cycle, ADDR_FREQ, 0x13579BDF)
     run.stim.resets.append(Reset(cycle=cycle + 20, kind=1, offset_ps=4500))
     run.access(AFTER_MAIN_RESET, True, ADDR_RATE, 0x2468ACE0)
-    cycle += 120
+    cycle += GRADE.kept_in_time(120)
     cycle = run.read(cycle, ADDR_FREQ)
     cycle = run.read(cycle, ADDR_RATE)
     cycle = run.read(cycle, ADDR_STATUS)
@@ -663,13 +717,13 @@ def run_regs(width):
         run.stim.resets.append(Reset(cycle=cycle + 20, kind=kind, offset_ps=offset_ps))
         run.access(start, False, ADDR_VERSION)
         run.access(ASAP, False, ADDR_STATUS)
-        cycle += 160
+        cycle += GRADE.kept_in_time(160)
     run.stim.end = cycle + 100
     return run
 
 
 def schedule_of(run):
-    simulation = Simulation(run.width, timing=CALIBRATED)
+    simulation = Simulation(run.width, timing=CALIBRATED, clocks=CLOCKS)
     schedule, _, _ = simulation._schedule(run.stim)
     return schedule
 
@@ -680,7 +734,7 @@ def clear_beats(run, first, last):
 
 def beats_after_release(run, reset, count=4):
     """Beats at the first rising edges after a reset pin rises."""
-    clocks = model.Clocks()
+    clocks = CLOCKS
     release = clocks.falling(reset.cycle) + reset.offset_ps + reset.length_ps
     edge = clocks.edge_after(release)
     clear_beats(run, edge - 2, edge + count + 2)
@@ -699,7 +753,7 @@ def run_resets(width):
     reset = Reset(cycle=first + 13000, kind=1, offset_ps=3100)
     run.stim.resets.append(reset)
     edge = beats_after_release(run, reset)
-    cycle = run.configure(edge + 40, *run.random_set())
+    cycle = run.configure(edge + GRADE.kept_in_time(40), *run.random_set())
     enable = schedule_of(run)[-1]["act"]
     clear_beats(run, enable - 8, enable + 8)
     later = [k for k, b in enumerate(sorted(run.stim.beats)) if b[0] > enable + 8]
@@ -718,7 +772,7 @@ def run_resets(width):
     for k in range(10):
         run.access(cycle if k == 0 else ASAP, True, ADDR_PHASE, 0x22220000 + k)
         index = run.access(ASAP, True, ADDR_PHASE, 0x11110000 + k, reset_kind=2,
-                           reset_delay_ps=k * 25000 + 5000, reset_length_ps=100000)
+                           reset_delay_ps=k * CLOCKS.cfg_ps + 5000, reset_length_ps=100000)
         group = run.new_group()
         run.option(index, {"outcome": "dropped"}, {"outcome": "taken"}, group)
         read = run.access(AFTER_CFG_RESET, False, ADDR_PHASE)
@@ -728,17 +782,18 @@ def run_resets(width):
     cycle = traffic_end + 9000
     run.access(cycle, True, ADDR_CTRL, 0)
     run.access(cycle + 8000, True, ADDR_IDLE_TIMEOUT, 0x1234)
-    for k in range(30):
+    steps = GRADE.kept_in_time(30)
+    for k in range(steps):
         index = run.access(ASAP, True, ADDR_PHASE, 0x33330000 + k, reset_kind=1,
-                           reset_delay_ps=k * 8510 + 3000, reset_length_ps=100000)
+                           reset_delay_ps=k * CLOCKS.clk_ps + 3000, reset_length_ps=100000)
         group = run.new_group()
         run.option(index, {"outcome": "before"}, {"outcome": "after"}, group)
         read = run.access(ASAP, False, ADDR_PHASE)
         run.read_groups[read] = group
-    for k in range(0, 30, 3):
+    for k in range(0, steps, 3):
         run.access(ASAP, True, ADDR_IDLE_TIMEOUT, 0x1234)
         index = run.access(ASAP, False, ADDR_IDLE_TIMEOUT, reset_kind=1,
-                           reset_delay_ps=k * 8510 + 4000, reset_length_ps=100000)
+                           reset_delay_ps=k * CLOCKS.clk_ps + 4000, reset_length_ps=100000)
         group = run.new_group()
         run.option(index, {"outcome": "before"}, {"outcome": "after"}, group)
         run.read_groups[index] = group
@@ -747,7 +802,7 @@ def run_resets(width):
     for k in range(10):
         run.access(ASAP, True, ADDR_FREQ, 0x44440000 + k)
         run.access(ASAP, True, ADDR_FREQ, 0x55550000 + k, reset_kind=3,
-                   reset_delay_ps=k * 25000 + 6000, reset_length_ps=100000, outcome="dropped")
+                   reset_delay_ps=k * CLOCKS.cfg_ps + 6000, reset_length_ps=100000, outcome="dropped")
         run.access(AFTER_CFG_RESET, False, ADDR_FREQ)
     cycle = schedule_of(run)[-1]["act"] + 2000
 
@@ -759,7 +814,7 @@ def run_resets(width):
     run.stim.resets.append(both)
     edge = beats_after_release(run, both)
     run.access(AFTER_CFG_RESET, False, ADDR_STATUS)
-    cycle = run.configure(edge + 120, *run.random_set())
+    cycle = run.configure(edge + GRADE.kept_in_time(120), *run.random_set())
     enable = schedule_of(run)[-1]["act"]
     clear_beats(run, enable - 8, enable + 8)
     run.stim.beats.sort()
@@ -773,7 +828,7 @@ def run_resets(width):
         run.stim.resets.append(reset)
         edge = beats_after_release(run, reset)
         run.access(AFTER_MAIN_RESET, False, ADDR_STATUS)
-        run.configure(edge + 120, *run.random_set())
+        run.configure(edge + GRADE.kept_in_time(120), *run.random_set())
         enable = schedule_of(run)[-1]["act"]
         clear_beats(run, enable - 8, enable + 8)
         run.stim.beats.sort()
@@ -792,7 +847,7 @@ def run_resets(width):
         last = run.stream(last + settle, 24, starts=(0, 10))
         reset = reset_at(last + depth, 1500 if depth % 2 else 6000)
         run.stim.resets.append(reset)
-        cycle = release_edge(reset) + 40
+        cycle = release_edge(reset) + GRADE.kept_in_time(40)
 
     # rst_n while the detector stalls a block after 120 of its beats, with the next block in the engine
     cycle = run.configure(cycle, *run.random_set())
@@ -805,7 +860,7 @@ def run_resets(width):
     run.stim.resets.append(stalled)
     release = release_edge(stalled)
     run.stim.stalls.append((sent + 161, release + 150))
-    cycle = run.configure(release + 200, *run.random_set())
+    cycle = run.configure(release + GRADE.kept_in_time(200), *run.random_set())
     enable = schedule_of(run)[-1]["act"]
     last = run.stream(enable + 20, model.NEW + 50, starts=(0, 383))
     cycle = run.read(last + 13000, ADDR_STATUS)
@@ -827,7 +882,7 @@ def run_resets(width):
 
 def reset_at(edge, delay_ps, kind=1):
     """A reset that falls delay_ps after rising clk edge number edge."""
-    clocks = model.Clocks()
+    clocks = CLOCKS
     fall = clocks.edge(edge) + delay_ps
     cycle = fall // clocks.clk_ps
     return Reset(cycle=cycle, kind=kind, offset_ps=fall - clocks.falling(cycle))
@@ -835,17 +890,17 @@ def reset_at(edge, delay_ps, kind=1):
 
 def reset_edge(reset):
     """First rising clk edge inside a reset."""
-    clocks = model.Clocks()
+    clocks = CLOCKS
     return clocks.edge_after(clocks.falling(reset.cycle) + reset.offset_ps)
 
 
 def release_edge(reset):
     """First rising clk edge after a reset pin rises."""
-    clocks = model.Clocks()
+    clocks = CLOCKS
     return clocks.edge_after(clocks.falling(reset.cycle) + reset.offset_ps + reset.length_ps)
 
 
-def sweep(run, first, length, retrace, mean=FULL_RATE, jitter=3):
+def sweep(run, first, length, retrace, mean=None, jitter=3):
     """One sweep that starts at cycle first; returns the cycle of the next sweep."""
     last = run.stream(first, length, mean=mean, jitter=jitter, starts=(0,))
     return last + retrace
@@ -918,8 +973,9 @@ def run_sweeps(width):
     return run
 
 
-def regular_beats(run, first, count, mean=FULL_RATE, jitter=2, words=None):
+def regular_beats(run, first, count, mean=None, jitter=2, words=None):
     words = run.samples(count) if words is None else words
+    mean = FULL_RATE if mean is None else mean
     beats = []
     for k in range(count):
         cycle = first + int(round(k * mean)) + int(run.rng.integers(-jitter, jitter + 1))
@@ -1003,7 +1059,7 @@ def run_kernel(width):
     last = run.stream(first, count, starts=(0,))
 
     # reads placed inside the K passes of the first blocks (K starts about 2,640 cycles after a take)
-    k_reads = [first + (block + 1) * 6016 + 2700 for block in range(2)]
+    k_reads = [first + (block + 1) * GRADE.block_period + 2700 for block in range(2)]
     for block, at in enumerate(k_reads):
         run.read(at, ADDR_KERNEL + 3 * block + 1)
 
@@ -1119,14 +1175,15 @@ def run_stall(width):
     cycle = preamble(run, timeout=0)
     segment = cycle + 300
 
-    # 9,000-cycle stalls that start with the output of a block and later in it,
+    # the longest absorbed stall, starting with the output of a block and later in it,
     # each followed by an input gap in which the engine catches up
+    length = GRADE.absorbed_stall()
     absorbed = []
     for offset in (0, 1500, 3500):
         count = 5 * model.NEW + 20
         last = run.stream(segment, count, jitter=3, starts=sweep_starts(count, first=int(run.rng.integers(0, 80))))
         stall = output_start(run, segment) + offset
-        run.stim.stalls.append((stall, stall + 8999))
+        run.stim.stalls.append((stall, stall + length - 1))
         absorbed.append(len(run.stim.beats))
         segment = last + 9000
     run.read(segment - 3000, ADDR_STATUS)
@@ -1155,7 +1212,7 @@ def run_stall(width):
     def check(result):
         kept = [b for b in result.blocks if b.closing_beat >= 0 and b.closing_beat < absorbed[-1]]
         if any(b.zero_overlap for b in kept[1:]):
-            raise model.ModelError("stall: a 9,000-cycle stall made a zero-overlap block")
+            raise model.ModelError(f"stall: a {length}-cycle stall made a zero-overlap block")
         if result.lost_blocks != 1:
             raise model.ModelError(f"stall: {result.lost_blocks} blocks lost, not 1")
         if sum(1 for b in result.blocks if b.lost_mark) < 2:
@@ -1377,13 +1434,13 @@ def run_clips(width):
     # a main reset half a cycle before the set edge of a clipped sample, and one just after it, with
     # SATURATED set before the first and INPUT_SATURATED before the second
     run.write(cycle - 200, ADDR_CTRL, CTRL_ENABLE | CTRL_FLUSH)
-    for before, delay_ps in ((1, model.Clocks().clk_ps // 2), (0, 1000)):
+    for before, delay_ps in ((1, CLOCKS.clk_ps // 2), (0, 1000)):
         run.beat(cycle, CLIP_SAMPLE)
         edge = cycle + CALIBRATED.dechirp_latency + CALIBRATED.sample_set
         reset = reset_at(edge - before, delay_ps)
         run.stim.resets.append(reset)
         run.access(AFTER_MAIN_RESET, False, ADDR_STATUS)
-        cycle = release_edge(reset) + 60
+        cycle = release_edge(reset) + GRADE.kept_in_time(60)
         cycle = run.write(cycle, ADDR_IDLE_TIMEOUT, 0)
         cycle = run.write(cycle, ADDR_CTRL, CTRL_ENABLE)
         cycle += 300
@@ -1429,14 +1486,24 @@ def main():
     parser.add_argument("--width", type=int, default=18, help="COEF_WIDTH of the design under test")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--runs", default=",".join(RUNS))
+    parser.add_argument("--clk-ns", type=float, default=8.51, help="clk period of the testbench")
+    parser.add_argument("--cfg-ns", type=float, default=25.0, help="cfg_clk period of the testbench")
+    parser.add_argument("--rate", type=float, default=7.5, help="full input rate in MS/s")
     args = parser.parse_args()
+    if args.cfg_ns != 25.0:
+        parser.error("the testbench runs cfg_clk at 25 ns only")
+    set_grade(Grade(args.clk_ns, args.cfg_ns, args.rate))
 
     command = "python3 model/gen_cases.py"
     if args.width != 16:
         command += f" --width {args.width}"
+    if (args.clk_ns, args.cfg_ns, args.rate) != (8.51, 25.0, 7.5):
+        command += f" --clk-ns {args.clk_ns:g} --cfg-ns {args.cfg_ns:g} --rate {args.rate:g}"
     out = os.path.abspath(args.out)
     if out != os.path.join(ROOT, "tests", "cases"):
         command += f" --out {args.out}"
+    print(f"cases for {GRADE.describe()}: {FULL_RATE:.4f} cycles a beat, block period {GRADE.block_period}, "
+          f"register transfers {SPACING} cycles apart, absorbed stall {GRADE.absorbed_stall()} cycles")
     for name in args.runs.split(","):
         run = BUILDERS[name](args.width)
         base = write_case(run, out, command)

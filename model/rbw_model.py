@@ -313,8 +313,12 @@ class Timing:
     output_latency: int = 4
     # the output buffer counts as free this many beats before the last transfer
     ob_free_lead: int = 0
-    # cfg edge that samples reg_req to the clk edge of the access
-    reg_sync: int = 8
+    # The bridge raises its request level two cfg edges after it samples reg_req, and the access acts
+    # reg_sync clk edges after that, through the two-flop synchronizer. The cases of 1.3 were written
+    # with a fixed reg_sync_floor edges after the sample, one edge late in about one phase in eight at
+    # 8.51 ns, which they allow for; it stays as a lower bound so that the 117.5 MHz set is unchanged.
+    reg_sync: int = 2
+    reg_sync_floor: int = 8
     # rst_n release to the first clk edge at which a waiting access can act
     reset_ready: int = 12
     # an access occupies the host this long after it acts (cfg cycles)
@@ -330,6 +334,12 @@ class Timing:
     # slack of every set edge of an engine result, and of a sample's
     pass_slack: int = 16
     sample_slack: int = 2
+
+    def access_edge(self, clocks, drive_ps):
+        """clk edge at which a register access driven at drive_ps acts."""
+        sample = clocks.cfg_edge_after(drive_ps)
+        return max(clocks.edge_after(sample) + self.reg_sync_floor,
+                   clocks.edge_after(sample + 2 * clocks.cfg_ps) + self.reg_sync)
 
 
 # stimulus
@@ -519,7 +529,7 @@ class Simulation:
                 raise ModelError(f"access {index} at cycle {access.start} meets the one before it, "
                                  f"busy to cycle {host_free / clocks.clk_ps:.0f}")
             last_drive = drive
-            act = clocks.edge_after(clocks.cfg_edge_after(drive)) + timing.reg_sync
+            act = timing.access_edge(clocks, drive)
             cut = None
             if access.reset_kind:
                 assert_ps = drive + access.reset_delay_ps
