@@ -26,6 +26,7 @@ RESET_TARGETS := check-reset-rtl $(CHECKED_STAGES:%=check-reset-%)
 CHECKS := check-scan check-reset check-gating check-topmetal2 spare-reach spare-sites power traces-gates
 CHECKS += check-view-timing check-view-timing-nominal check-abstract liberty-delta
 CHECKS += check-release-lef check-release-lef-bad check-clock-arrival check-clock-arrival-bad
+CHECKS += check-traces-miss-bad
 
 .PHONY: checks spare-reach spare-sites $(CHECKS) $(SCAN_TARGETS) $(RESET_TARGETS)
 

@@ -22,7 +22,16 @@ target.add_argument("--reference")
 target.add_argument("--write")
 parser.add_argument("--release", default="")
 parser.add_argument("--sources", nargs="*", default=[])
+parser.add_argument("--listed-miss", action="append", default=[], metavar="RUN=TEXT",
+                    help="a run whose bench fails only with a BENCH FAIL line that holds TEXT, which is still compared")
 arguments = parser.parse_args()
+
+listed_misses = {}
+for entry in arguments.listed_miss:
+    run, _, text = entry.partition("=")
+    if run not in arguments.runs or not text:
+        sys.exit(f"traces: --listed-miss {entry} names no run of this comparison or no text")
+    listed_misses[run] = text
 
 if "SIMULATE" not in os.environ:
     sys.exit("traces: SIMULATE must give the simulator's command with {top}, {files} and {arguments}")
@@ -32,12 +41,15 @@ simulate = os.environ["SIMULATE"]
 os.makedirs(arguments.work, exist_ok=True)
 
 VERSION_ADDRESS = "000000000011"
-VERSION_REFERENCE = format(0x00000102, "032b")
+VERSION_REFERENCE = format(0x00000104, "032b")
 VERSION_CURRENT = format(0x00000104, "032b")
 RULE = (f"the one allowed difference: reg_rdata reads 0x{int(VERSION_CURRENT, 2):08x} where the reference reads "
         f"0x{int(VERSION_REFERENCE, 2):08x}, "
         "in the cfg_clk cycles from a read of address 0x003 returning (reg_ack rises while reg_req is high, "
         "reg_we low and reg_addr 0x003, in both traces) until the next read returns")
+if VERSION_REFERENCE == VERSION_CURRENT:
+    RULE = (f"no difference is allowed: the reference reads VERSION as 0x{int(VERSION_CURRENT, 2):08x}, "
+            "as this release does")
 SCAN_RULE = ("scan_out is not compared on a netlist: in the functional mode it carries the last flop of each "
              "scan chain, which the layout chooses, while the RTL ties it low")
 
@@ -207,7 +219,12 @@ def run_bench(run):
         line.startswith("BENCH FAIL") for line in lines)
     verdict = "pass" if passed else next((line for line in lines if line.startswith("BENCH FAIL")),
                                          f"no BENCH PASS, exit {status}")
-    return {"passed": passed, "verdict": verdict, "seconds": seconds, "trace": trace_path, "log": log_path}
+    # a listed miss is the one expected failure line, as the run's last, with the simulator's normal end
+    failures = [line for line in lines if line.startswith("BENCH FAIL")]
+    missed = not passed and run in listed_misses and status == 0 and len(failures) == 1 \
+        and lines[-1] == failures[0] and listed_misses[run] in failures[0]
+    return {"passed": passed, "missed": missed, "verdict": verdict, "seconds": seconds, "trace": trace_path,
+            "log": log_path}
 
 
 def digest(paths):
@@ -234,8 +251,9 @@ def write_reference(results):
         with open(result["trace"]) as source:
             text = source.read()
         target_path = os.path.join(arguments.write, run + ".trace.gz")
+        outcome = "bench pass" if result["passed"] else f"listed miss, {result['verdict']}"
         with open(target_path, "wb") as raw, gzip.GzipFile(filename="", mode="wb", fileobj=raw, mtime=0) as packed:
-            packed.write(("\n".join(header) + f"\n# run {run}: bench pass\n" + text).encode())
+            packed.write(("\n".join(header) + f"\n# run {run}: {outcome}\n" + text).encode())
         with open(target_path, "rb") as packed:
             file_digest = hashlib.sha256(packed.read()).hexdigest()[:16]
         end = result["parsed"]["end"]
@@ -259,10 +277,12 @@ for run, result in results.items():
 if arguments.write:
     for run, result in results.items():
         status = result["verdict"] if result["passed"] else f"bench FAIL ({result['verdict']})"
+        if result["missed"]:
+            status = f"listed miss ({result['verdict']})"
         if result["parsed"] is None:
             status += f", {result['error']}"
         print(f"{run:10} {status}, {result['seconds']:.0f} s, log {result['log']}")
-        if not result["passed"] or result["parsed"] is None:
+        if not (result["passed"] or result["missed"]) or result["parsed"] is None:
             failures.append(run)
     if failures:
         sys.exit(f"traces: no reference written, failed: {' '.join(failures)}")
@@ -277,9 +297,13 @@ print()
 print(f"{'run':10} {'bench':6} {'seconds':>7} {'clk cycles':>10} {'cfg_clk cycles':>14} {'VERSION cycles':>14}  result")
 notes = []
 for run, result in results.items():
-    bench = "pass" if result["passed"] else "FAIL"
+    bench = "pass" if result["passed"] else "miss" if result["missed"] else "FAIL"
     problems = []
-    if not result["passed"]:
+    if result["missed"]:
+        notes.append(f"  {run}: listed miss, {result['verdict']}, see {result['log']}")
+    elif result["passed"] and run in listed_misses:
+        problems.append("bench passes but the run is listed as a miss, so the list is out of date")
+    elif not result["passed"]:
         problems.append(f"bench: {result['verdict']}, see {result['log']}")
     counts = {"clk": 0, "cfg_clk": 0}
     allowed = 0
@@ -327,4 +351,9 @@ for note in notes:
     print(note)
 if failures:
     sys.exit(f"traces: FAIL in {len(failures)} of {len(results)} runs: {' '.join(failures)}")
-print(f"traces: all {len(results)} runs equal to the reference, bench passing in each")
+missed = [run for run, result in results.items() if result["missed"]]
+if missed:
+    print(f"traces: all {len(results)} runs equal to the reference, bench passing in each but the listed "
+          f"miss{'es' if len(missed) > 1 else ''} {' '.join(missed)}")
+else:
+    print(f"traces: all {len(results)} runs equal to the reference, bench passing in each")

@@ -1,57 +1,82 @@
-# port traces of the bench runs against release 1.2's
+# port traces of the bench runs against the references of release 1.3's function, for both case sets
 
 TRACE_RUNS := workload idle quarter regs resets sweeps arm kernel stall fullscale queue clips
 TRACE_DIR := $(BUILD)/traces
-TRACE_REFERENCE := tests/traces
 TRACE_JOBS ?= 4
 TRACE_RTL ?= $(RTL)
-TRACE_CASES ?= tests/cases
 TRACE_NETLIST ?= $(LAYOUT_DIR)/final.v
 TRACE_RECORDER := scripts/port_trace.sv
 TRACE_SIMULATE = $(call simulate,{top},{files},{arguments})
 TRACE_COMPARE = python3 scripts/compare_traces.py --runs $(TRACE_RUNS) --jobs $(TRACE_JOBS)
 
-.PHONY: traces traces-gates traces-reference
+# case folder, clk period and reference of each set
+TRACE_SETS := 117 125
+TRACE_CASES_117 := $(CASES_117)
+TRACE_CASES_125 := $(CASES_125)
+TRACE_PERIOD_117 := $(PERIOD_117)
+TRACE_PERIOD_125 := $(PERIOD_125)
+TRACE_REFERENCE_117 := tests/traces/117
+TRACE_REFERENCE_125 := tests/traces/125
+
+# The bench's clear trials after the clips cases cannot start at 8.000 ns: the write slot that they pick
+# lies 100 to 125 cycles ahead, and they drive their first sample 300 cycles before it.
+TRACE_MISSES_117 :=
+TRACE_MISSES_125 := --listed-miss 'clips=beats due from edge'
+
+# The references are release 1.3's RTL with VERSION set to 0x00000104, its one change in this release's
+# first part, so they are written from this checkout and 1.4's traces must equal them, VERSION included.
+TRACE_RELEASE := release 1.3's function (the RTL of commit 8d1b2cc with VERSION 0x00000104)
+
+.PHONY: traces traces-gates traces-reference check-traces-miss-bad $(TRACE_SETS:%=traces-%) $(TRACE_SETS:%=traces-gates-%)
 
 # A summary is printed once every run has ended, and the target fails unless every run passed its
-# bench and matched the reference.
+# bench or is a listed miss, and matched the reference.
 define trace_summary
 status=$$?; cat $(1); exit $$status
 endef
 
-traces: $(TRACE_RTL) $(TRACE_RECORDER)
+traces: $(TRACE_SETS:%=traces-%)
+traces-gates: $(TRACE_SETS:%=traces-gates-%)
+
+define trace_set
+traces-$(1): $(TRACE_RTL) $(TRACE_RECORDER)
 	@mkdir -p $(TRACE_DIR)
-	@echo "port traces of the RTL: $(TRACE_DIR)/rtl.txt"
-	@SIMULATE='$(TRACE_SIMULATE)' $(TRACE_COMPARE) --work $(TRACE_DIR)/rtl --cases $(TRACE_CASES) \
+	@echo "port traces of the RTL, $(TRACE_CASES_$(1)) at $(TRACE_PERIOD_$(1)) ns: $(TRACE_DIR)/rtl-$(1).txt"
+	@SIMULATE='$(TRACE_SIMULATE)' $(TRACE_COMPARE) --work $(TRACE_DIR)/rtl-$(1) --cases $(TRACE_CASES_$(1)) \
+		--period-ns $(TRACE_PERIOD_$(1)) $(TRACE_MISSES_$(1)) \
 		--files tb/rbw_filter_tb.sv $(TRACE_RTL) $(CELL_MODELS) $(SRAM_MODELS) $(TRACE_RECORDER) \
-		--reference $(TRACE_REFERENCE) > $(TRACE_DIR)/rtl.txt 2>&1; $(call trace_summary,$(TRACE_DIR)/rtl.txt)
+		--reference $(TRACE_REFERENCE_$(1)) > $(TRACE_DIR)/rtl-$(1).txt 2>&1; $$(call trace_summary,$(TRACE_DIR)/rtl-$(1).txt)
 
-traces-gates: $(TRACE_NETLIST) $(TRACE_RECORDER)
+traces-gates-$(1): $(TRACE_NETLIST) $(TRACE_RECORDER)
 	@mkdir -p $(TRACE_DIR)
-	@echo "port traces of $(TRACE_NETLIST): $(TRACE_DIR)/gates.txt"
-	@SIMULATE='$(SIMULATE_GATES_TEMPLATE)' $(TRACE_COMPARE) --work $(TRACE_DIR)/gates --cases $(TRACE_CASES) \
+	@echo "port traces of $(TRACE_NETLIST), $(TRACE_CASES_$(1)) at $(TRACE_PERIOD_$(1)) ns: $(TRACE_DIR)/gates-$(1).txt"
+	@SIMULATE='$(SIMULATE_GATES_TEMPLATE)' $(TRACE_COMPARE) --work $(TRACE_DIR)/gates-$(1) --cases $(TRACE_CASES_$(1)) \
+		--period-ns $(TRACE_PERIOD_$(1)) $(TRACE_MISSES_$(1)) \
 		--files $(TRACE_NETLIST) $(GATE_MODELS) tb/rbw_filter_tb.sv $(TRACE_RECORDER) --netlist \
-		--reference $(TRACE_REFERENCE) > $(TRACE_DIR)/gates.txt 2>&1; $(call trace_summary,$(TRACE_DIR)/gates.txt)
+		--reference $(TRACE_REFERENCE_$(1)) > $(TRACE_DIR)/gates-$(1).txt 2>&1; $$(call trace_summary,$(TRACE_DIR)/gates-$(1).txt)
 
-# The references come from release 1.2's patched sources, which this checkout does not hold:
-# TRACE_RELEASE_SOURCES names their folder, with rtl/, tb/ and tests/cases/ as its release build wrote them.
-TRACE_RELEASE := release 1.2 (commit 7ce5c7c)
-TRACE_RELEASE_SOURCES ?=
-TRACE_RELEASE_BENCH = $(TRACE_RELEASE_SOURCES)/tb/rbw_filter_tb.sv
-TRACE_RELEASE_RTL = $(sort $(wildcard $(TRACE_RELEASE_SOURCES)/rtl/*.sv))
-TRACE_RELEASE_MODELS = $(sort $(wildcard $(TRACE_RELEASE_SOURCES)/tb/models/*.sv))
-TRACE_RELEASE_CASES = $(sort $(wildcard $(TRACE_RELEASE_SOURCES)/tests/cases/*))
-
-traces-reference: $(TRACE_RECORDER)
-	@test -n "$(TRACE_RELEASE_SOURCES)" \
-		|| { echo "traces-reference: give TRACE_RELEASE_SOURCES, the folder of the patched sources of $(TRACE_RELEASE)"; exit 1; }
-	@test -n "$(TRACE_RELEASE_RTL)" -a -f "$(TRACE_RELEASE_BENCH)" -a -n "$(TRACE_RELEASE_CASES)" \
-		|| { echo "traces-reference: no rtl/, tb/ or tests/cases/ in $(TRACE_RELEASE_SOURCES)"; exit 1; }
+traces-reference-$(1): $(TRACE_RTL) $(TRACE_RECORDER)
 	@mkdir -p $(TRACE_DIR)
-	@echo "port traces of $(TRACE_RELEASE): $(TRACE_DIR)/reference.txt"
-	@SIMULATE='$(TRACE_SIMULATE)' $(TRACE_COMPARE) --work $(TRACE_DIR)/reference \
-		--cases $(TRACE_RELEASE_SOURCES)/tests/cases \
-		--files $(TRACE_RELEASE_BENCH) $(TRACE_RELEASE_RTL) $(TRACE_RELEASE_MODELS) $(SRAM_MODELS) $(TRACE_RECORDER) \
-		--write $(TRACE_REFERENCE) --release "$(TRACE_RELEASE)" \
-		--sources $(TRACE_RELEASE_RTL) $(TRACE_RELEASE_BENCH) $(TRACE_RELEASE_MODELS) $(TRACE_RELEASE_CASES) \
-		> $(TRACE_DIR)/reference.txt 2>&1; $(call trace_summary,$(TRACE_DIR)/reference.txt)
+	@echo "reference port traces, $(TRACE_CASES_$(1)) at $(TRACE_PERIOD_$(1)) ns: $(TRACE_DIR)/reference-$(1).txt"
+	@SIMULATE='$(TRACE_SIMULATE)' $(TRACE_COMPARE) --work $(TRACE_DIR)/reference-$(1) --cases $(TRACE_CASES_$(1)) \
+		--period-ns $(TRACE_PERIOD_$(1)) $(TRACE_MISSES_$(1)) \
+		--files tb/rbw_filter_tb.sv $(TRACE_RTL) $(CELL_MODELS) $(SRAM_MODELS) $(TRACE_RECORDER) \
+		--write $(TRACE_REFERENCE_$(1)) --release "$(TRACE_RELEASE), $(TRACE_CASES_$(1)) at $(TRACE_PERIOD_$(1)) ns" \
+		--sources $(TRACE_RTL) tb/rbw_filter_tb.sv $(CELL_MODELS) $(wildcard $(TRACE_CASES_$(1))/*.vec $(TRACE_CASES_$(1))/*.hex) \
+		> $(TRACE_DIR)/reference-$(1).txt 2>&1; $$(call trace_summary,$(TRACE_DIR)/reference-$(1).txt)
+endef
+$(foreach set,$(TRACE_SETS),$(eval $(call trace_set,$(set))))
+
+traces-reference: $(TRACE_SETS:%=traces-reference-%)
+
+# A listed miss must match its failure: the clips run at 8.000 ns with another expected text fails.
+check-traces-miss-bad: $(TRACE_RTL) $(TRACE_RECORDER)
+	@mkdir -p $(TRACE_DIR)
+	@SIMULATE='$(TRACE_SIMULATE)' python3 scripts/compare_traces.py --runs clips --jobs 1 --work $(TRACE_DIR)/miss-bad \
+		--cases $(TRACE_CASES_125) --period-ns $(TRACE_PERIOD_125) --listed-miss 'clips=output beat' \
+		--files tb/rbw_filter_tb.sv $(TRACE_RTL) $(CELL_MODELS) $(SRAM_MODELS) $(TRACE_RECORDER) \
+		--reference $(TRACE_REFERENCE_125) > $(TRACE_DIR)/miss-bad.txt 2>&1; status=$$?; \
+	tail -1 $(TRACE_DIR)/miss-bad.txt; \
+	[ $$status -ne 0 ] && grep -q '^traces: FAIL in 1 of 1 runs: clips' $(TRACE_DIR)/miss-bad.txt \
+		|| { echo "traces: a failure other than the listed one was not rejected"; exit 1; }; \
+	echo "traces: rejected the clips run at 8.000 ns listed with another failure, see $(TRACE_DIR)/miss-bad.txt"
