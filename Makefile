@@ -161,3 +161,4 @@ include scripts/checks.mk
 include tests/tests.mk
 include tests/traces.mk
 include releases/releases.mk
+include scripts/baseline.mk
