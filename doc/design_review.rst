@@ -291,3 +291,46 @@ The status column gives the result of the release run of 1.3, signoff-10 and rel
      - Every case file is locked, and the generator must write them unchanged (``make model-cases``). The power targets are limits of the project's power check and ``power_mw`` a goal of 1.3's configuration, not locked limits. The ``*`` row stays in the locked pending list, and every miss is listed in the README.
      - ``make lock``, ``make model-cases`` (CI), ``make power``, sign-off ``goals``
      - passes: lock, cases and goals pass; every miss listed in the README
+
+
+Change review of release 1.4
+============================
+
+The plan of release 1.4, a 125 MHz speed grade of 1.3's function that must drop into the chip in place of 1.3, was reviewed against the requirements and the project as released at 1.3.
+Rows J1 to J4 are its findings.
+The first part of the release writes the 125 MHz case set and measures the timing baseline, so the status column gives the runs of that part, recorded in runs/, and J3 and J4 are answered by the timing work that follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or the reason for none
+     - test or run
+     - status
+   * - J1
+     - Sign-off runs the bench at the design description's period, so at 125 MHz it would run the locked cases, whose register crossings and reset steps the model computed for 8.51 ns against 25 ns, at 8.000 ns, and a case that holds only at that ratio fails the bench, the gate runs, the mutant draw and the power check.
+     - serious
+     - The case generator takes the clock pair and the full input rate, and writes the 125 MHz set from the same scenarios, with the workload at 8 beats in 125 cycles, the stall run at the absorbed 8,957 cycles and the model's access edge taken from the RTL's crossing (Specification, sections Output stall and Speed grades). Both sets are checked against the generator. The 125 MHz set becomes sign-off's runs once it is locked.
+     - ``make model-cases`` (CI), ``make bench-125``, ``make signoff-function-125``, run cases-01
+     - open: 11 of 12 runs pass on the RTL and on both netlists from every start. ``clips`` fails at 8.000 ns in the locked bench's own clear trials after its cases, on any case set, and is a listed miss
+   * - J2
+     - A ``cfg_clk`` cycle holds four ``clk`` edges only at 8.000 ns, so traces at 8.51 ns cannot show a request taken a cycle late in such a cycle, and at 8.000 ns only the bench, which does not check cycles, would judge.
+     - serious
+     - Reference port traces of release 1.3's function are committed for both sets, the 117.5 MHz set at 8.51 ns and the 125 MHz set at 8.000 ns, and the RTL and the routed netlist are compared with both cycle by cycle.
+     - ``make traces`` (CI), ``make traces-gates``, run cases-01
+     - passes for 1.3's function: RTL and routed netlist equal in all 24 runs, ``clips`` at 8.000 ns up to the bench's stop
+   * - J3
+     - Limits of 3% over 1.3's idle and quarter-rate figures lie inside the spread between layouts, so meeting them would be chance.
+     - serious
+     - At 117.5 MHz idle and quarter rate are held to 1.3's targets (0.509 and 3.139 mW) and the workload to 9.364 mW, 0.224 mW over 1.3's target, which the handheld gives up for one layout serving both grades.
+     - ``make power`` at both clocks, in the timing work
+     - open: answered by the timing work
+   * - J4
+     - SRAM input hold is about 0.85 ns at slow against 0.34 ns at fast, so a driver upsized for setup or a later bank clock can leave hold met at fast and missed at slow.
+     - serious
+     - Hold is repaired at both corners, slow first on every SRAM input, keeping each repaired path's setup margin, and a bank's clock moves only with its input hold at slow and its read path checked. The baseline gives the hold at every SRAM input of 1.3 at both corners.
+     - ``make baseline`` (run timing-01), then the timing work
+     - open: baseline worst SRAM input hold +0.341 ns slow, +0.064 ns fast

@@ -188,7 +188,7 @@ Input stream
 
 The downconverter sends the decimated IQ stream without backpressure, so the port has no ``tready``.
 A beat is a rising ``clk`` edge at which ``s_axis_tvalid`` is high, and ``s_axis_tdata`` and ``s_axis_tuser`` are read only at beats.
-Beats may come in consecutive cycles, and the long-term rate must not exceed 7.5 MS/s, one beat per 15.67 cycles.
+Beats may come in consecutive cycles, and the long-term rate must not exceed one beat per 15.67 cycles (7.5 MS/s) on the 117.5 MHz grade and one beat per 15.625 cycles (8.0 MS/s) on the 125 MHz grade.
 
 A beat is taken while the main domain is out of reset and ``CTRL.ENABLE`` is 1, at the edges that the Specification gives in the section Resets.
 Any other beat is dropped and leaves no trace.
@@ -251,7 +251,7 @@ Reads have no side effect.
    * - phase
      - limit
    * - ``reg_req`` sampled high to ``reg_ack`` high
-     - 16 ``cfg_clk`` cycles, extended by the time the main domain spends in reset and, for a ``KERNEL`` read that meets a K pass, by up to 520 ``clk`` cycles
+     - 16 ``cfg_clk`` cycles, extended by the time the main domain spends in reset and, for a ``KERNEL`` read that meets a K pass, by up to 520 ``clk`` cycles (4.43 us on the 117.5 MHz grade, 4.16 us on the 125 MHz grade)
    * - ``reg_req`` sampled low to ``reg_ack`` low
      - 16 ``cfg_clk`` cycles
 

@@ -2,9 +2,9 @@
 Specification
 =============
 
-Cortez-RBW is the chirp-matched resolution-bandwidth filter of the swept-analyzer IF ASIC, built in IHP SG13G2 with a 117.5 MHz main clock.
+Cortez-RBW is the chirp-matched resolution-bandwidth filter of the swept-analyzer IF ASIC, built in IHP SG13G2 with a 117.5 MHz main clock, and from release 1.4 in a 125 MHz speed grade of the same function (section Speed grades).
 It takes the decimated IQ stream of the downconverter, removes the quadratic phase of the sweep, convolves the result with a programmable 512-point kernel spectrum by overlap-save, and sends 384 filtered samples per block to the trace detector.
-The design is one level, the module ``rbw_filter``, with eight SRAM macros and a planned size of 40,000 cells, twice the 20,152 that the first synthesis at ``COEF_WIDTH`` 18 gave.
+The design is one level, the module ``rbw_filter``, with eight SRAM macros and a planned size of about 20,200 cells, as the first synthesis at ``COEF_WIDTH`` 18 gave (20,152), and the cell ceiling is twice that, 40,000.
 The plan's first estimate of about 31,000 cells did not match the design as built, and nothing was added or cut to reach it.
 Its ports, stream protocols and registers are given in the Interface.
 
@@ -320,11 +320,12 @@ An assertion in the RTL checks this limit in every pass.
 The passes issue 512 + 8 x 256 + 512 + 8 x 256 + 384 = 5,504 cycles, and the 19 drains add at most 19 x 8 = 152.
 The engine's block processing time, from taking a block to the end of its I9 with ``u_ob`` free, must be at most 5,700 cycles.
 At 7.5 MS/s a block of 384 new samples arrives every 384 x 117.5 / 7.5 = 6,016 cycles, which leaves at least 316 cycles a block.
+On the 125 MHz grade at 8.0 MS/s it arrives every 384 x 125 / 8.0 = 6,000 cycles, which leaves at least 300.
 The output latency must be at most 6,000 cycles, measured from the transfer of a block's last input beat to the transfer of its first output with ``m_axis_tready`` held high.
 The testbench reports the largest latency of its workload run as ``FIGURE block_cycles N``, and the exact processing time and latency are the RTL's as measured there.
 At ``COEF_WIDTH`` 18 the RTL takes 5,618 cycles from taking a block to the end of its I9 with ``u_ob`` free, frees the sample buffer 515 cycles after taking the block, and delivers a block's first output 5,632 cycles after its last input beat in both the ``workload`` and the ``quarter`` run.
 
-The overlap of block n + 1 is written into the buffer of block n - 1 from new sample 256 of block n on, which arrives 257 beats (4,027 cycles at 7.5 MS/s) after block n - 1 closed.
+The overlap of block n + 1 is written into the buffer of block n - 1 from new sample 256 of block n on, which arrives 257 beats after block n - 1 closed (at least 4,026 cycles at 7.5 MS/s and 4,015 at 8.0 MS/s on the 125 MHz grade).
 Block n - 1 frees its buffer at most 520 cycles after it is taken, so without a stall the overlap writes find their buffer free.
 
 
@@ -556,21 +557,22 @@ Output stall
 ============
 
 The trace detector may hold ``m_axis_tready`` low.
-A single stall of up to 9,000 ``clk`` cycles, starting at any time during a steady 7.5 MS/s input, is absorbed.
+A single stall of up to 9,000 ``clk`` cycles during a steady 7.5 MS/s input on the 117.5 MHz grade, or of up to 8,957 cycles during a steady 8.0 MS/s input on the 125 MHz grade, is absorbed wherever it starts.
 The output is then the same as without the stall, only later, and no block is lost or loses its overlap.
-The figure is derived from the schedule as follows, with T = 6,016 cycles between blocks, the processing time P at most 5,700, I9 at most 392 cycles and F1 at most 520.
+The figures are derived from the schedule as follows, with T cycles between blocks (6,016 and 6,000 on the two grades), the processing time P at most 5,700, I9 at most 392 cycles and F1 at most 520.
 
 Let block k close at time 0, so that block k + i closes at i T.
 A stall of S cycles that meets the output of block k delays the end of that output by S at most, so ``u_ob`` is free by P + 384 + S.
 I9 of block k + 1 then runs, and the engine is idle 392 cycles later.
 Block k + 2, closed at 2 T, is taken then, and its sample buffer is freed 520 cycles later.
-That buffer receives the overlap of block k + 4 from new sample 256 of block k + 3 on, at 2 T + 4,027.
-No overlap write is skipped while P + 384 + S + 392 + 520 <= 2 T + 4,027, which gives S <= 9,063 at P = 5,700 (9,103 at the planned 5,660).
-The margin of 63 cycles over the specified 9,000 covers the hand-over cycles between the units.
-The first sample of block k + 4, at 3 T + 16, needs the same buffer, so a block is lost only for S > 11,068.
+That buffer receives the overlap of block k + 4 from new sample 256 of block k + 3 on, 257 beats after block k + 2 closed, which is at 2 T + 4,026 at 7.5 MS/s and at 2 T + 4,015 at 8.0 MS/s at the earliest.
+No overlap write is skipped while P + 384 + S + 392 + 520 is at most that time, which gives S <= 9,062 at 7.5 MS/s and S <= 9,019 at 8.0 MS/s for P = 5,700.
+The specified figures keep 62 cycles below these bounds for the hand-over cycles between the units.
+Up to release 1.3 the bound at 7.5 MS/s was given as 9,063, with the arrival rounded up to 4,027 cycles.
+At the RTL's P of 5,618 the reference model, whose hand-over follows the RTL cycle for cycle, absorbs single stalls of up to 9,140 cycles at 7.5 MS/s and 9,097 at 8.0 MS/s over 50 start times around a block's output, 4 cycles below the bounds at that P.
+The first sample of block k + 4, one beat later, needs the same buffer, so a block is lost only for S > 11,067 at 7.5 MS/s and S > 11,019 at 8.0 MS/s.
 Between the two bounds block k + 4 is zero-overlap and carries the loss mark.
-Every later block is taken at least T - P = 316 cycles earlier in its period than the one before, until the engine has caught up.
-
+Every later block is taken at least T - P cycles (316 and 300) earlier in its period than the one before, until the engine has caught up.
 
 Resets
 ======
@@ -683,7 +685,7 @@ The bridge raises the request level only while it sees the ready level high and 
 It ends a transfer, and drops ``reg_ack``, when it sees ``reg_req`` and the acknowledge level both low.
 The main side reads the held registers only in the cycle in which it starts a transfer, and copies what a kernel access needs, because that access can wait for a K pass.
 A kernel access whose request level falls while it waits, after a configuration reset, runs to its end without an acknowledge.
-The held registers are sampled only while stable, so their paths are constrained as a datapath delay of at most one ``clk`` period (8.51 ns) instead of being timed between the clocks.
+The held registers are sampled only while stable, so their paths are constrained as a datapath delay of at most one ``clk`` period (8.51 ns, and 8.000 ns on the 125 MHz grade) instead of being timed between the clocks.
 The reset pins are asynchronous inputs, and only the synchronizer outputs are timed, for recovery and removal.
 There are no multicycle paths.
 
@@ -723,6 +725,58 @@ The memories are gated in three groups ahead of their wrappers' gates: the sampl
 The idle counter of ``block_writer`` has a gate of its own on ``clk``, because it counts every cycle of an input gap, and its upper twelve bits a second one that opens only when they change.
 Only the synchronizers, the reset synchronizers, the port flops of ``stream_in`` and ``reg_req``, and the unit gates themselves stay on the free-running clocks, so the clock tree that runs while the block idles has few sinks.
 At least 90% of the flops must be behind clock gates.
+
+
+Speed grades
+============
+
+The block has two speed grades with one function, the same at the ports cycle for cycle.
+Release 1.4 adds the 125 MHz grade, and its layout, once closed at 125 MHz, serves the 117.5 MHz grade as well.
+The figures that depend on the ``clk`` period are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - 117.5 MHz grade
+     - 125 MHz grade
+   * - ``clk`` period
+     - 8.51 ns
+     - 8.000 ns
+   * - full input rate
+     - 7.5 MS/s, a beat per 15.67 cycles
+     - 8.0 MS/s, a beat per 15.625 cycles (8 in 125)
+   * - block period at the full rate, and its margin over P = 5,700
+     - 6,016 cycles, 316
+     - 6,000 cycles, 300
+   * - longest single output stall absorbed (section Output stall)
+     - 9,000 cycles
+     - 8,957 cycles
+   * - stall beyond which a block is lost
+     - 11,067 cycles
+     - 11,019 cycles
+   * - bound on the paths between the clocks and on each reset's assertion
+     - 8.51 ns
+     - 8.000 ns
+   * - ``clk`` edges in one ``cfg_clk`` cycle
+     - 2 or 3
+     - 3 or 4
+   * - longest wait of a kernel read for a K pass (520 cycles)
+     - 4.43 us, under 178 ``cfg_clk`` cycles
+     - 4.16 us, under 167 ``cfg_clk`` cycles
+
+The block latency of 5,632 cycles, the processing time and every other figure in ``clk`` cycles are the same on both grades, and so are ``cfg_clk`` at 25 ns and the port budgets in nanoseconds.
+
+The constraints bound every path between the clocks and the assertion wire of each reset by one ``clk`` period instead of timing them, and the reasons hold at 8.000 ns as at 8.51 ns.
+A held address, write flag or data word is loaded at least one ``cfg_clk`` cycle before the request level rises, and the main side reads it two ``clk`` edges after the synchronizer's first flop has taken the level, so it has at least 25 ns and two ``clk`` periods to settle.
+The held read data is loaded at the edge at which the acknowledge level rises, and the bridge takes it one ``cfg_clk`` cycle after it sees the acknowledge through its two flops, at least 50 ns later.
+A request, acknowledge or ready level that reaches its synchronizer within one ``clk`` period is taken at the first or the second ``clk`` edge after it changes, and the cases allow for either.
+A reset that reaches every flop of its domain within one ``clk`` period puts the whole domain into reset within one cycle, and the release is taken by the two-flop synchronizers, whose outputs are timed for recovery and removal.
+The functional constraints carry 8.51 ns until the timing work of release 1.4.
+
+The access of a register transfer lands on the second ``clk`` edge after the bridge raises its request level, which it does two ``cfg_clk`` edges after it samples ``reg_req`` high.
+At 8.51 ns that is seven or eight ``clk`` edges after the sample, and at 8.000 ns eight or nine, by the phase of the two clocks.
 
 
 Power
@@ -778,7 +832,7 @@ The testbench runs at the default ``COEF_WIDTH``.
    * - ``kernel``
      - Kernel writes during traffic and just after ``ENABLE`` is cleared (dropped, status set, output unchanged), kernel writes and reads while IDLE, and reads during K passes. From release 1.2 also ``VERSION`` reads and writes next to kernel accesses while IDLE and while a block fills, with ``KERNEL_DROPPED`` clear and then set around them, and a ``VERSION`` read inside a K pass, answered without a wait, followed by a kernel read that waits for the pass and another ``VERSION`` read.
    * - ``stall``
-     - Sweeps of 80 samples with a single 9,000-cycle stall at several start times, absorbed with every start delivered and no ``QUEUE_FULL``. A 10,000-cycle stall that skips overlap writes, and a 14,000-cycle stall that loses a block, each with the loss mark, ``OVERRUN`` and the zero overlap that follows.
+     - Sweeps of 80 samples with a single stall of the absorbed length (9,000 cycles, 8,957 in the 125 MHz set) at several start times, absorbed with every start delivered and no ``QUEUE_FULL``. A 10,000-cycle stall that skips overlap writes, and a 14,000-cycle stall that loses a block, each with the loss mark, ``OVERRUN`` and the zero overlap that follows.
    * - ``fullscale``
      - Full-scale and extreme inputs, kernel words and chirp values, so that every saturation and rounding tie is reached.
    * - ``queue``
@@ -789,6 +843,11 @@ The testbench runs at the default ``COEF_WIDTH``.
 From release 1.1 every run also reads ``STATUS`` after each block and compares ``SATURATED`` and ``INPUT_SATURATED`` with the model.
 A set inside the engine is seen at the ports only within a window of edges, so the read after a block falls where the model gives both bits a defined value.
 Release 1.2 adds no run of its own, because sign-off takes at most twelve runs, and its checks of ``VERSION`` are part of ``regs`` and ``kernel``.
+
+From release 1.4 the cases come in two sets, which the model's case generator writes from the same scenarios for each speed grade: the 117.5 MHz set for 8.51 ns and 7.5 MS/s, and the 125 MHz set for 8.000 ns and 8.0 MS/s (``tests/cases/125mhz``).
+Only the figures that depend on the clocks differ between them: the beat spacing, the spacing of register transfers and the host's windows after resets (kept in time), the reset steps through a ``clk`` period, the reads inside K passes, the absorbed stall and the access edges of the register port.
+``workload`` and ``quarter`` run at 8.0 and 2.0 MS/s in the 125 MHz set.
+The testbench's clear trials after the ``clips`` cases cannot start at 8.000 ns, since they drive a sample 300 cycles before a write slot that lies only 100 to 125 cycles ahead when the two clocks' edges repeat every 25 cycles, so ``clips`` fails there after its cases have passed.
 
 Sign-off runs these on the RTL and on the netlists, with coverage and mutants, and checks equivalence, crossings, timing, the electrical rules, the power grid and static IR drop (at most 3% per rail), DRC and LVS.
 The project's own scripts cover the rest:

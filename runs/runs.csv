@@ -32,3 +32,4 @@ release-05,release bars of 1.3 on the build of signoff-10,8d1b2cc,sign-off --rel
 rebuild-01,releases 1.2 1.0 and 1.1 rebuilt from their commits against their digests,8d1b2cc,rebuild-release,,,,,,,
 timing-01,release 1.3's routed layout timed at 8.000 ns with failing endpoints by class,8d1b2cc,routed layout timed at 8.000 ns,-0.285,-2.932,0.063,,,423104,28137
 cases-01,the 125 MHz case set and release 1.3's function at 8.000 ns,7e084a5,RTL and routed netlist runs,,,,,,,
+rebuild-02,release 1.3 rebuilt from 8d1b2cc against its digests,8d1b2cc,rebuild-release,,,,,,,

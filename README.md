@@ -10,6 +10,9 @@ Standard-cell power falls by 10.5% in the workload, 35.5% idle and 16.1% at quar
 The sources now carry releases 1.1 (the `STATUS` clip bits and spare cells) and 1.2 (`VERSION`), which were ECOs on the routed layouts before them.
 The release run gives SIGNOFF PASS, the release bars pass with nothing open, and the project's own checks pass, so release 1.3 is signed off.
 
+Release 1.4, a 125 MHz speed grade of the same function, has begun: its first part adds `VERSION` 0x00000104, the case set for 125 MHz, port trace references at both clocks and the timing baseline of 1.3's layout at 8.000 ns (section Status).
+The layout, its figures and the sign-off below are still release 1.3's.
+
 <img src="doc/layout.png" alt="Routed layout of release 1.3" width="480">
 
 ## Releases
@@ -19,10 +22,10 @@ The release run gives SIGNOFF PASS, the release bars pass with nothing open, and
 | 1.0 | 32697fa | signoff-07, release-02 | `make rebuild-release RELEASE=1.0`; sign-off: `make signoff` on a checkout of 32697fa, then `signoff run signoff/rbw_filter.toml --release` |
 | 1.1 | 06c1e90 | signoff-08, release-03 | `make rebuild-release RELEASE=1.1`; sign-off: `make signoff` on a checkout of 06c1e90, then `signoff run signoff/rbw_filter_saturation.toml --release` |
 | 1.2 | 7ce5c7c | signoff-09, release-04 | `make rebuild-release RELEASE=1.2`; sign-off: `make signoff` on a checkout of 7ce5c7c, then `signoff run signoff/rbw_filter_version.toml --release` |
-| 1.3 | 8d1b2cc | signoff-10, release-05 | `make signoff` on a checkout of 8d1b2cc, then `signoff run signoff/rbw_filter.toml --release` |
+| 1.3 | 8d1b2cc | signoff-10, release-05 | `make rebuild-release RELEASE=1.3`; sign-off: `make signoff` on a checkout of 8d1b2cc, then `signoff run signoff/rbw_filter.toml --release` |
 
 `make rebuild-release RELEASE=1.x` extracts the release commit from this repository's history into `build/rebuild/1.x`, beside a copy of the locked limits alone, builds that release's GDS with the commit's own rules, and compares it with the per-layer digests in `releases/`, which were taken from clean builds of each release commit.
-It needs the history and fails plainly in a shallow clone, and it runs outside CI. In the release run of 1.3 all three rebuilt layouts equaled their digests (run rebuild-01, 1 to 4 minutes each).
+It needs the history and fails plainly in a shallow clone, and it runs outside CI. In the release run of 1.3 all three earlier layouts equaled their digests (run rebuild-01, 1 to 4 minutes each), and release 1.3's digests come from a clean build of 8d1b2cc, which its rebuild and its release run's build both equal on all 37 entries (run rebuild-02, under 2 minutes with the views).
 Releases 1.0 to 1.2 kept the 1.0 sources and applied later changes as patches; from 1.3 the sources are the current release.
 
 ## Targets and results
@@ -47,7 +50,7 @@ The figures come from the release run of 1.3 at commit 8d1b2cc ([runs/release-05
 | clock arrival at the port registers | mean within 25 ps of 1.2's at slow and fast | `clk` 1.750 / 0.722 ns, `cfg_clk` 0.767 / 0.320 ns | `clk` 1.743 / 0.717 ns (-7.4 / -4.6 ps), `cfg_clk` 0.765 / 0.320 ns (-1.6 / -0.3 ps) |
 | insertion delay of `clk` | reported | 1.507 to 1.811 ns slow, 0.611 to 0.748 ns fast | 1.487 to 1.792 ns slow, 0.622 to 0.739 ns fast |
 | die area | at most 2,490,000 um2, 1.2's outline | 2,459,049 um2 | 2,459,049 um2 (goal met) |
-| cells | planned 40,000, at most 1.5 times that | 28,427 placed | 28,137 placed, 19,881 logic cells |
+| cells | at most 40,000, the locked ceiling (twice the planned 20,200) | 28,427 placed | 28,137 placed, 19,881 logic cells |
 | static IR drop | 3% per rail | 0.039% | 0.025% |
 | top layer | TopMetal1, nothing on TopMetal2 | met | met (sign-off `routing`, own TopMetal2 check) |
 | DRC (main and extra rules), LVS, antennas, router | clean | 0, 0, 0, 0 | 0, 0, 0, 0 |
@@ -61,6 +64,20 @@ The figures come from the release run of 1.3 at commit 8d1b2cc ([runs/release-05
 Power is standard-cell power with the clock trees, on the routed database at the typical corner, with the activity of the testbench runs on the routed netlist over their whole traffic windows; the check fails on a run that does not pass or is cut. The SRAM figures rest on the memories' typical model and are estimates. Sign-off's own `power_mw` averages the whole workload run and counts the SRAMs with the cells.
 
 ## Status
+
+Release 1.4, first part, at the commit that last changed this section (run records [cases-01](runs/cases-01.rst) and [timing-01](runs/timing-01.rst)):
+
+- Landed: the locked cases with `VERSION` 0x00000104, and `VERSION` 0x00000104 in the RTL, model, Specification and Interface (no other RTL change). The case generator takes the clock pair and the full input rate; with 1.3's pair it writes the locked set byte for byte, and with 8.000 ns, 25 ns and 8.0 MS/s the 125 MHz set in `tests/cases/125mhz`, both checked in CI. The model's register access follows the RTL's crossing at 8.000 ns.
+- Runs at 8.000 ns of release 1.3's function: 11 of 12 runs of the 125 MHz set pass on the RTL, and on the synthesized and routed netlists from sign-off's four starts. The locked 117.5 MHz set at 8.000 ns also passes 11 of 12. Coverage (99.8% lines, 99.7% branches) and mutants (28 of 30, 20 of 20 control) equal the locked set's at 8.51 ns, with `clips` left out of the 125 MHz draw.
+- Port trace references of the RTL for both sets (117.5 MHz set at 8.51 ns, 125 MHz set at 8.000 ns); the RTL (CI) and the routed netlist equal them in all runs.
+- The Specification and the Interface state what depends on the clock for both grades (Specification, sections Speed grades and Output stall): 6,000 cycles a block at 8.0 MS/s, an absorbed stall of 8,957 cycles against the derived 9,019, and the one-period bounds at 8.000 ns with their reasons.
+- Timing baseline: release 1.3's routed layout at 8.000 ns fails setup at slow by -0.285 ns at 25 endpoints (total -2.932 ns), 23 of them from the sequencer's `source_b` into the partial products and two in the dechirp's complex sums; nothing fails at fast, and hold is met at both corners (SRAM inputs at least +0.341 ns slow, +0.064 ns fast). Without 1.3's power recovery nothing fails (+0.327 ns).
+- Release 1.3 rebuilds from its commit equal to its committed digests (`make rebuild-release RELEASE=1.3`).
+
+Open in release 1.4:
+
+- `clips` fails at 8.000 ns in the locked testbench's clear trials, after its cases have passed, on either case set: the trials drive their first sample 300 cycles before a write slot that lies only 100 to 125 cycles ahead, because the clocks' edges repeat every 25 cycles at 8.000 ns. It is a listed miss of the trace comparison at 8.000 ns. Until the testbench changes, sign-off's bench, gate runs, coverage and mutants fail on the 125 MHz set, so the set cannot become sign-off's twelve runs as it stands.
+- The 125 MHz set is not yet locked, and the timing work, the constraints at 8.000 ns, power at both clocks (review row J3), hold at both corners on every SRAM input (J4), the views at 8.000 ns and the drop-in against 1.3 remain.
 
 Closed in 1.3: the fold of 1.1 and 1.2 into the sources with the locked testbench and cases, the power changes from the breakdown of 1.2 ([runs/power-02.rst](runs/power-02.rst), [runs/power-03.rst](runs/power-03.rst)), the port traces of all twelve runs against 1.2's for the RTL and the routed netlist, the drop-in at the chip (pins and outline from 1.2's abstract, clock arrival at the port registers set to 1.2's, [runs/place-03.rst](runs/place-03.rst)), spare clusters on the grid and at the register map, the views at sign-off's RC corners, the power check that fails on a broken run, and the digests and rebuild of every earlier release. Rows H1 to H5 of the change review are in [doc/design_review.rst](doc/design_review.rst).
 
@@ -90,13 +107,15 @@ The project needs the installed `signoff` command (the sign-off), the synthesis,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the lock, bench, coverage and mutants through sign-off, every bench run and the port traces of the RTL in the simulator, the model checks, the flow through placement with its floorplan and scan check, equivalence of the placed netlist and the early sign-off |
-| `make bench`, `make traces` | every bench run in the project's simulator; the port traces of the RTL against release 1.2's |
+| `make ci` | the test command: the lock, bench, coverage and mutants through sign-off, every bench run and the port traces of the RTL at both clocks in the simulator, the model checks with both case sets, the flow through placement with its floorplan and scan check, equivalence of the placed netlist and the early sign-off |
+| `make bench`, `make bench-125`, `make traces` | every bench run in the project's simulator, of the 117.5 MHz set at 8.51 ns or the 125 MHz set at 8.000 ns; the port traces of the RTL against the references of both sets |
+| `make signoff-function-125` | sign-off's bench, coverage, mutants and gate runs on the 125 MHz set at 8.000 ns (`GRADE_WITHOUT=clips` leaves a run out, for figures only) |
+| `make baseline` | release 1.3's routed layout timed at 8.000 ns, by class, after `make rebuild-release RELEASE=1.3` |
 | `make place`, `make gds`, `make views` | synthesis to legal placement; clock tree, routing with the clock arrival passes and the merged GDS; the hand-off views at sign-off's RC corners |
 | `make signoff` | everything from a clean checkout: the layout, its views, the whole sign-off and the project's own checks |
-| `make checks` | the project's own checks: scan shift, four-state reset, gated-flop share, TopMetal2, spare reach and sites, power, port traces of the routed netlist, view timing and its nominal-RC rejection, abstract, Liberty against 1.2, abstract against 1.2, clock arrival against 1.2 |
+| `make checks` | the project's own checks: scan shift, four-state reset, gated-flop share, TopMetal2, spare reach and sites, power, port traces of the routed netlist at both clocks, view timing and its nominal-RC rejection, abstract, Liberty against 1.2, abstract against 1.2, clock arrival against 1.2, the trace comparison's listed miss |
 | `make power`, `make power-breakdown` | the three power figures with their limits; the breakdown by unit, group, clock network, gate, register and memory access |
-| `make rebuild-release RELEASE=1.2` | an earlier release rebuilt from its commit and compared with its digests |
+| `make rebuild-release RELEASE=1.3` | an earlier release rebuilt from its commit and compared with its digests |
 | `make model-rtl` | the reference model against the RTL at `COEF_WIDTH` 14, 16 and 18 |
 
 The release bars are checked by `signoff run signoff/rbw_filter.toml --release` after `make signoff`.
@@ -109,12 +128,12 @@ The constraints set no slew limit on clock paths, so no clock-slew script of the
 | `rtl/` | SystemVerilog, one module per file; top `rbw_filter` |
 | `tb/` | the locked testbench and cell models |
 | `model/` | bit-exact reference model, vector generator, floating-point and RTL comparisons |
-| `tests/` | the locked cases written by `model/gen_cases.py`, release 1.2's port traces and the test rules |
+| `tests/` | the locked cases and the 125 MHz set written by `model/gen_cases.py`, the port trace references of both sets and the test rules |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | layout stages from floorplan to detailed routing, spare cells, clock arrival, the views, and the ECO stages kept as the method of the next metal change |
 | `scripts/` | the project's own checks, power, clock arrival, GDS stream, abstract, digests, ECO patch and routing steps, decap deck and picture |
 | `tools/` | everything that names the team's tools, with their versions |
-| `releases/` | per-layer digests of the released 1.0, 1.1 and 1.2 layouts, 1.2's abstract, views and clock arrivals, and the rebuild rules |
+| `releases/` | per-layer digests of the released 1.0 to 1.3 layouts, 1.2's abstract, views and clock arrivals, and the rebuild rules |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | run table, sign-off figures and run records |
