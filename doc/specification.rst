@@ -775,8 +775,8 @@ A request, acknowledge or ready level that reaches its synchronizer within one `
 A reset that reaches every flop of its domain within one ``clk`` period puts the whole domain into reset within one cycle, and the release is taken by the two-flop synchronizers, whose outputs are timed for recovery and removal.
 The functional constraints carry 8.51 ns until the timing work of release 1.4.
 
-The access of a register transfer lands on the second ``clk`` edge after the bridge raises its request level, which it does two ``cfg_clk`` edges after it samples ``reg_req`` high.
-At 8.51 ns that is seven or eight ``clk`` edges after the sample, and at 8.000 ns eight or nine, by the phase of the two clocks.
+The access of a register transfer lands on the second ``clk`` edge after the bridge raises its request level, which it does two ``cfg_clk`` edges after it samples ``reg_req`` high, so 50 ns plus one to two ``clk`` periods after that sample.
+Counted from the first ``clk`` edge after the sample, that is the seventh or eighth edge at 8.51 ns and the eighth or ninth at 8.000 ns, by the phase of the two clocks.
 
 
 Power

@@ -32,8 +32,8 @@ host windows after resets, kept in time            40, 60, 120, 160,    43, 64, 
 clips: reset half a cycle before a set             4,255 ps             4,000 ps
 kernel: reads inside K passes                      take + 6,016 k       take + 6,000 k
 stall: longest absorbed single stall               9,000 cycles         8,957 cycles
-register access edge after the bridge's sample     8 (7 in 1 phase      8 or 9
-                                                   in 8 at the RTL)
+access edge, from the clk edge after the sample    8 (the RTL's is 7    8 or 9
+                                                   in 1 phase in 8)
 =================================================  ===================  ===================
 
 The absorbed stall is the Specification's bound (section Output stall), with the arrival of new sample
