@@ -29,6 +29,9 @@ TRACE_RELEASE := release 1.3's function (the RTL of commit 8d1b2cc with VERSION 
 
 .PHONY: traces traces-gates traces-reference check-traces-miss-bad $(TRACE_SETS:%=traces-%) $(TRACE_SETS:%=traces-gates-%)
 
+# REFERENCE_RUNS writes fewer references again; the other runs keep theirs
+REFERENCE_RUNS ?= $(TRACE_RUNS)
+
 # A summary is printed once every run has ended, and the target fails unless every run passed its
 # bench or is a listed miss, and matched the reference.
 define trace_summary
@@ -58,7 +61,8 @@ traces-gates-$(1): $(TRACE_NETLIST) $(TRACE_RECORDER)
 traces-reference-$(1): $(TRACE_RTL) $(TRACE_RECORDER)
 	@mkdir -p $(TRACE_DIR)
 	@echo "reference port traces, $(TRACE_CASES_$(1)) at $(TRACE_PERIOD_$(1)) ns: $(TRACE_DIR)/reference-$(1).txt"
-	@SIMULATE='$(TRACE_SIMULATE)' $(TRACE_COMPARE) --work $(TRACE_DIR)/reference-$(1) --cases $(TRACE_CASES_$(1)) \
+	@SIMULATE='$(TRACE_SIMULATE)' python3 scripts/compare_traces.py --runs $(REFERENCE_RUNS) --all-runs $(TRACE_RUNS) \
+		--jobs $(TRACE_JOBS) --work $(TRACE_DIR)/reference-$(1) --cases $(TRACE_CASES_$(1)) \
 		--period-ns $(TRACE_PERIOD_$(1)) $(TRACE_MISSES_$(1)) \
 		--files tb/rbw_filter_tb.sv $(TRACE_RTL) $(CELL_MODELS) $(SRAM_MODELS) $(TRACE_RECORDER) \
 		--write $(TRACE_REFERENCE_$(1)) --release "$(TRACE_RELEASE), $(TRACE_CASES_$(1)) at $(TRACE_PERIOD_$(1)) ns" \
