@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/rbw_filter.toml
 BENCH_RUNS := workload idle quarter regs resets sweeps arm kernel stall fullscale queue clips
 
-.PHONY: lock bench bench-125 signoff-function-125 model-float model-cases model-rtl signoff-function signoff-early ci
+.PHONY: lock bench bench-125 check-clear-lead-bad signoff-function-125 model-float model-cases model-rtl signoff-function signoff-early ci
 
 # the locked limits, testbench and cases
 lock:
@@ -38,6 +38,24 @@ bench:
 	    [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed="$$failed $$run"; \
 	done; \
 	[ -z "$$failed" ] || { echo "bench failed:$$failed"; exit 1; }
+
+# A copy of the bench whose clear trials take their slot only 100 cycles ahead, as in release 1.3. At
+# 8.000 ns its first trial must stop with the reason before it drives a sample.
+OLD_LEAD_BENCH := $(BUILD)/old-lead/rbw_filter_tb.sv
+OLD_LEAD_LOG := $(BUILD)/old-lead/clips.log
+
+$(OLD_LEAD_BENCH): tb/rbw_filter_tb.sv
+	@mkdir -p $(dir $@)
+	sed 's/next_slot(reference_ps, CLEAR_LEAD + SLOT_MARGIN)/next_slot(reference_ps, SLOT_MARGIN)/' $< > $@
+	@if cmp -s $< $@; then echo "clear lead: no slot lead to replace in $<"; rm -f $@; exit 1; fi
+
+check-clear-lead-bad: $(OLD_LEAD_BENCH)
+	@$(call simulate,rbw_filter_tb,$(OLD_LEAD_BENCH) $(filter-out tb/rbw_filter_tb.sv,$(BENCH_FILES)),+test=clips +cases=$(CASES_125) +period_ns=$(PERIOD_125)) \
+		> $(OLD_LEAD_LOG) 2>&1; tail -1 $(OLD_LEAD_LOG)
+	@tail -1 $(OLD_LEAD_LOG) | grep -q '^BENCH FAIL clear trial -2: first beat due at edge' \
+		|| { echo "clear lead: the trial with a 100-cycle lead did not stop at once, see $(OLD_LEAD_LOG)"; exit 1; }
+	@if grep -q '^clear trial' $(OLD_LEAD_LOG); then echo "clear lead: a trial ran before the stop"; exit 1; fi
+	@echo "clear lead: the trial with a 100-cycle lead stopped before driving, see $(OLD_LEAD_LOG)"
 
 # bench, coverage and mutants as sign-off judges them
 signoff-function:
@@ -79,7 +97,7 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def --out $(BUILD)/signoff/early
 
 # Every step runs even after a failure, so the log shows them all; the last line counts them.
-CI_STEPS := lock signoff-function bench traces check-traces-miss-bad model-float model-cases model-rtl place check-place equivalence signoff-early
+CI_STEPS := lock signoff-function bench bench-125 traces check-clear-lead-bad check-traces-miss-bad model-float model-cases model-rtl place check-place equivalence signoff-early
 
 ci:
 	@passed=0; failed=0; failures=""; \

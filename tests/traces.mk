@@ -18,10 +18,9 @@ TRACE_PERIOD_125 := $(PERIOD_125)
 TRACE_REFERENCE_117 := tests/traces/117
 TRACE_REFERENCE_125 := tests/traces/125
 
-# The bench's clear trials after the clips cases cannot start at 8.000 ns: the write slot that they pick
-# lies 100 to 125 cycles ahead, and they drive their first sample 300 cycles before it.
+# runs that fail their bench and are listed as misses, as RUN=TEXT with TEXT from the failure line
 TRACE_MISSES_117 :=
-TRACE_MISSES_125 := --listed-miss 'clips=beats due from edge'
+TRACE_MISSES_125 :=
 
 # The references are release 1.3's RTL with VERSION set to 0x00000104, its one change in this release's
 # first part, so they are written from this checkout and 1.4's traces must equal them, VERSION included.
@@ -73,14 +72,16 @@ $(foreach set,$(TRACE_SETS),$(eval $(call trace_set,$(set))))
 
 traces-reference: $(TRACE_SETS:%=traces-reference-%)
 
-# A listed miss must match its failure: the clips run at 8.000 ns with another expected text fails.
-check-traces-miss-bad: $(TRACE_RTL) $(TRACE_RECORDER)
+# A listed miss must match its failure: clips of the bench copy with release 1.3's slot lead, which stops
+# at 8.000 ns, is listed with another failure text and must be rejected.
+check-traces-miss-bad: $(OLD_LEAD_BENCH) $(TRACE_RTL) $(TRACE_RECORDER)
 	@mkdir -p $(TRACE_DIR)
 	@SIMULATE='$(TRACE_SIMULATE)' python3 scripts/compare_traces.py --runs clips --jobs 1 --work $(TRACE_DIR)/miss-bad \
 		--cases $(TRACE_CASES_125) --period-ns $(TRACE_PERIOD_125) --listed-miss 'clips=output beat' \
-		--files tb/rbw_filter_tb.sv $(TRACE_RTL) $(CELL_MODELS) $(SRAM_MODELS) $(TRACE_RECORDER) \
+		--files $(OLD_LEAD_BENCH) $(TRACE_RTL) $(CELL_MODELS) $(SRAM_MODELS) $(TRACE_RECORDER) \
 		--reference $(TRACE_REFERENCE_125) > $(TRACE_DIR)/miss-bad.txt 2>&1; status=$$?; \
 	tail -1 $(TRACE_DIR)/miss-bad.txt; \
 	[ $$status -ne 0 ] && grep -q '^traces: FAIL in 1 of 1 runs: clips' $(TRACE_DIR)/miss-bad.txt \
+		&& grep -q 'first beat due at edge' $(TRACE_DIR)/miss-bad.txt \
 		|| { echo "traces: a failure other than the listed one was not rejected"; exit 1; }; \
-	echo "traces: rejected the clips run at 8.000 ns listed with another failure, see $(TRACE_DIR)/miss-bad.txt"
+	echo "traces: rejected the stopped clips run at 8.000 ns listed with another failure, see $(TRACE_DIR)/miss-bad.txt"
