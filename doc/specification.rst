@@ -847,7 +847,7 @@ Release 1.2 adds no run of its own, because sign-off takes at most twelve runs, 
 From release 1.4 the cases come in two sets, which the model's case generator writes from the same scenarios for each speed grade: the 117.5 MHz set for 8.51 ns and 7.5 MS/s, and the 125 MHz set for 8.000 ns and 8.0 MS/s (``tests/cases/125mhz``).
 Only the figures that depend on the clocks differ between them: the beat spacing, the spacing of register transfers and the host's windows after resets (kept in time), the reset steps through a ``clk`` period, the reads inside K passes, the absorbed stall and the access edges of the register port.
 ``workload`` and ``quarter`` run at 8.0 and 2.0 MS/s in the 125 MHz set.
-The testbench's clear trials after the ``clips`` cases cannot start at 8.000 ns, since they drive a sample 300 cycles before a write slot that lies only 100 to 125 cycles ahead when the two clocks' edges repeat every 25 cycles, so ``clips`` fails there after its cases have passed.
+The testbench's clear trials after the ``clips`` cases drive a clipped sample 300 cycles before the edge of their write, so each takes its write slot at least 400 cycles ahead, and a trial whose first sample would be late stops before it drives anything. Every run of both sets passes at 8.51 and at 8.000 ns.
 
 Sign-off runs these on the RTL and on the netlists, with coverage and mutants, and checks equivalence, crossings, timing, the electrical rules, the power grid and static IR drop (at most 3% per rail), DRC and LVS.
 The project's own scripts cover the rest:

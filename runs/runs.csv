@@ -33,3 +33,4 @@ rebuild-01,releases 1.2 1.0 and 1.1 rebuilt from their commits against their dig
 timing-01,release 1.3's routed layout timed at 8.000 ns with failing endpoints by class,8d1b2cc,routed layout timed at 8.000 ns,-0.285,-2.932,0.063,,,423104,28137
 cases-01,the 125 MHz case set and release 1.3's function at 8.000 ns,7e084a5,RTL and routed netlist runs,,,,,,,
 rebuild-02,release 1.3 rebuilt from 8d1b2cc against its digests,8d1b2cc,rebuild-release,,,,,,,
+bench-01,the clear trials at any clock pair and every run of both case sets passing,04188c5,RTL and routed netlist runs,,,,,,,

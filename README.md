@@ -10,7 +10,7 @@ Standard-cell power falls by 10.5% in the workload, 35.5% idle and 16.1% at quar
 The sources now carry releases 1.1 (the `STATUS` clip bits and spare cells) and 1.2 (`VERSION`), which were ECOs on the routed layouts before them.
 The release run gives SIGNOFF PASS, the release bars pass with nothing open, and the project's own checks pass, so release 1.3 is signed off.
 
-Release 1.4, a 125 MHz speed grade of the same function, has begun: its first part adds `VERSION` 0x00000104, the case set for 125 MHz, port trace references at both clocks and the timing baseline of 1.3's layout at 8.000 ns (section Status).
+Release 1.4, a 125 MHz speed grade of the same function, has begun: its first part adds `VERSION` 0x00000104, the case set for 125 MHz, port trace references at both clocks and the timing baseline of 1.3's layout at 8.000 ns, and its second part fixes the testbench's clear trials, so that every run of both case sets passes at both clocks (section Status).
 The layout, its figures and the sign-off below are still release 1.3's.
 
 <img src="doc/layout.png" alt="Routed layout of release 1.3" width="480">
@@ -65,19 +65,21 @@ Power is standard-cell power with the clock trees, on the routed database at the
 
 ## Status
 
-Release 1.4, first part, at the commit that last changed this section (run records [cases-01](runs/cases-01.rst) and [timing-01](runs/timing-01.rst)):
+Release 1.4, first and second parts, at the commit that last changed this section (run records [cases-01](runs/cases-01.rst), [timing-01](runs/timing-01.rst) and [bench-01](runs/bench-01.rst)):
 
 - Landed: the locked cases with `VERSION` 0x00000104, and `VERSION` 0x00000104 in the RTL, model, Specification and Interface (no other RTL change). The case generator takes the clock pair and the full input rate; with 1.3's pair it writes the locked set byte for byte, and with 8.000 ns, 25 ns and 8.0 MS/s the 125 MHz set in `tests/cases/125mhz`, both checked in CI. The model's register access follows the RTL's crossing at 8.000 ns.
-- Runs at 8.000 ns of release 1.3's function: 11 of 12 runs of the 125 MHz set pass on the RTL, and on the synthesized and routed netlists from sign-off's four starts. The locked 117.5 MHz set at 8.000 ns also passes 11 of 12. Coverage (99.8% lines, 99.7% branches) and mutants (28 of 30, 20 of 20 control) equal the locked set's at 8.51 ns, with `clips` left out of the 125 MHz draw.
-- Port trace references of the RTL for both sets (117.5 MHz set at 8.51 ns, 125 MHz set at 8.000 ns); the RTL (CI) and the routed netlist equal them in all runs.
+- The `clips` miss is closed at both clocks. The testbench's clear trials drive a clipped sample 300 cycles before their write's edge but took a write slot only 100 cycles ahead, which at 8.000 ns, where both clocks' edges repeat every 25 cycles, always made the first trial late. Each trial now takes its slot 400 cycles ahead at least, and a trial, calibration burst or arm step whose first beat is already due stops before it drives anything (`make check-clear-lead-bad`, CI). Nothing else in the testbench changed. The testbench stands outside the lock for this change alone, and its lock is to be renewed with it.
+- Runs of release 1.3's function (run bench-01): all 12 runs of the 117.5 MHz set at 8.51 ns and of the 125 MHz set at 8.000 ns pass on the RTL (`make bench`, `make bench-125`, both in CI) and in sign-off's bench and gate runs on the synthesized and routed netlists from its four starts (`make signoff-function` with sign-off's `gatesim`, `make signoff-function-125`). The locked 117.5 MHz set also passes all 12 at 8.000 ns. Coverage (99.8% lines, 99.7% branches) and mutants (28 of 30, 20 of 20 control, the same two survivors) equal release 1.3's at both clocks.
+- Port trace references of the RTL for both sets (117.5 MHz set at 8.51 ns, 125 MHz set at 8.000 ns), with `clips` written again with the fixed testbench; the RTL (CI) and the routed netlist equal them in all 24 runs, with no listed miss.
 - The Specification and the Interface state what depends on the clock for both grades (Specification, sections Speed grades and Output stall): 6,000 cycles a block at 8.0 MS/s, an absorbed stall of 8,957 cycles against the derived 9,019, and the one-period bounds at 8.000 ns with their reasons.
 - Timing baseline: release 1.3's routed layout at 8.000 ns fails setup at slow by -0.285 ns at 25 endpoints (total -2.932 ns), 23 of them from the sequencer's `source_b` into the partial products and two in the dechirp's complex sums; nothing fails at fast, and hold is met at both corners (SRAM inputs at least +0.341 ns slow, +0.064 ns fast). Without 1.3's power recovery nothing fails (+0.327 ns).
 - Release 1.3 rebuilds from its commit equal to its committed digests (`make rebuild-release RELEASE=1.3`).
 
 Open in release 1.4:
 
-- `clips` fails at 8.000 ns in the locked testbench's clear trials, after its cases have passed, on either case set: the trials drive their first sample 300 cycles before a write slot that lies only 100 to 125 cycles ahead, because the clocks' edges repeat every 25 cycles at 8.000 ns. It is a listed miss of the trace comparison at 8.000 ns. Until the testbench changes, sign-off's bench, gate runs, coverage and mutants fail on the 125 MHz set, so the set cannot become sign-off's twelve runs as it stands.
-- The 125 MHz set is not yet locked, and the timing work, the constraints at 8.000 ns, power at both clocks (review row J3), hold at both corners on every SRAM input (J4), the views at 8.000 ns and the drop-in against 1.3 remain.
+- The testbench's lock is to be renewed with the clear trials' fix. Both case sets are locked.
+- The timing work, the constraints at 8.000 ns with the 125 MHz set as sign-off's runs, power at both clocks (review row J3), hold at both corners on every SRAM input (J4), the views at 8.000 ns, the drop-in against 1.3 and the release remain.
+- Outside both grades the testbench keeps weaknesses that the fix leaves alone: its power-on and test-mode reset pulses, its calibration burst and its phase bookkeeping hold only for `clk` periods of about 5.05 to 10.2 ns away from a few exact edge coincidences, and it can meet a repeat of both clocks' edges of at most 3,125 cycles, not the 5,000 it accepts (run bench-01).
 
 Closed in 1.3: the fold of 1.1 and 1.2 into the sources with the locked testbench and cases, the power changes from the breakdown of 1.2 ([runs/power-02.rst](runs/power-02.rst), [runs/power-03.rst](runs/power-03.rst)), the port traces of all twelve runs against 1.2's for the RTL and the routed netlist, the drop-in at the chip (pins and outline from 1.2's abstract, clock arrival at the port registers set to 1.2's, [runs/place-03.rst](runs/place-03.rst)), spare clusters on the grid and at the register map, the views at sign-off's RC corners, the power check that fails on a broken run, and the digests and rebuild of every earlier release. Rows H1 to H5 of the change review are in [doc/design_review.rst](doc/design_review.rst).
 
@@ -107,13 +109,14 @@ The project needs the installed `signoff` command (the sign-off), the synthesis,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the lock, bench, coverage and mutants through sign-off, every bench run and the port traces of the RTL at both clocks in the simulator, the model checks with both case sets, the flow through placement with its floorplan and scan check, equivalence of the placed netlist and the early sign-off |
+| `make ci` | the test command: the lock, bench, coverage and mutants through sign-off, every bench run of both case sets and the port traces of the RTL at both clocks in the simulator, the stop of the clear trials with too short a lead, the model checks with both case sets, the flow through placement with its floorplan and scan check, equivalence of the placed netlist and the early sign-off |
 | `make bench`, `make bench-125`, `make traces` | every bench run in the project's simulator, of the 117.5 MHz set at 8.51 ns or the 125 MHz set at 8.000 ns; the port traces of the RTL against the references of both sets |
-| `make signoff-function-125` | sign-off's bench, coverage, mutants and gate runs on the 125 MHz set at 8.000 ns (`GRADE_WITHOUT=clips` leaves a run out, for figures only) |
+| `make signoff-function-125` | sign-off's bench, coverage, mutants and gate runs on the 125 MHz set at 8.000 ns (`GRADE_WITHOUT=run` leaves a run out, for figures only) |
+| `make traces-reference-125 REFERENCE_RUNS=clips` | writes the named runs' port trace references again from the RTL; the other runs keep theirs |
 | `make baseline` | release 1.3's routed layout timed at 8.000 ns, by class, after `make rebuild-release RELEASE=1.3` |
 | `make place`, `make gds`, `make views` | synthesis to legal placement; clock tree, routing with the clock arrival passes and the merged GDS; the hand-off views at sign-off's RC corners |
 | `make signoff` | everything from a clean checkout: the layout, its views, the whole sign-off and the project's own checks |
-| `make checks` | the project's own checks: scan shift, four-state reset, gated-flop share, TopMetal2, spare reach and sites, power, port traces of the routed netlist at both clocks, view timing and its nominal-RC rejection, abstract, Liberty against 1.2, abstract against 1.2, clock arrival against 1.2, the trace comparison's listed miss |
+| `make checks` | the project's own checks: scan shift, four-state reset, gated-flop share, TopMetal2, spare reach and sites, power, port traces of the routed netlist at both clocks, view timing and its nominal-RC rejection, abstract, Liberty against 1.2, abstract against 1.2, clock arrival against 1.2, the trace comparison's rejection of a wrong listed miss |
 | `make power`, `make power-breakdown` | the three power figures with their limits; the breakdown by unit, group, clock network, gate, register and memory access |
 | `make rebuild-release RELEASE=1.3` | an earlier release rebuilt from its commit and compared with its digests |
 | `make model-rtl` | the reference model against the RTL at `COEF_WIDTH` 14, 16 and 18 |
@@ -126,7 +129,7 @@ The constraints set no slew limit on clock paths, so no clock-slew script of the
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `rbw_filter` |
-| `tb/` | the locked testbench and cell models |
+| `tb/` | the testbench (its lock to be renewed with the clear trials' fix) and the locked cell models |
 | `model/` | bit-exact reference model, vector generator, floating-point and RTL comparisons |
 | `tests/` | the locked cases and the 125 MHz set written by `model/gen_cases.py`, the port trace references of both sets and the test rules |
 | `constraints/` | SDC for the modes `func` and `shift` |
