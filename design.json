@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "cfg_clk",
@@ -56,22 +56,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/125mhz"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=quarter",
-      "+test=regs",
-      "+test=resets",
-      "+test=sweeps",
-      "+test=arm",
-      "+test=kernel",
-      "+test=stall",
-      "+test=fullscale",
-      "+test=queue",
-      "+test=clips"
+      "+test=workload +cases=tests/cases/125mhz",
+      "+test=idle +cases=tests/cases/125mhz",
+      "+test=quarter +cases=tests/cases/125mhz",
+      "+test=regs +cases=tests/cases/125mhz",
+      "+test=resets +cases=tests/cases/125mhz",
+      "+test=sweeps +cases=tests/cases/125mhz",
+      "+test=arm +cases=tests/cases/125mhz",
+      "+test=kernel +cases=tests/cases/125mhz",
+      "+test=stall +cases=tests/cases/125mhz",
+      "+test=fullscale +cases=tests/cases/125mhz",
+      "+test=queue +cases=tests/cases/125mhz",
+      "+test=clips +cases=tests/cases/125mhz"
     ]
   },
   "spec": "doc/specification.rst",

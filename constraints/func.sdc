@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 8.51 [get_ports clk]
+create_clock -name clk -period 8.000 [get_ports clk]
 create_clock -name cfg_clk -period 25.0 [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -59,17 +59,21 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock cfg_clk [get_ports cfg_rst_n]
 # Each reset asserts without a clock and is released through a two-flop synchronizer, so the
-# assertion wire gets a bound of one clk period.
-set_max_delay -ignore_clock_latency 8.51 -from [get_ports {rst_n cfg_rst_n}]
+# assertion wire gets a bound of one clk period, 8.000 ns at 125 MHz: the assertion then reaches every
+# flop within the cycle in which it arrives (Specification, section Speed grades).
+set_max_delay -ignore_clock_latency 8.000 -from [get_ports {rst_n cfg_rst_n}]
 # the synchronizers take the release, so there is no hold check
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # clk and cfg_clk crossings
 # The clocks are asynchronous. Every crossing enters a two-flop synchronizer or is a register bridge
-# word that stays still while its request or acknowledge passes one, so it gets a bound of one clk period.
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks clk] -to [get_clocks cfg_clk]
-# same bound towards clk
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks cfg_clk] -to [get_clocks clk]
+# word that stays still while its request or acknowledge passes one, so it gets a bound of one clk period,
+# 8.000 ns at 125 MHz: a word then settles within the shorter of the two periods, before the first edge
+# of either clock that can sample it after its synchronized request or acknowledge (Specification,
+# section Speed grades).
+set_max_delay -ignore_clock_latency 8.000 -from [get_clocks clk] -to [get_clocks cfg_clk]
+# same bound towards clk, one clk period of 8.000 ns
+set_max_delay -ignore_clock_latency 8.000 -from [get_clocks cfg_clk] -to [get_clocks clk]
 # no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # no hold check across asynchronous clocks

@@ -773,7 +773,7 @@ A held address, write flag or data word is loaded at least one ``cfg_clk`` cycle
 The held read data is loaded at the edge at which the acknowledge level rises, and the bridge takes it one ``cfg_clk`` cycle after it sees the acknowledge through its two flops, at least 50 ns later.
 A request, acknowledge or ready level that reaches its synchronizer within one ``clk`` period is taken at the first or the second ``clk`` edge after it changes, and the cases allow for either.
 A reset that reaches every flop of its domain within one ``clk`` period puts the whole domain into reset within one cycle, and the release is taken by the two-flop synchronizers, whose outputs are timed for recovery and removal.
-The functional constraints carry 8.51 ns until the timing work of release 1.4.
+The functional constraints carry 8.000 ns from release 1.4, and the 117.5 MHz grade is the same layout timed at 8.51 ns.
 
 The access of a register transfer lands on the second ``clk`` edge after the bridge raises its request level, which it does two ``cfg_clk`` edges after it samples ``reg_req`` high, so 50 ns plus one to two ``clk`` periods after that sample.
 Counted from the first ``clk`` edge after the sample, that is the seventh or eighth edge at 8.51 ns and the eighth or ninth at 8.000 ns, by the phase of the two clocks.

@@ -81,3 +81,44 @@ check-timing-classes-bad: $(BASELINE_DIR)/$(BASELINE_PERIOD)/slow.tsv scripts/ti
 	@grep -q 'cannot read' $(BASELINE_BAD_DIR)/unparsable.log && grep -q 'falls in no class' $(BASELINE_BAD_DIR)/unclassed.log \
 		|| { echo "timing classes: rejected, but not for the planted faults"; exit 1; }
 	@echo "timing classes: rejected an unreadable path and an endpoint of no class, see $(BASELINE_BAD_DIR)"
+
+# the current routed layout by class at both grades, one corner a session at sign-off's RC corners: the
+# functional constraints at 8.000 ns, and a copy with clk and its three bounds at 8.51 ns
+TIMING_BUILD ?= $(BUILD)
+TIMING_DIR ?= $(BUILD)/timing
+TIMING_PERIODS := 8.000 8.51
+TIMING_SPEF_slow = $(TIMING_BUILD)/views/$(TOP)_max.spef
+TIMING_SPEF_fast = $(TIMING_BUILD)/views/$(TOP)_min.spef
+timing_sdc = $(if $(filter 8.51,$(1)),$(TIMING_DIR)/func_8.51.sdc,constraints/func.sdc)
+
+.PHONY: timing-classes
+
+timing-classes: $(TIMING_PERIODS:%=$(TIMING_DIR)/classes_%.txt)
+
+$(TIMING_DIR)/func_8.51.sdc: constraints/func.sdc scripts/baseline.mk
+	@mkdir -p $(@D)
+	@awk ' \
+		/^create_clock -name clk -period 8\.000 / { sub(/-period 8\.000 /, "-period 8.51 "); clocks++ } \
+		/^set_max_delay -ignore_clock_latency 8\.000 / { sub(/-ignore_clock_latency 8\.000 /, "-ignore_clock_latency 8.51 "); bounds++ } \
+		{ print } \
+		END { if (clocks != 1 || bounds != 3) { printf "timing sdc: %d clk periods and %d one-period bounds found, 1 and 3 expected\n", clocks, bounds > "/dev/stderr"; exit 1 } }' \
+		$< > $@.new
+	@mv $@.new $@
+
+define layout_timing
+$(TIMING_DIR)/$(1)/$(2).tsv: $(call timing_sdc,$(1)) $(TIMING_BUILD)/layout/final.odb $(TIMING_SPEF_$(2)) scripts/timing_baseline.tcl
+	@mkdir -p $$(@D)
+	@DATABASE=$(TIMING_BUILD)/layout/final.odb PARASITICS=$(TIMING_SPEF_$(2)) CONSTRAINTS=$(call timing_sdc,$(1)) \
+		BASELINE_CORNER=$(2) BASELINE_OUT=$$@.new $(QUERY) scripts/timing_baseline.tcl > $$(@D)/$(2).log 2>&1 \
+		|| { tail -5 $$(@D)/$(2).log; exit 1; }
+	@mv $$@.new $$@
+	@grep '^timing baseline: ' $$(@D)/$(2).log | sed 's/^timing baseline: /timing $(1) ns: /'
+endef
+$(foreach period,$(TIMING_PERIODS),$(foreach corner,slow fast,$(eval $(call layout_timing,$(period),$(corner)))))
+
+$(TIMING_DIR)/classes_%.txt: $(TIMING_DIR)/%/slow.tsv $(TIMING_DIR)/%/fast.tsv scripts/timing_classes.py
+	@$(PYTHON_EXE) scripts/timing_classes.py report --period $* --slow $(TIMING_DIR)/$*/slow.tsv --fast $(TIMING_DIR)/$*/fast.tsv \
+		--table $(TIMING_DIR)/classes_$*.tsv > $@.new || { tail -3 $@.new; exit 1; }
+	@mv $@.new $@
+	@sed -n '/^setup and hold by class/,/^$$/p' $@
+	@echo "timing classes: $@"

@@ -24,10 +24,16 @@ if clock["port"] != "clk":
 clock["period_ns"] = arguments.period
 clock["target_ns"] = arguments.period
 
-# every run reads the other set
-plusargs = design["bench"]["plusargs"]
-if not plusargs or any("+cases=" in entry for entry in plusargs):
-    sys.exit("grade: the bench's runs are missing or already name a case folder")
+# every run reads the other set in place of the one that it names
+plusargs = []
+for entry in design["bench"]["plusargs"]:
+    words = entry.split()
+    folders = [word for word in words if word.startswith("+cases=")]
+    if len(folders) > 1 or len(words) - len(folders) != 1 or not words[0].startswith("+test="):
+        sys.exit(f"grade: cannot read the bench run '{entry}'")
+    plusargs.append(words[0])
+if not plusargs:
+    sys.exit("grade: the bench has no runs")
 left_out = {f"+test={name}" for name in arguments.without.split(",") if name}
 if left_out - set(plusargs):
     sys.exit(f"grade: no run {sorted(left_out - set(plusargs))} to leave out")

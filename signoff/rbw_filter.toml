@@ -95,7 +95,12 @@ extra_rules = true
 committed = "releases/1.2/rbw_filter_geometry.lef"
 built = "build/views/rbw_filter_geometry.lef"
 
-# release 1.3 against release 1.2: the same latency, the same outline and no more power
+# release 1.4 against release 1.3: the 125 MHz grade, with the same latency, the same outline and sign-off's
+# power at 125 MHz no higher than 1.3's 7.885 mW scaled to 125 MHz, plus 3%
+[[goal]]
+figure = "period_clk_ns"
+max = 8.0
+
 [[goal]]
 figure = "bench_block_cycles"
 min = 5632
@@ -108,4 +113,4 @@ max = 2459050
 
 [[goal]]
 figure = "power_mw"
-max = 8.78
+max = 8.64

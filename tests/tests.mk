@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/rbw_filter.toml
 BENCH_RUNS := workload idle quarter regs resets sweeps arm kernel stall fullscale queue clips
 
-.PHONY: lock bench bench-125 check-clear-lead-bad signoff-function-125 model-float model-cases model-rtl signoff-function signoff-early ci
+.PHONY: lock bench bench-125 check-clear-lead-bad signoff-function-117 model-float model-cases model-rtl signoff-function signoff-early ci
 
 # the locked limits, testbench and cases
 lock:
@@ -57,7 +57,7 @@ check-clear-lead-bad: $(OLD_LEAD_BENCH)
 	@if grep -q '^clear trial' $(OLD_LEAD_LOG); then echo "clear lead: a trial ran before the stop"; exit 1; fi
 	@echo "clear lead: the trial with a 100-cycle lead stopped before driving, see $(OLD_LEAD_LOG)"
 
-# bench, coverage and mutants as sign-off judges them
+# bench, coverage and mutants of the 125 MHz set at 8.000 ns as sign-off judges them
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
@@ -69,13 +69,13 @@ model-float:
 bench-125:
 	@$(MAKE) --no-print-directory bench BENCH_CASES=$(CASES_125) BENCH_PERIOD=$(PERIOD_125) BENCH_DIR=$(BUILD)/bench-125
 
-# bench, coverage, mutants and gate runs of the 125 MHz set as sign-off judges them at 8.000 ns, from a
+# bench, coverage, mutants and gate runs of the 117.5 MHz set as sign-off judges them at 8.51 ns, from a
 # design description and configuration written for it; GRADE_WITHOUT leaves runs out, for figures only
 GRADE_WITHOUT ?=
-GRADE_DIR = $(BUILD)/grade125$(if $(GRADE_WITHOUT),-without-$(subst $(comma),-,$(GRADE_WITHOUT)))
+GRADE_DIR = $(BUILD)/grade117$(if $(GRADE_WITHOUT),-without-$(subst $(comma),-,$(GRADE_WITHOUT)))
 
-signoff-function-125:
-	python3 scripts/grade_config.py --period $(PERIOD_125) --cases $(CASES_125) --out $(GRADE_DIR) \
+signoff-function-117:
+	python3 scripts/grade_config.py --period $(PERIOD_117) --cases $(CASES_117) --out $(GRADE_DIR) \
 		$(if $(GRADE_WITHOUT),--without $(GRADE_WITHOUT))
 	signoff run $(GRADE_DIR)/$(TOP).toml -j 4 --only lock,design,bench,coverage,mutants,gatesim --out $(GRADE_DIR)/signoff
 
