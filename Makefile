@@ -88,7 +88,7 @@ PYTHON_EXE ?= python3
 gds: $(LAYOUT_DIR)/final.gds
 
 # The routed layout's clock arrival at the port registers is measured at sign-off's maximum RC. Where a
-# mean misses release 1.2's by over 8 ps, the clock tree stage takes the miss as an offset on its aim
+# mean misses release 1.3's by over 8 ps, the clock tree stage takes the miss as an offset on its aim
 # and the stages from the tree on run again, in four passes at most. check-clock-arrival judges the
 # result at both corners.
 CLOCK_PASS_DIR := $(LAYOUT_DIR)/clock_pass
@@ -108,7 +108,7 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/11_detail_route.odb scripts/clock_offsets
 		$(MAKE) --no-print-directory route || exit 1; \
 		$(MAKE) --no-print-directory clock-pass || exit 1; \
 		last=$$([ $$pass -eq $(CLOCK_PASSES) ] && echo --report); \
-		python3 scripts/clock_offsets.py --reference releases/1.2/clock_arrival_slow.txt $$last \
+		python3 scripts/clock_offsets.py --reference releases/1.3/clock_arrival_slow.txt $$last \
 			--layout $(CLOCK_PASS_DIR)/clock_arrival_slow.txt --offsets $(LAYOUT_DIR)/clock_offsets.tcl \
 			--start flow/clock_offsets.tcl; status=$$?; \
 		[ $$status -eq 0 ] && break; [ $$status -eq 3 ] || exit 1; \

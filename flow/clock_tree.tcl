@@ -12,13 +12,13 @@ source $::env(CLOCK_TREE_HOOK)
 clock_tree_synthesis {*}$tree_options
 report_cts -out_file $::env(REPORTS_DIR)/clock_tree.rpt
 
-# The chip balanced its tree and the stream interfaces against the clock arrival of release 1.2 at its
+# The chip balanced its tree and the stream interfaces against the clock arrival of release 1.3 at its
 # port registers, so each clock gets delay at its root until the mean arrival at its port registers
-# reaches that of 1.2 at the slow corner (Floorplan, section Clock tree). This stage's estimate misses
+# reaches that of 1.3 at the slow corner (Floorplan, section Clock tree). This stage's estimate misses
 # the extracted layout by some tens of picoseconds, so the routed layout is measured at sign-off's RC
 # and the miss comes back here as an offset on the aim (clock_offsets.tcl) until the two agree.
 source flow/port_arrival.tcl
-set arrival_aims {clk 1.750 cfg_clk 0.767}
+set arrival_aims {clk 1.743 cfg_clk 0.765}
 set offsets $::env(RESULTS_DIR)/clock_offsets.tcl
 source [expr {[file exists $offsets] ? $offsets : "flow/clock_offsets.tcl"}]
 set driver_cell sg13g2_buf_16

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the mean clock arrival at the port registers of a routed layout with release 1.2's, and write
+"""Compare the mean clock arrival at the port registers of a routed layout with an earlier release's, and write
 the offsets by which the clock tree stage must move its aim so that the next layout meets them."""
 
 import argparse
@@ -22,7 +22,7 @@ def means(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('--reference', required=True, help='clock arrival file of release 1.2, slow corner')
+    parser.add_argument('--reference', required=True, help='clock arrival file of the earlier release, slow corner')
     parser.add_argument('--layout', required=True, help='clock arrival file of the routed layout, slow corner')
     parser.add_argument('--offsets', required=True, help='the clock tree stage\'s offsets, read and rewritten')
     parser.add_argument('--start', help='the offsets to read where the first file is missing')
