@@ -1,4 +1,4 @@
-# earlier releases rebuilt from their commits, and release 1.2's abstract and clock arrival as references
+# earlier releases rebuilt from their commits, release 1.2's abstract and release 1.3's clock arrival as references
 
 LAYER_NAMES := $(PLATFORM_DIR)/sg13g2.lyp
 MOVED_CELL := sg13g2_nand2_1
@@ -118,12 +118,12 @@ check-release-lef-bad:
 		|| { echo "lef: the check did not reject an abstract with one pin moved"; exit 1; }; \
 	echo "lef: rejected an abstract with one pin moved by 0.2 um, see $(LEF_WORK)/moved.log"
 
-# clock arrival at every register, one corner a session at sign-off's RC corners, against release 1.2's
+# clock arrival at every register, one corner a session at sign-off's RC corners, against release 1.3's
 CLOCK_DIR := $(BUILD)/checks/clock
 ARRIVAL_DATABASE ?= $(LAYOUT_DIR)/final.odb
 ARRIVAL_SPEF_slow ?= $(BUILD)/views/$(TOP)_max.spef
 ARRIVAL_SPEF_fast ?= $(BUILD)/views/$(TOP)_min.spef
-ARRIVAL_REFERENCE := releases/1.2
+ARRIVAL_REFERENCE := releases/1.3
 ARRIVAL_LIMIT_PS := 25
 
 clock-arrival: $(CLOCK_DIR)/clock_arrival_slow.txt $(CLOCK_DIR)/clock_arrival_fast.txt

@@ -101,8 +101,8 @@ check-abstract: $(VIEWS_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
 	@$(PYTHON_EXE) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(LAYOUT_DIR)/final.def \
 		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
-# Liberty arcs against the released views of 1.2 at the same RC corners
-RELEASED_VIEWS := releases/1.2
+# Liberty arcs against the released views of 1.3 at the same RC corners
+RELEASED_VIEWS := releases/1.3
 
 liberty-delta: $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(CORNERS:%=$(RELEASED_VIEWS)/$(TOP)_%.lib) scripts/liberty_delta.py
 	@$(PYTHON_EXE) scripts/liberty_delta.py --old $(RELEASED_VIEWS) --new $(VIEWS_DIR) --corners $(CORNERS) \
