@@ -21,6 +21,12 @@ def parse(path):
     stream = list(tokens(Path(path).read_text()))
     position = 0
 
+    def find(token, start):
+        try:
+            return stream.index(token, start)
+        except ValueError:
+            raise Unreadable(f"{path}: no '{token}' after token {start}, the file is cut short") from None
+
     def group_body(top=False):
         nonlocal position
         items = []
@@ -32,11 +38,11 @@ def parse(path):
             name = word
             position += 1
             if position < len(stream) and stream[position] == ":":
-                end = stream.index(";", position)
+                end = find(";", position)
                 items.append((name, " ".join(stream[position + 1:end]).strip('"'), None))
                 position = end + 1
             elif position < len(stream) and stream[position] == "(":
-                end = stream.index(")", position)
+                end = find(")", position)
                 arguments = [word.strip('"') for word in stream[position + 1:end] if word != ","]
                 position = end + 1
                 if position < len(stream) and stream[position] == "{":
