@@ -265,7 +265,7 @@ The status column gives the result of the release run of 1.3, signoff-10 and rel
      - A reshaped clock tree moves every insertion delay (one level less moves a sink by about 0.17 ns at slow and 0.07 ns at fast), while the chip balanced its tree and the stream interfaces, with 0.1 ns of minimum input delay, against 1.2.
      - serious
      - Delay at each clock's root and the sizes of the port registers' leaf buffers set the mean arrival at the port registers to 1.2's, measured on the routed layout at sign-off's RC and fed back to the tree stage until it is within 8 ps at slow (Floorplan, section Release 1.3). The register bridge's hold and read gates take ``cfg_clk`` directly, so that clock arrives early enough to be delayed.
-     - ``make check-clock-arrival`` (mean, earliest and latest of both clocks at slow and fast against 1.2's, fails beyond 25 ps, seen to fail on a reference shifted by 30 ps), run place-03
+     - ``make check-clock-arrival`` (mean, earliest and latest of both clocks at slow and fast against 1.2's in release 1.3, 1.3's from 1.4, fails beyond 25 ps, seen to fail on a reference shifted by 30 ps), run place-03
      - passes: means -7.4 / -4.6 ps (clk) and -1.6 / -0.3 ps (cfg_clk) at slow / fast
    * - H2
      - The locked bench checks data, order and handshakes but not the cycle of each event, so a gate that opens a cycle late would pass bench, gate runs, mutants and the record check.

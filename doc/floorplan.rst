@@ -472,8 +472,8 @@ picoseconds, so the routed layout is measured at sign-off's maximum RC (``script
 and a miss over 8 ps goes back to the tree stage as an offset on its aim for another pass, four passes at
 most (``scripts/clock_offsets.py``). The offsets that the release layout needed are committed in
 ``flow/clock_offsets.tcl``, so a clean build meets them in one pass. ``make check-clock-arrival``
-compares the mean, earliest and latest arrival at the port registers of both clocks at the slow and
-the fast corner with 1.2's and fails beyond 25 ps.
+compared the mean, earliest and latest arrival at the port registers of both clocks at the slow and
+the fast corner with 1.2's and failed beyond 25 ps (from release 1.4 it compares with 1.3's).
 
 The register bridge's hold and read gates open only while its unit gate is open too, so from 1.3 they
 take ``cfg_clk`` directly. One gate less ahead of the register port's registers lets ``cfg_clk`` arrive
@@ -486,6 +486,28 @@ Before detailed routing, cells on paths with slack are downsized while 0.35 ns o
 against the global routes (``repair_timing -recover_power``), and hold is repaired again after it. A
 margin of 0.2 ns left one path 16 ps short at sign-off's maximum RC. Global routing leaves up to four
 gcell edges that are one track over the reserve to detailed routing, whose markers stop the flow.
+
+
+Release 1.4
+===========
+
+Release 1.4 closes the same floorplan, pins, spare grid and stages at 125 MHz, with the changes below.
+The figures are those of run timing-02.
+
+The functional constraints carry ``clk`` at 8.000 ns, so synthesis, every repair and the power recovery
+before detailed routing work against the new period. Recovery still keeps 0.35 ns of setup slack
+against the global routes, now of 8.000 ns, and with that alone every path class of release 1.3's
+baseline meets 8.000 ns at sign-off's slow corner.
+
+After global placement, the one cell that each SRAM read-data pin drives, a flop or a buffer, is moved
+next to its pin, one row outside the macro's halo on the pin edge, and the legalizer settles it. The
+nets on the memories' outputs then total 1.72 pF in the nominal-RC parasitics, against 2.79 pF in
+release 1.3, which keeps the SRAM power estimates below 1.3's and gives the read paths a little setup. The cells behind
+them are placed by the timing-driven placer as before.
+
+The clock tree stage aims at release 1.3's mean arrival at the port registers, 1.743 ns (``clk``) and
+0.765 ns (``cfg_clk``) at the slow corner with maximum RC, and ``make check-clock-arrival`` compares with
+1.3's arrival files in ``releases/1.3``. The pass method of release 1.3 is unchanged.
 
 
 Layout stages
@@ -517,7 +539,7 @@ Each stage reads the database of the one before and saves its own database and D
      - supply connections and grid
    * - ``6_global_place``
      - ``flow/global_place.tcl``
-     - tie cells at their loads, timing-driven global placement
+     - tie cells at their loads, timing-driven global placement, first cell of each SRAM output at its pin
    * - ``7_scan_stitch``
      - ``flow/scan_stitch.tcl``
      - scan chains
