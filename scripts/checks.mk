@@ -105,37 +105,74 @@ check-topmetal2: $(CHECK_LAYOUT_DIR)/final.gds $(CHECK_LAYOUT_DIR)/final.def $(C
 	@$(PYTHON_EXE) scripts/check_topmetal2.py --def $(CHECK_LAYOUT_DIR)/$(PLACED_STAGE).def $(CHECK_LAYOUT_DIR)/final.def \
 		--gds $(CHECK_LAYOUT_DIR)/final.gds --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --map $(PLATFORM_DIR)/sg13g2.map
 
-# standard-cell power of the workload, idle and quarter-rate runs at the typical corner
-WORKLOAD_POWER_MAX_MW := 9.140
-IDLE_POWER_MAX_MW := 0.509
-QUARTER_POWER_MAX_MW := 3.139
-WORKLOAD_SRAM_POWER_MAX_MW := 4.393
-IDLE_SRAM_POWER_MAX_MW := 0.001
-QUARTER_SRAM_POWER_MAX_MW := 0.278
+# standard-cell power of the workload, idle and quarter-rate runs at the typical corner, for each grade
+# with its own case set and clk period
+POWER_GRADES := 117 125
+POWER_RUNS := workload idle quarter
+POWER_BENCH ?= tb/rbw_filter_tb.sv
+
+# 117.5 MHz: the workload may take 3% over release 1.3's 9.091 mW, so that one layout serves both grades
+WORKLOAD_POWER_MAX_MW_117 := 9.364
+IDLE_POWER_MAX_MW_117 := 0.509
+QUARTER_POWER_MAX_MW_117 := 3.139
+WORKLOAD_SRAM_POWER_MAX_MW_117 := 4.075
+IDLE_SRAM_POWER_MAX_MW_117 := 0.001
+QUARTER_SRAM_POWER_MAX_MW_117 := 0.186
+POWER_LIMITS_117 := idle=$(IDLE_POWER_MAX) quarter=$(QUARTER_POWER_MAX) \
+	workload_mw=$(WORKLOAD_POWER_MAX_MW_117) idle_mw=$(IDLE_POWER_MAX_MW_117) quarter_mw=$(QUARTER_POWER_MAX_MW_117) \
+	workload_macros_mw=$(WORKLOAD_SRAM_POWER_MAX_MW_117) idle_macros_mw=$(IDLE_SRAM_POWER_MAX_MW_117) \
+	quarter_macros_mw=$(QUARTER_SRAM_POWER_MAX_MW_117)
+
+# 125 MHz: the ratios alone
+POWER_LIMITS_125 := idle=$(IDLE_POWER_MAX) quarter=$(QUARTER_POWER_MAX)
 
 # Nets unknown over most of the traffic window, in percent of the design's nets. Release 1.2 has 1.7,
 # 65.7 and 3.8, because its data path holds unknown values until it first loads.
-UNKNOWN_NETS_MAX := workload=2.2 idle=66.2 quarter=4.3
+UNKNOWN_NETS_MAX_117 := workload=2.2 idle=66.2 quarter=4.3
+UNKNOWN_NETS_MAX_125 := $(UNKNOWN_NETS_MAX_117)
 
-power: $(CHECK_LAYOUT_DIR)/final.def
+.PHONY: $(POWER_GRADES:%=power-%)
+
+# Both grades run, and the target fails at the end if either failed.
+power:
+	@failed=""; \
+	for grade in $(POWER_GRADES); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-$$grade || failed="$$failed power-$$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "power failed:$$failed"; exit 1; fi
+
+$(POWER_GRADES:%=power-%): power-%: $(CHECK_LAYOUT_DIR)/final.def
 	@SIMULATE='$(SIMULATE_GATES_TEMPLATE)' DUMP='$(DUMP_TEMPLATE)' ANALYSE='$(QUERY_ONE)' python3 scripts/power.py \
 		--layout $(CHECK_LAYOUT_DIR) \
-		--models $(GATE_MODELS) --bench tb/rbw_filter_tb.sv --runs workload idle quarter \
-		--limits idle=$(IDLE_POWER_MAX) quarter=$(QUARTER_POWER_MAX) \
-			workload_mw=$(WORKLOAD_POWER_MAX_MW) idle_mw=$(IDLE_POWER_MAX_MW) quarter_mw=$(QUARTER_POWER_MAX_MW) \
-			workload_macros_mw=$(WORKLOAD_SRAM_POWER_MAX_MW) idle_macros_mw=$(IDLE_SRAM_POWER_MAX_MW) \
-			quarter_macros_mw=$(QUARTER_SRAM_POWER_MAX_MW) \
-		--max-unknown $(UNKNOWN_NETS_MAX) \
-		--work $(CHECKS_DIR)/power --summary $(CHECKS_DIR)/power.txt
+		--models $(GATE_MODELS) --bench $(POWER_BENCH) --runs $(POWER_RUNS) \
+		--cases $(CASES_$*) --period-ns $(PERIOD_$*) \
+		--limits $(POWER_LIMITS_$*) --max-unknown $(UNKNOWN_NETS_MAX_$*) \
+		--work $(CHECKS_DIR)/power_$* --summary $(CHECKS_DIR)/power_$*.txt
 
-# power by unit, group, clock network, gate, register and memory access, outside the checks
+# power by unit, group, clock network, gate, register and memory access of the 117.5 MHz runs,
+# outside the checks
 BREAKDOWN_LAYOUT_DIR ?= $(CHECK_LAYOUT_DIR)
 BREAKDOWN_DIR ?= $(CHECKS_DIR)/power_breakdown
 
-.PHONY: power-breakdown
+.PHONY: power-breakdown power-breakdown-1.3 power-against-1.3
 power-breakdown: $(BREAKDOWN_LAYOUT_DIR)/final.def
 	@mkdir -p $(BREAKDOWN_DIR)
 	@SIMULATE='$(SIMULATE_GATES_TEMPLATE)' DUMP='$(DUMP_TEMPLATE)' ANALYSE='$(QUERY_ONE)' python3 scripts/power_breakdown.py \
 		--layout $(BREAKDOWN_LAYOUT_DIR) \
-		--models $(GATE_MODELS) --bench tb/rbw_filter_tb.sv --runs workload idle quarter \
+		--models $(GATE_MODELS) --bench $(POWER_BENCH) --runs $(POWER_RUNS) \
+		--cases $(CASES_117) --period-ns $(PERIOD_117) \
 		--work $(BREAKDOWN_DIR) --report $(BREAKDOWN_DIR)/tables.txt
+
+# The same breakdown of release 1.3's layout, by default its rebuild (make rebuild-release RELEASE=1.3),
+# and both by unit side by side. The three runs' cases are 1.3's, and the testbench changed since only
+# in the clear trials.
+RELEASE_13_LAYOUT_DIR ?= $(BUILD)/rebuild/1.3/main/build/layout
+RELEASE_13_BREAKDOWN_DIR := $(CHECKS_DIR)/power_breakdown_1.3
+
+power-breakdown-1.3:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-breakdown \
+		BREAKDOWN_LAYOUT_DIR=$(RELEASE_13_LAYOUT_DIR) BREAKDOWN_DIR=$(RELEASE_13_BREAKDOWN_DIR)
+
+power-against-1.3: $(RELEASE_13_BREAKDOWN_DIR)/breakdown.json $(BREAKDOWN_DIR)/breakdown.json
+	@python3 scripts/power_breakdown.py --compare $^ --labels 1.3 1.4 --runs $(POWER_RUNS) \
+		--report $(BREAKDOWN_DIR)/against_1.3.txt

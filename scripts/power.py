@@ -79,7 +79,21 @@ def case_window(run, cases, period_ns):
     return window
 
 
-def simulate(run, stage, models, bench, cases, work):
+# The functional constraints with clk at the period of the runs, since the analysis takes clock
+# activity at the constrained period wherever the dump gives none.
+def grade_constraints(source, period_ns, work):
+    with open(source) as constraints:
+        text = constraints.read()
+    text, found = re.subn(r"^(create_clock -name clk -period )[0-9.]+", rf"\g<1>{period_ns:.3f}", text, flags=re.M)
+    if found != 1:
+        raise Failure(f"{source} has no single create_clock of clk")
+    path = os.path.join(work, "func.sdc")
+    with open(path, "w") as constraints:
+        constraints.write(text)
+    return path
+
+
+def simulate(run, stage, models, bench, cases, period_ns, work):
     base = os.path.join(work, run)
     activity = base + ".vcd"
     for old in (activity, base + ".json", base + ".annotation"):
@@ -87,7 +101,7 @@ def simulate(run, stage, models, bench, cases, work):
             os.remove(old)
     command = os.environ["SIMULATE"].format(
         top="rbw_filter_tb", files=" ".join([stage + ".v"] + models + [bench]),
-        arguments=f"+test={run} +cases={cases} " + os.environ["DUMP"].format(file=activity))
+        arguments=f"+test={run} +cases={cases} +period_ns={period_ns:.3f} " + os.environ["DUMP"].format(file=activity))
     with open(base + ".sim.log", "w") as log:
         status = subprocess.run(shlex.split(command), stdout=log, stderr=subprocess.STDOUT).returncode
     with open(base + ".sim.log") as log:
@@ -95,21 +109,23 @@ def simulate(run, stage, models, bench, cases, work):
     return base, activity, status, text
 
 
-# Every run must pass on the netlist and print its traffic window, and the dump must hold all of it.
-# The printed window must also be the case file's, so that a run at another period cannot pass.
-def checked_window(run, status, text, cases, activity):
+# Every run must pass on the netlist at the clk period of its case set and print its traffic window,
+# and the dump must hold all of it. The printed window must also be the case file's at that period.
+def checked_window(run, status, text, cases, period_ns, activity):
+    period = re.search(r"clk ([0-9.]+) ns", text)
+    if period and abs(float(period.group(1)) - period_ns) > 0.0005:
+        raise Failure(f"{run}: the run's clk period is {float(period.group(1)):.3f} ns, not {period_ns:.3f} ns")
     verdicts = [line for line in text.splitlines() if line.startswith(("BENCH PASS", "BENCH FAIL"))]
     if status != 0 or verdicts != ["BENCH PASS"]:
         shown = verdicts[-1] if verdicts else "no verdict"
         raise Failure(f"{run}: the run failed on the netlist (exit status {status}, {shown})")
+    if not period:
+        raise Failure(f"{run}: the run printed no clock period")
     window = figures(text)
     if "traffic_start_ns" not in window or "traffic_end_ns" not in window:
         raise Failure(f"{run}: the run printed no traffic window")
     begin, end = window["traffic_start_ns"], window["traffic_end_ns"]
-    period = re.search(r"clk ([0-9.]+) ns", text)
-    if not period:
-        raise Failure(f"{run}: the run printed no clock period")
-    expected = case_window(run, cases, float(period.group(1)))
+    expected = case_window(run, cases, period_ns)
     if abs(expected.get("traffic_start_ns", -1.0) - begin) > 0.001 or abs(expected.get("traffic_end_ns", -1.0) - end) > 0.001:
         raise Failure(f"{run}: the printed window {begin:.3f} to {end:.3f} ns is not the case file's")
     if not 0.0 <= begin < end:
@@ -204,8 +220,8 @@ def unknown_nets(activity, header, scope, first, last, watched):
     return unknown, len(nets), sorted(unknown_clocks)
 
 
-def analyse(run, base, stage, spef, activity, scope, first, last, script):
-    environment = dict(os.environ, DATABASE=stage + ".odb", SPEF=spef, ACTIVITY=activity, SCOPE=scope,
+def analyse(run, base, stage, spef, constraints, activity, scope, first, last, script):
+    environment = dict(os.environ, DATABASE=stage + ".odb", SPEF=spef, SDC=constraints, ACTIVITY=activity, SCOPE=scope,
                        BEGIN=str(first), END=str(last), OUTPUT=base)
     with open(base + ".power.log", "w") as log:
         status = subprocess.run(shlex.split(os.environ["ANALYSE"]) + [script], stdout=log,
@@ -215,13 +231,14 @@ def analyse(run, base, stage, spef, activity, scope, first, last, script):
 
 
 def measure(run, stage, spef, arguments):
-    base, activity, status, text = simulate(run, stage, arguments.models, arguments.bench, arguments.cases, arguments.work)
+    base, activity, status, text = simulate(run, stage, arguments.models, arguments.bench, arguments.cases,
+                                            arguments.period_ns, arguments.work)
     try:
-        header, step, first, last = checked_window(run, status, text, arguments.cases, activity)
+        header, step, first, last = checked_window(run, status, text, arguments.cases, arguments.period_ns, activity)
         unknown, nets, clocks = unknown_nets(activity, header, "rbw_filter_tb/dut", first, last, clock_nets(stage + ".v"))
         if clocks:
             raise Failure(f"{run}: {len(clocks)} clock nets or gate enables are unknown in the window, {clocks[0]} first")
-        analyse(run, base, stage, spef, activity, "rbw_filter_tb/dut", first, last, "scripts/power.tcl")
+        analyse(run, base, stage, spef, arguments.sdc, activity, "rbw_filter_tb/dut", first, last, "scripts/power.tcl")
     finally:
         if os.path.exists(activity):
             os.remove(activity)
@@ -254,7 +271,9 @@ def main():
     parser.add_argument("--layout", required=True)
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--bench", required=True)
-    parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--cases", required=True)
+    parser.add_argument("--period-ns", type=float, required=True)
+    parser.add_argument("--constraints", default="constraints/func.sdc")
     parser.add_argument("--runs", nargs="+", default=["workload", "idle", "quarter"])
     parser.add_argument("--limits", nargs="+", default=["idle=15", "quarter=40"])
     parser.add_argument("--min-annotated", type=float, default=95.0)
@@ -289,11 +308,13 @@ def main():
 
     try:
         stage, spef = find_stage(arguments.layout)
-    except Failure as error:
+        arguments.sdc = grade_constraints(arguments.constraints, arguments.period_ns, arguments.work)
+    except (Failure, OSError) as error:
         sys.exit(f"power: {error}")
     wires = f"extracted parasitics {spef}" if spef else "parasitics estimated from the placement"
     print(f"power: database {stage}.odb, {wires}, typical corner {CORNER}")
-    print(f"power: activity of the netlist {stage}.v in the testbench runs {', '.join(arguments.runs)}")
+    print(f"power: activity of the netlist {stage}.v in the testbench runs {', '.join(arguments.runs)} "
+          f"of {arguments.cases} with clk at {arguments.period_ns:.3f} ns")
 
     failures = []
     results = {}
@@ -351,12 +372,16 @@ def main():
         summary.write(f"database {stage}.odb\n")
         summary.write(f"parasitics {'extracted' if spef else 'estimated'}\n")
         summary.write(f"corner {CORNER}\n")
+        summary.write(f"cases {arguments.cases}\n")
+        summary.write(f"clk_period_ns {arguments.period_ns:.3f}\n")
         for run, result in results.items():
             summary.write(f"{run}_cells_mw {result['cells_mw']:.3f}\n")
         for run, result in results.items():
             summary.write(f"{run}_macros_mw {result['macros_mw']:.3f}\n")
         for run, result in results.items():
             summary.write(f"{run}_unknown_nets {result['unknown']}\n")
+        for run, result in results.items():
+            summary.write(f"{run}_unknown_nets_pct {100.0 * result['unknown'] / result['nets']:.2f}\n")
         for run, ratio in ratios.items():
             summary.write(f"{run}_ratio_pct {ratio:.1f}\n")
         summary.write(f"verdict {'fail' if failures else 'pass'}\n")

@@ -12,7 +12,7 @@ import power_dump
 import power_tables
 from power_tables import clock_gate, flop, macro, register_name
 
-PERIODS_NS = {"clk": 8.51, "cfg_clk": 25.0}
+CFG_CLK_PERIOD_NS = 25.0
 
 
 def mw(watts):
@@ -30,28 +30,31 @@ def table(header, rows, formats):
     return "\n".join(lines) + "\n"
 
 
-def rises_per_cycle(design, pin, clock):
+def rises_per_cycle(design, pin, clock, periods):
     density = design.activity.get(pin, (0.0, 0.0, ""))[0]
-    return density / 2.0 * PERIODS_NS[clock] * 1e-9
+    return density / 2.0 * periods[clock] * 1e-9
 
 
-def analyse(design, window_ns, cycles):
+def analyse(design, window_ns, periods):
     result = {"window_ns": window_ns}
 
     # groups and units
     groups = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
     units = collections.defaultdict(lambda: collections.defaultdict(float))
+    unit_cells = collections.Counter()
     for instance, (internal, switching, leakage) in design.power.items():
         group = design.group(instance)
         for index, value in enumerate((internal, switching, leakage)):
             groups[group][index] += value
         unit = design.unit[instance]
+        unit_cells[unit] += 1
         units[unit][group] += internal + switching + leakage
         units[unit]["internal"] += internal
         units[unit]["switching"] += switching
         units[unit]["leakage"] += leakage
     result["groups"] = {group: [mw(value) for value in values] for group, values in groups.items()}
     result["units"] = {unit: {key: mw(value) for key, value in values.items()} for unit, values in units.items()}
+    result["unit_cells"] = dict(unit_cells)
 
     # clock network
     network = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
@@ -66,8 +69,8 @@ def analyse(design, window_ns, cycles):
         edge_power = design.clock_edges.get(instance, 0.0)
         region = (clock, "flop clock pins, free-running" if depth == 0 else "flop clock pins, gated")
         network[region][0] += edge_power
-        rises = rises_per_cycle(design, f"{instance}/CLK", clock)
-        changes = design.activity.get(f"{instance}/Q", (0.0, 0.0, ""))[0] * PERIODS_NS[clock] * 1e-9
+        rises = rises_per_cycle(design, f"{instance}/CLK", clock, periods)
+        changes = design.activity.get(f"{instance}/Q", (0.0, 0.0, ""))[0] * periods[clock] * 1e-9
         idle_share = max(0.0, 1.0 - changes / rises) if rises > 0 else 0.0
         per_flop[instance] = {"clock": clock, "gate": gate, "rises": rises, "changes": changes,
                               "edge_mw": mw(edge_power), "wasted_mw": mw(edge_power) * idle_share,
@@ -97,7 +100,7 @@ def analyse(design, window_ns, cycles):
             "clock": clock,
             "level": design.gate_depth[gate],
             "duty": design.activity.get(f"{gate}/GATE", (0.0, 0.0, ""))[1],
-            "opens": rises_per_cycle(design, f"{gate}/GCLK", clock),
+            "opens": rises_per_cycle(design, f"{gate}/GCLK", clock, periods),
             "direct": len(direct),
             "flops": len(below[gate]),
             "flop_mw": sum(per_flop[instance]["total_mw"] for instance in below[gate]),
@@ -130,7 +133,7 @@ def analyse(design, window_ns, cycles):
         outputs = design.output_nets(instance)
         nets.append((mw(switching), outputs[0] if outputs else "-", instance, design.master[instance], design.unit[instance],
                      sum(len(design.loads.get(net, [])) for net in outputs),
-                     design.activity.get(design.driver.get(outputs[0], ""), (0.0,))[0] * PERIODS_NS["clk"] * 1e-9 if outputs else 0.0))
+                     design.activity.get(design.driver.get(outputs[0], ""), (0.0,))[0] * periods["clk"] * 1e-9 if outputs else 0.0))
     nets.sort(reverse=True)
     result["nets"] = nets[:40]
 
@@ -161,12 +164,12 @@ def memory_ports(design):
     return ports
 
 
-def run_analysis(base, run, window_ps, step_ns):
+def run_analysis(base, run, window_ps, step_ns, periods):
     design = power_tables.Design(base)
     begin, end = window_ps
     window_ns = (end - begin) * step_ns
-    result = analyse(design, window_ns, window_ns / PERIODS_NS["clk"])
-    result["cycles"] = window_ns / PERIODS_NS["clk"]
+    result = analyse(design, window_ns, periods)
+    result["cycles"] = window_ns / periods["clk"]
     ports = memory_ports(design)
     counts = power_dump.count_accesses(base + ".vcd", ports, begin, end)
     gate_clock = {}
@@ -367,12 +370,105 @@ def report(results, runs):
     return "\n".join(text)
 
 
+# Two breakdowns side by side, each figure with its change from the first to the second. Units are
+# ordered by the change of the first run's standard-cell power, largest rise first.
+def comparison(before, after, labels, runs):
+    old, new = labels
+    parts = [f"{old}", f"{new}", "change"]
+    text = []
+
+    def columns(run_parts):
+        return [f"{run} {part}" for run in runs for part in run_parts]
+
+    def cell_power(values):
+        return sum(values.get(group, 0.0) for group in ("sequential", "combinational", "clock"))
+
+    # groups
+    rows = []
+    for group in ("sequential", "combinational", "clock", "macro"):
+        row = [group]
+        for run in runs:
+            first = sum(before[run]["groups"].get(group, [0.0]))
+            second = sum(after[run]["groups"].get(group, [0.0]))
+            row += [first, second, second - first]
+        rows.append(row)
+    row = ["standard cells"]
+    for run in runs:
+        first = sum(sum(before[run]["groups"].get(group, [0.0])) for group in ("sequential", "combinational", "clock"))
+        second = sum(sum(after[run]["groups"].get(group, [0.0])) for group in ("sequential", "combinational", "clock"))
+        row += [first, second, second - first]
+    rows.append(row)
+    text.append(f"Power by group, {old} against {new} (mW)\n\n"
+                + table(["group"] + columns(parts), rows, [""] + [".3f"] * (3 * len(runs))))
+
+    # units
+    units = sorted(set(before[runs[0]]["units"]) | set(after[runs[0]]["units"]))
+    rows = []
+    for unit in units:
+        row = [unit, before[runs[0]].get("unit_cells", {}).get(unit, 0), after[runs[0]].get("unit_cells", {}).get(unit, 0)]
+        for run in runs:
+            first = cell_power(before[run]["units"].get(unit, {}))
+            second = cell_power(after[run]["units"].get(unit, {}))
+            row += [first, second, second - first]
+        rows.append(row)
+    rows.sort(key=lambda row: -row[5])
+    total = ["all units", sum(row[1] for row in rows), sum(row[2] for row in rows)]
+    for index in range(3, len(rows[0])):
+        total.append(sum(row[index] for row in rows))
+    rows.append(total)
+    text.append(f"Standard-cell power by unit, {old} against {new}: cells and power (mW), macros apart\n\n"
+                + table(["unit", f"{old} cells", f"{new} cells"] + columns(parts), rows,
+                        ["", "d", "d"] + [".3f"] * (3 * len(runs))))
+
+    # units by group in the first run
+    rows = []
+    for unit in sorted(units, key=lambda unit: -(cell_power(after[runs[0]]["units"].get(unit, {}))
+                                                  - cell_power(before[runs[0]]["units"].get(unit, {})))):
+        row = [unit]
+        for group in ("sequential", "combinational", "clock"):
+            first = before[runs[0]]["units"].get(unit, {}).get(group, 0.0)
+            second = after[runs[0]]["units"].get(unit, {}).get(group, 0.0)
+            row += [first, second, second - first]
+        rows.append(row)
+    text.append(f"Standard-cell power by unit and group, {runs[0]}, {old} against {new} (mW)\n\n"
+                + table(["unit"] + [f"{group} {part}" for group in ("sequential", "combinational", "clock") for part in parts],
+                        rows, [""] + [".3f"] * 9))
+
+    # clock network
+    rows = []
+    for key in sorted({key for run in runs for results in (before, after) for key in results[run]["network"]}):
+        clock, region = key.split("|")
+        row = [clock, region]
+        for run in runs:
+            first = sum(before[run]["network"].get(key, [0.0]))
+            second = sum(after[run]["network"].get(key, [0.0]))
+            row += [first, second, second - first]
+        rows.append(row)
+    text.append(f"Clock network, {old} against {new} (mW)\n\n"
+                + table(["clock", "part"] + columns(parts), rows, ["", ""] + [".3f"] * (3 * len(runs))))
+
+    # macros
+    rows = []
+    for instance in sorted(set(before[runs[0]]["macros"]) | set(after[runs[0]]["macros"])):
+        row = [instance]
+        for run in runs:
+            first = before[run]["macros"].get(instance, 0.0)
+            second = after[run]["macros"].get(instance, 0.0)
+            row += [first, second, second - first]
+        rows.append(row)
+    text.append(f"Macros as the analysis sees them, {old} against {new} (mW)\n\n"
+                + table(["macro"] + columns(parts), rows, [""] + [".3f"] * (3 * len(runs))))
+    return "\n".join(text)
+
+
 def measure(run, stage, spef, arguments):
-    base, activity, status, text = power.simulate(run, stage, arguments.models, arguments.bench, arguments.cases, arguments.work)
+    base, activity, status, text = power.simulate(run, stage, arguments.models, arguments.bench, arguments.cases,
+                                                  arguments.period_ns, arguments.work)
     try:
-        header, step, first, last = power.checked_window(run, status, text, arguments.cases, activity)
-        power.analyse(run, base, stage, spef, activity, "rbw_filter_tb/dut", first, last, "scripts/power_breakdown.tcl")
-        return run_analysis(base, run, (first, last), step)
+        header, step, first, last = power.checked_window(run, status, text, arguments.cases, arguments.period_ns, activity)
+        power.analyse(run, base, stage, spef, arguments.sdc, activity, "rbw_filter_tb/dut", first, last,
+                      "scripts/power_breakdown.tcl")
+        return run_analysis(base, run, (first, last), step, {"clk": arguments.period_ns, "cfg_clk": CFG_CLK_PERIOD_NS})
     finally:
         if os.path.exists(activity) and not arguments.keep_activity:
             os.remove(activity)
@@ -380,23 +476,48 @@ def measure(run, stage, spef, arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--layout", required=True)
-    parser.add_argument("--models", nargs="+", required=True)
-    parser.add_argument("--bench", required=True)
-    parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--layout")
+    parser.add_argument("--models", nargs="+")
+    parser.add_argument("--bench")
+    parser.add_argument("--cases")
+    parser.add_argument("--period-ns", type=float)
+    parser.add_argument("--constraints", default="constraints/func.sdc")
     parser.add_argument("--runs", nargs="+", default=["workload", "idle", "quarter"])
-    parser.add_argument("--work", required=True)
+    parser.add_argument("--work")
     parser.add_argument("--report", required=True)
     parser.add_argument("--keep-activity", action="store_true")
+    parser.add_argument("--compare", nargs=2, metavar=("BEFORE", "AFTER"), help="breakdown.json of two layouts")
+    parser.add_argument("--labels", nargs=2, default=["before", "after"])
     arguments = parser.parse_args()
+
+    # two finished breakdowns side by side
+    if arguments.compare:
+        breakdowns = []
+        for path in arguments.compare:
+            with open(path) as data:
+                breakdowns.append(json.load(data))
+        missing = [run for run in arguments.runs if any(run not in breakdown for breakdown in breakdowns)]
+        if missing:
+            sys.exit(f"power breakdown: the run {missing[0]} is not in both breakdowns")
+        with open(arguments.report, "w") as output:
+            output.write(comparison(*breakdowns, arguments.labels, arguments.runs))
+        print(f"power breakdown: {arguments.labels[0]} against {arguments.labels[1]} in {arguments.report}")
+        return
+
+    needed = ["layout", "models", "bench", "cases", "period_ns", "work"]
+    missing = [name for name in needed if getattr(arguments, name) is None]
+    if missing:
+        parser.error("a breakdown needs --" + ", --".join(name.replace("_", "-") for name in missing))
     arguments.cases = os.path.abspath(arguments.cases)
     os.makedirs(arguments.work, exist_ok=True)
 
     try:
         stage, spef = power.find_stage(arguments.layout)
-    except power.Failure as error:
+        arguments.sdc = power.grade_constraints(arguments.constraints, arguments.period_ns, arguments.work)
+    except (power.Failure, OSError) as error:
         sys.exit(f"power breakdown: {error}")
-    print(f"power breakdown: database {stage}.odb, parasitics {spef or 'estimated'}, typical corner {power.CORNER}")
+    print(f"power breakdown: database {stage}.odb, parasitics {spef or 'estimated'}, typical corner {power.CORNER}, "
+          f"runs of {arguments.cases} with clk at {arguments.period_ns:.3f} ns")
 
     results = {}
     failures = []

@@ -6,7 +6,7 @@ read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach master {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
     read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC)
 
 if {$::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
