@@ -129,6 +129,7 @@ POWER_LIMITS_125 := idle=$(IDLE_POWER_MAX) quarter=$(QUARTER_POWER_MAX)
 # Nets unknown over most of the traffic window, in percent of the design's nets. Release 1.2 has 1.7,
 # 65.7 and 3.8, because its data path holds unknown values until it first loads.
 UNKNOWN_NETS_MAX_117 := workload=2.2 idle=66.2 quarter=4.3
+# The 125 MHz runs leave as many nets unknown as the 117.5 MHz runs, so they keep the same limits.
 UNKNOWN_NETS_MAX_125 := $(UNKNOWN_NETS_MAX_117)
 
 .PHONY: $(POWER_GRADES:%=power-%)

@@ -79,8 +79,8 @@ def case_window(run, cases, period_ns):
     return window
 
 
-# The functional constraints with clk at the period of the runs, since the analysis takes clock
-# activity at the constrained period wherever the dump gives none.
+# The analysis takes the activity of the free-running clock network from the constrained clock, not from
+# the dump, so the functional constraints are copied with clk at the period of the runs.
 def grade_constraints(source, period_ns, work):
     with open(source) as constraints:
         text = constraints.read()
