@@ -383,6 +383,11 @@ def comparison(before, after, labels, runs):
     def cell_power(values):
         return sum(values.get(group, 0.0) for group in ("sequential", "combinational", "clock"))
 
+    # a change that rounds to zero prints without a sign
+    def change(first, second):
+        difference = second - first
+        return difference if abs(difference) >= 0.0005 else 0.0
+
     # groups
     rows = []
     for group in ("sequential", "combinational", "clock", "macro"):
@@ -390,13 +395,13 @@ def comparison(before, after, labels, runs):
         for run in runs:
             first = sum(before[run]["groups"].get(group, [0.0]))
             second = sum(after[run]["groups"].get(group, [0.0]))
-            row += [first, second, second - first]
+            row += [first, second, change(first, second)]
         rows.append(row)
     row = ["standard cells"]
     for run in runs:
         first = sum(sum(before[run]["groups"].get(group, [0.0])) for group in ("sequential", "combinational", "clock"))
         second = sum(sum(after[run]["groups"].get(group, [0.0])) for group in ("sequential", "combinational", "clock"))
-        row += [first, second, second - first]
+        row += [first, second, change(first, second)]
     rows.append(row)
     text.append(f"Power by group, {old} against {new} (mW)\n\n"
                 + table(["group"] + columns(parts), rows, [""] + [".3f"] * (3 * len(runs))))
@@ -409,12 +414,13 @@ def comparison(before, after, labels, runs):
         for run in runs:
             first = cell_power(before[run]["units"].get(unit, {}))
             second = cell_power(after[run]["units"].get(unit, {}))
-            row += [first, second, second - first]
+            row += [first, second, change(first, second)]
         rows.append(row)
     rows.sort(key=lambda row: -row[5])
     total = ["all units", sum(row[1] for row in rows), sum(row[2] for row in rows)]
-    for index in range(3, len(rows[0])):
-        total.append(sum(row[index] for row in rows))
+    for index in range(3, len(rows[0]), 3):
+        first, second = sum(row[index] for row in rows), sum(row[index + 1] for row in rows)
+        total += [first, second, change(first, second)]
     rows.append(total)
     text.append(f"Standard-cell power by unit, {old} against {new}: cells and power (mW), macros apart\n\n"
                 + table(["unit", f"{old} cells", f"{new} cells"] + columns(parts), rows,
@@ -428,7 +434,7 @@ def comparison(before, after, labels, runs):
         for group in ("sequential", "combinational", "clock"):
             first = before[runs[0]]["units"].get(unit, {}).get(group, 0.0)
             second = after[runs[0]]["units"].get(unit, {}).get(group, 0.0)
-            row += [first, second, second - first]
+            row += [first, second, change(first, second)]
         rows.append(row)
     text.append(f"Standard-cell power by unit and group, {runs[0]}, {old} against {new} (mW)\n\n"
                 + table(["unit"] + [f"{group} {part}" for group in ("sequential", "combinational", "clock") for part in parts],
@@ -442,7 +448,7 @@ def comparison(before, after, labels, runs):
         for run in runs:
             first = sum(before[run]["network"].get(key, [0.0]))
             second = sum(after[run]["network"].get(key, [0.0]))
-            row += [first, second, second - first]
+            row += [first, second, change(first, second)]
         rows.append(row)
     text.append(f"Clock network, {old} against {new} (mW)\n\n"
                 + table(["clock", "part"] + columns(parts), rows, ["", ""] + [".3f"] * (3 * len(runs))))
@@ -454,7 +460,7 @@ def comparison(before, after, labels, runs):
         for run in runs:
             first = before[run]["macros"].get(instance, 0.0)
             second = after[run]["macros"].get(instance, 0.0)
-            row += [first, second, second - first]
+            row += [first, second, change(first, second)]
         rows.append(row)
     text.append(f"Macros as the analysis sees them, {old} against {new} (mW)\n\n"
                 + table(["macro"] + columns(parts), rows, [""] + [".3f"] * (3 * len(runs))))
