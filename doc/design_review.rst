@@ -298,7 +298,7 @@ Change review of release 1.4
 
 The plan of release 1.4, a 125 MHz speed grade of 1.3's function that must drop into the chip in place of 1.3, was reviewed against the requirements and the project as released at 1.3.
 Rows J1 to J5 are its findings.
-The first part of the release writes the 125 MHz case set and measures the timing baseline, and the second fixes the testbench's clear trials (J5), so the status column gives the runs of those parts, recorded in runs/, and J3 and J4 are answered by the timing work that follows.
+The first part of the release writes the 125 MHz case set and measures the timing baseline, the second fixes the testbench's clear trials (J5), and the third closes the layout at 125 MHz, so the status column gives the runs of all three, recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -314,29 +314,29 @@ The first part of the release writes the 125 MHz case set and measures the timin
      - Sign-off runs the bench at the design description's period, so at 125 MHz it would run the locked cases, whose register crossings and reset steps the model computed for 8.51 ns against 25 ns, at 8.000 ns, and a case that holds only at that ratio fails the bench, the gate runs, the mutant draw and the power check.
      - serious
      - The case generator takes the clock pair and the full input rate, and writes the 125 MHz set from the same scenarios, with the workload at 8 beats in 125 cycles, the stall run at the absorbed 8,957 cycles and the model's access edge taken from the RTL's crossing (Specification, sections Output stall and Speed grades). Both sets are checked against the generator. The 125 MHz set becomes sign-off's runs once it is locked.
-     - ``make model-cases`` (CI), ``make bench-125`` (CI), ``make signoff-function-125``, runs cases-01 and bench-01
-     - passes for 1.3's function: all 12 runs on the RTL and on both netlists from every start, with coverage and mutants, since the clear trials were fixed (J5); both sets are locked, and the 125 MHz set becomes sign-off's runs with the constraints at 8.000 ns
+     - ``make model-cases`` (CI), ``make bench-125`` (CI), ``make signoff-function`` (CI), ``make signoff``, runs cases-01, bench-01 and signoff-11
+     - passes: the 125 MHz set is sign-off's twelve runs with the constraints at 8.000 ns, and bench, gate runs, coverage, mutants and power pass on the 1.4 layout (SIGNOFF PASS, run signoff-11); the 117.5 MHz set passes all 12 on its gate runs at 8.51 ns (``make signoff-function-117``)
    * - J2
      - A ``cfg_clk`` cycle holds four ``clk`` edges only at 8.000 ns, so traces at 8.51 ns cannot show a request taken a cycle late in such a cycle, and at 8.000 ns only the bench, which does not check cycles, would judge.
      - serious
      - Reference port traces of release 1.3's function are committed for both sets, the 117.5 MHz set at 8.51 ns and the 125 MHz set at 8.000 ns, and the RTL and the routed netlist are compared with both cycle by cycle.
-     - ``make traces`` (CI), ``make traces-gates``, run cases-01
-     - passes for 1.3's function: RTL and routed netlist equal in all 24 runs (run bench-01)
+     - ``make traces`` (CI), ``make traces-gates`` (in ``make checks``), runs cases-01 and release-06
+     - passes: 1.4's RTL and routed netlist equal to the references in all 24 runs
    * - J3
      - Limits of 3% over 1.3's idle and quarter-rate figures lie inside the spread between layouts, so meeting them would be chance.
      - serious
      - At 117.5 MHz idle and quarter rate are held to 1.3's targets (0.509 and 3.139 mW) and the workload to 9.364 mW, 0.224 mW over 1.3's target, which the handheld gives up for one layout serving both grades.
-     - ``make power`` at both clocks, in the timing work
-     - open: answered by the timing work
+     - ``make power`` at both grades (in ``make checks``), ``make power-against-1.3``, run power-04
+     - passes: at 117.5 MHz 9.112, 0.350 and 2.918 mW, SRAM 4.055, 0.001 and 0.181 mW; at 125 MHz 9.711, 0.369 and 3.108 mW with both ratios, and sign-off's ``power_mw`` 8.159 mW
    * - J4
      - SRAM input hold is about 0.85 ns at slow against 0.34 ns at fast, so a driver upsized for setup or a later bank clock can leave hold met at fast and missed at slow.
      - serious
      - Hold is repaired at both corners, slow first on every SRAM input, keeping each repaired path's setup margin, and a bank's clock moves only with its input hold at slow and its read path checked. The baseline gives the hold at every SRAM input of 1.3 at both corners.
-     - ``make baseline`` (run timing-01), then the timing work
-     - open: baseline worst SRAM input hold +0.341 ns slow, +0.064 ns fast
+     - ``make baseline`` (run timing-01), ``make timing-classes`` (run timing-02), sign-off ``slack``
+     - passes: worst SRAM input hold +0.326 ns slow and +0.064 ns fast, every macro and pin group positive, no bank clock moved, setup +0.323 ns
    * - J5
      - The ``clips`` run's clear trials take a write slot at least 100 cycles ahead, at the phase of both clocks at which a write was calibrated, and drive their first clipped sample 300 cycles before that slot's write edge. The slot lies at most one repeat of both clocks' edges beyond the 100 cycles: 2,500 cycles at 8.51 ns, where the runs passed by where their slots fell, and 25 at 8.000 ns, where the first trial always starts late, so ``clips`` and with it sign-off's bench, gate runs, coverage and mutants fail at 125 MHz on either case set.
      - serious
      - Each clear trial takes its slot 400 cycles ahead at least (the 300-cycle lead and the bench's 100-cycle margin), so its first sample is at least 100 cycles ahead at any clock pair the bench accepts. Before a trial, calibration burst or arm step drives anything, the bench stops with the reason if its first beat is already due. Nothing else in the bench changed, and the bench was read for other places that rely on the clocks' repeat or on counts from 8.51 ns.
      - ``make bench``, ``make bench-125`` and ``make check-clear-lead-bad`` (CI), ``make signoff-function``, ``make signoff-function-125``, ``make traces`` and ``make traces-gates``, run bench-01
-     - passes: all 12 runs of both sets on the RTL, both netlists from every start, coverage and mutants as in 1.3, the 117.5 MHz set also at 8.000 ns; the copy with the old lead stops at once. The testbench is to be locked again with this change
+     - passes: all 12 runs of both sets on the RTL, both netlists from every start, coverage and mutants as in 1.3, the 117.5 MHz set also at 8.000 ns; the copy with the old lead stops at once. The testbench is locked again with this change

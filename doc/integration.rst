@@ -17,7 +17,7 @@ Its function at the ports is 1.3's, cycle for cycle, and ``VERSION`` reads 0x000
 The block is laid out anew, so every mask changes.
 It drops into the chip in place of 1.3: the outline, the pins, their order, layers and shapes, and the obstructions of the abstract are 1.3's, which are 1.2's.
 The same layout serves the 117.5 MHz grade.
-The figures in this section come from the views of the layout at commit 864f10a and from ``make liberty-delta`` and ``make check-clock-arrival`` on them.
+The figures in this section come from the views of the layout at commit a3e7528, which the later commits leave unchanged, and from ``make liberty-delta`` and ``make check-clock-arrival`` on them.
 
 The chip must do the following for 1.4:
 
@@ -35,7 +35,7 @@ The functional constraints of the views, ``rbw_filter_func.sdc``, carry ``clk`` 
 The timing views hold no period of their own.
 Written from one layout with ``clk`` and those three bounds at 8.51 ns and at 8.000 ns, the three views are equal byte for byte, on the 1.3 layout as on the 1.4 layout.
 A chip of the 117.5 MHz grade therefore takes the same views and sets ``clk`` and the three bounds to 8.51 ns in its copy of the constraints.
-The minimum period of ``clk`` in a view is the period less the worst setup slack at its corner, 7.691 ns at slow against 8.285 ns in 1.3, below both periods.
+The minimum period of ``clk`` in a view is the period less the worst setup slack at its corner, 7.678 ns at slow against 8.285 ns in 1.3, below both periods.
 
 The mean clock arrival at the port registers of each clock is 1.3's within 25 ps at the slow and the fast corner, so the chip's clock balance and the stream and register interfaces need no change.
 
@@ -50,28 +50,28 @@ The mean clock arrival at the port registers of each clock is 1.3's within 25 ps
      - 1.4 earliest to latest
    * - ``clk``, slow
      - 1.743 ns
-     - 1.740 ns
+     - 1.742 ns
      - 1.619 to 1.792 ns
-     - 1.659 to 1.802 ns
+     - 1.630 to 1.774 ns
    * - ``clk``, fast
      - 0.717 ns
-     - 0.699 ns
+     - 0.727 ns
      - 0.665 to 0.728 ns
-     - 0.656 to 0.727 ns
+     - 0.675 to 0.741 ns
    * - ``cfg_clk``, slow
      - 0.765 ns
-     - 0.763 ns
+     - 0.768 ns
      - 0.729 to 0.807 ns
-     - 0.723 to 0.797 ns
+     - 0.728 to 0.803 ns
    * - ``cfg_clk``, fast
      - 0.320 ns
-     - 0.330 ns
+     - 0.333 ns
      - 0.304 to 0.336 ns
-     - 0.306 to 0.345 ns
+     - 0.308 to 0.347 ns
 
 The port registers are the same 80 registers of ``clk`` and 79 of ``cfg_clk`` as in 1.3.
-The insertion delay of ``clk`` over all its sinks is 1.405 to 1.802 ns at slow and 0.566 to 0.744 ns at fast (1.3: 1.487 to 1.792 and 0.622 to 0.739 ns), and of ``cfg_clk`` 0.723 to 0.797 ns and 0.306 to 0.345 ns.
-The earliest sinks of ``clk`` at slow are the clock pins of the working banks, 0.14 to 0.20 ns earlier than in 1.3.
+The insertion delay of ``clk`` over all its sinks is 1.451 to 1.807 ns at slow and 0.610 to 0.754 ns at fast (1.3: 1.487 to 1.792 and 0.622 to 0.739 ns), and of ``cfg_clk`` 0.728 to 0.803 ns and 0.308 to 0.347 ns.
+The earliest sinks of ``clk`` at slow are the clock pins of the working banks and the kernel bank, at 1.451 to 1.457 ns.
 
 .. list-table::
    :header-rows: 1
@@ -80,13 +80,13 @@ The earliest sinks of ``clk`` at slow are the clock pins of the working banks, 0
    * - file
      - change in 1.4
    * - ``rbw_filter.lef``
-     - Pins, outline and obstructions as in 1.3 and 1.2. 466 antenna lines of the pins differ from 1.3's.
+     - Pins, outline and obstructions as in 1.3 and 1.2. 591 antenna lines of the pins differ from 1.3's.
    * - ``rbw_filter.gds``, ``rbw_filter.v``, ``rbw_filter_power.v``
      - A new layout on every mask.
    * - ``rbw_filter_max.spef``, ``rbw_filter.spef``, ``rbw_filter_min.spef``
      - New.
    * - ``rbw_filter_slow.lib``, ``rbw_filter_typical.lib``, ``rbw_filter_fast.lib``
-     - All 346 arcs moved against 1.3's views at the same RC corners. At the slow corner the largest moves are the setup of ``scan_en`` (-913 ps against ``cfg_clk``, -683 ps against ``clk``), the minimum period of ``clk`` (-595 ps) and of ``cfg_clk`` (-399 ps), and the setup of ``m_axis_tready`` (-387 ps). The largest rises there are the clock to ``scan_out[2]`` (+320 ps) and the hold of ``s_axis_tdata[29]`` (+243 ps). At the fast corner the setup of ``scan_en`` moves by -351 ps and the minimum period of ``clk`` by -164 ps, and the clock to ``scan_out[4]`` (+123 ps) and the setup of ``s_axis_tvalid`` (+115 ps) rise most.
+     - All 346 arcs moved against 1.3's views at the same RC corners. At the slow corner the largest moves are the setup of ``scan_en`` (-907 ps against ``cfg_clk``, -675 ps against ``clk``), the minimum period of ``clk`` (-607 ps) and of ``cfg_clk`` (-345 ps), and the hold of ``s_axis_tvalid`` (-374 ps); its setup rises most, by +339 ps. At the fast corner the setup of ``scan_en`` moves by -345 ps and the minimum period of ``clk`` by -165 ps, and the setup of ``s_axis_tdata[8]`` rises most, by +199 ps.
    * - ``rbw_filter_func.sdc``, ``rbw_filter_shift.sdc``
      - ``clk`` and the three one-period bounds at 8.000 ns in the functional mode, and port delays against the new port registers. The shift mode is unchanged at 25 MHz.
    * - ``clock_insertion.txt``

@@ -787,6 +787,7 @@ Multiplier operands are held in gated registers and loaded with zero where the p
 
 Power is measured on the routed design at the typical corner, as standard-cell power including the clock tree, with the activity of three testbench runs: ``workload`` (7.5 MS/s sustained), ``idle`` (clocks running, filter enabled, no samples) and ``quarter`` (1.875 MS/s).
 The idle power must be at most 15% and the quarter-rate power at most 40% of the workload's standard-cell power.
+Both speed grades are measured on the same routed design, the 117.5 MHz grade with its case set at 8.51 ns and the 125 MHz grade with its own set at 8.000 ns, whose workload runs at 8.0 MS/s and quarter rate at 2.0 MS/s, and both ratios hold at both.
 Macro power is reported beside these figures.
 
 

@@ -34,3 +34,6 @@ timing-01,release 1.3's routed layout timed at 8.000 ns with failing endpoints b
 cases-01,the 125 MHz case set and release 1.3's function at 8.000 ns,7e084a5,RTL and routed netlist runs,,,,,,,
 rebuild-02,release 1.3 rebuilt from 8d1b2cc against its digests,8d1b2cc,rebuild-release,,,,,,,
 bench-01,the clear trials at any clock pair and every run of both case sets passing,04188c5,RTL and routed netlist runs,,,,,,,
+timing-02,the 1.4 layout closed at 8.000 ns with the SRAM outputs' first cells at their pins,a3e7528,routed layout timed by class at 8.000 and 8.51 ns,0.321,0.000,0.064,,,,
+power-04,power of the 1.4 layout at both clocks against 1.3's breakdown,a3e7528,routed netlist runs of both case sets,,,,,,,
+signoff-11,sign-off of the 1.4 layout with its figures recorded,a3e7528,sign-off,0.323,0.000,0.063,0,0,424767,28237

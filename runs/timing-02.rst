@@ -90,6 +90,38 @@ and of the next classes::
     +0.471  u_pp1.u_macro/A_DOUT[3] to u_block_writer.read_data1[3]$_DFF_P_/D
     +0.520  u_fft_engine.u_butterfly.u_complex_multiplier.partial_low[2][8]$_DFF_P_/Q to ...addend[2][34]$_DFF_P_/D
 
+Sign-off
+--------
+
+Sign-off of this layout (run signoff-11, ``signoff run signoff/rbw_filter.toml --record``, about 30 minutes at
+``-j 8``) passed every check, its figures recorded in ``runs/signoff.csv``::
+
+    PASS  slack        39 of 39 items passed, 119 s
+    PASS  drc          3 of 3 items passed, 1133 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS rbw_filter: 30 passed; not applicable: frozen, levels, faults, record
+    figures: ... power_mw=8.1589 period_ns=8 setup_slack_ns=0.32251 hold_slack_ns=0.063476 ...
+
+Its worst paths at both corners::
+
+    slow setup  +0.3225  u_fft_engine.u_sequencer.source_b$_DFF_PN1_ -> ...u_complex_multiplier.partial_high[0][24]$_DFF_P_
+                         launch clock 1.783 ns, capture 1.644 ns (behind the partial products' gate), library setup 0.332 ns
+    slow hold   +0.2941  reg_wdata[4] -> u_reg_bridge.bus_write_data[4]$_DFF_P_
+    fast setup  +2.3656  m_axis_tready -> u_stream_out.m_axis_tdata[10]$_DFFE_PN0P_
+    fast hold   +0.0635  u_fft_engine.g_bank[1].address[2]$_DFF_P_ -> u_wb1.u_macro (A_ADDR[2])
+
+The configuration's goal of at most 8.000 ns on ``period_clk_ns`` was seen to fail once. A copy of the
+configuration with the design description at 8.51 ns and the functional mode on the constraints with
+``clk`` and its three bounds at 8.51 ns (``build/timing/func_8.51.sdc``), run with ``--only
+sdc,slack,goals``, gave::
+
+    FAIL  goals        0 of 6 items passed, 0 s
+            fail period_clk_ns: 8.51 (at most 8)
+    figures: period_ns=8.51 setup_slack_ns=0.83252 hold_slack_ns=0.063476
+
+The other goals had no figure in that partial run. Its setup slack at 8.51 ns, +0.833 ns, is the
+layout's slack at the 117.5 MHz grade.
+
 Hold at the SRAM inputs
 -----------------------
 
