@@ -92,7 +92,7 @@ The earliest sinks of ``clk`` at slow are the clock pins of the working banks an
    * - ``clock_insertion.txt``
      - New figures, as above.
 
-Release 1.3 is rebuilt from its release commit with ``make rebuild-release RELEASE=1.3`` (README, section Releases).
+Release 1.4 is rebuilt from its release commit with ``make rebuild-release RELEASE=1.4``, and release 1.3 from its own with ``RELEASE=1.3`` (README, section Releases).
 
 
 Release 1.3

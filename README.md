@@ -19,14 +19,16 @@ Sign-off gives SIGNOFF PASS at 8.000 ns with +0.323 ns of setup slack at the slo
 | 1.1 | 06c1e90 | signoff-08, release-03 | `make rebuild-release RELEASE=1.1`; sign-off: `make signoff` on a checkout of 06c1e90, then `signoff run signoff/rbw_filter_saturation.toml --release` |
 | 1.2 | 7ce5c7c | signoff-09, release-04 | `make rebuild-release RELEASE=1.2`; sign-off: `make signoff` on a checkout of 7ce5c7c, then `signoff run signoff/rbw_filter_version.toml --release` |
 | 1.3 | 8d1b2cc | signoff-10, release-05 | `make rebuild-release RELEASE=1.3`; sign-off: `make signoff` on a checkout of 8d1b2cc, then `signoff run signoff/rbw_filter.toml --release` |
+| 1.4 | c5df7e0 | signoff-12, release-06 | `make rebuild-release RELEASE=1.4`; sign-off: `make signoff` on a checkout of c5df7e0, then `signoff run signoff/rbw_filter.toml --release` |
 
 `make rebuild-release RELEASE=1.x` extracts the release commit from this repository's history into `build/rebuild/1.x`, beside a copy of the locked limits alone, builds that release's GDS with the commit's own rules, and compares it with the per-layer digests in `releases/`, which were taken from clean builds of each release commit.
 It needs the history and fails plainly in a shallow clone, and it runs outside CI.
+Release 1.4's digests come from a clean build of c5df7e0, which its release run's build equals on all 37 entries, and in the same run release 1.3 was rebuilt equal to its digests (run rebuild-03).
 Releases 1.0 to 1.2 kept the 1.0 sources and applied later changes as patches; from 1.3 the sources are the current release.
 
 ## Targets and results
 
-The 1.4 figures come from the sign-off of the layout at commit a3e7528 (run signoff-11), whose routed DEF the later commits leave unchanged, and from runs timing-02 and power-04 on the same layout. The 1.3 column repeats 1.3's release run (release-05) and, at 8.000 ns, run timing-01. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and maximum RC, and at the fast corner with minimum RC.
+The 1.4 figures come from the release run of 1.4 at commit c5df7e0 ([runs/release-06.rst](runs/release-06.rst)): `make signoff` on a clean checkout (run signoff-12), then the configuration's release bars. Its routed DEF is byte for byte that of runs signoff-11, timing-02 and power-04, which give the figures by class and the power breakdown. The 1.3 column repeats 1.3's release run (release-05) and, at 8.000 ns, run timing-01. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and maximum RC, and at the fast corner with minimum RC.
 
 | target | limit | 1.3 | 1.4 |
 |---|---|---|---|
@@ -63,10 +65,10 @@ Power is standard-cell power with the clock trees, on the routed database at the
 
 ## Status
 
-Release 1.4 at the commit that last changed this section (run records [cases-01](runs/cases-01.rst), [timing-01](runs/timing-01.rst), [bench-01](runs/bench-01.rst), [timing-02](runs/timing-02.rst) and [power-04](runs/power-04.rst)):
+Release 1.4 is signed off at c5df7e0: the release run gives SIGNOFF PASS, the release bars pass with nothing pending, and the project's own checks and CI pass (run records [cases-01](runs/cases-01.rst), [timing-01](runs/timing-01.rst), [bench-01](runs/bench-01.rst), [timing-02](runs/timing-02.rst), [power-04](runs/power-04.rst) and [release-06](runs/release-06.rst)). This section was last changed with the release's digests, after c5df7e0.
 
 - Closed in 1.4: the 125 MHz case set, locked with the testbench's clear-trial fix; the port traces of both sets against 1.3's function, equal for the RTL (CI) and the routed netlist in all 24 runs; the constraints and design description at 8.000 ns with the 125 MHz set as sign-off's twelve runs; timing at 8.000 ns in every class, from the flow's own repair and power recovery against the new period, with no RTL change; hold at both corners on every SRAM input; power at both grades, with the first cell of each SRAM output placed at its pin; the 117.5 MHz set passing all twelve runs on the routed netlist at 8.51 ns through sign-off's gate runs (`make signoff-function-117`); the drop-in against 1.3 (outline, pins, abstract, clock arrival) and the views at 8.000 ns compared with 1.3's; the period goal seen to fail on the layout timed at 8.51 ns (run timing-02). Rows J1 to J5 of the change review are in [doc/design_review.rst](doc/design_review.rst).
-- The release itself (the release run, its bars and 1.4's digests) is not yet done at this commit.
+- The release: `make signoff` from a clean checkout of c5df7e0 with SIGNOFF PASS, the release bars with SIGNOFF PASS, CI with 14 of 14 steps in 14.3 minutes, 1.4's per-layer digests, and release 1.3 rebuilt equal to its digests.
 
 Closed in earlier releases: 1.0's RTL, model, testbench, constraints, flow and sign-off; 1.1's clip status bits, spare cells and RC-corner views; 1.2's `VERSION` register as a metal-only ECO; 1.3's power recovery, the fold of 1.1 and 1.2 into the sources and the drop-in against 1.2. Their records are in runs/ and in their release commits.
 
@@ -123,7 +125,7 @@ The constraints set no slew limit on clock paths, so no clock-slew script of the
 | `flow/` | layout stages from floorplan to detailed routing, spare cells, clock arrival, the views, and the ECO stages kept as the method of the next metal change |
 | `scripts/` | the project's own checks, power, clock arrival, GDS stream, abstract, digests, ECO patch and routing steps, decap deck and picture |
 | `tools/` | everything that names the team's tools, with their versions |
-| `releases/` | per-layer digests of the released 1.0 to 1.3 layouts, 1.2's abstract, views and clock arrivals, 1.3's views and clock arrivals, and the rebuild rules |
+| `releases/` | per-layer digests of the released 1.0 to 1.4 layouts, 1.2's abstract, views and clock arrivals, 1.3's views and clock arrivals, and the rebuild rules |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | run table, sign-off figures and run records |
