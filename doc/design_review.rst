@@ -338,5 +338,5 @@ The first part of the release writes the 125 MHz case set and measures the timin
      - The ``clips`` run's clear trials take a write slot at least 100 cycles ahead, at the phase of both clocks at which a write was calibrated, and drive their first clipped sample 300 cycles before that slot's write edge. The slot lies at most one repeat of both clocks' edges beyond the 100 cycles: 2,500 cycles at 8.51 ns, where the runs passed by where their slots fell, and 25 at 8.000 ns, where the first trial always starts late, so ``clips`` and with it sign-off's bench, gate runs, coverage and mutants fail at 125 MHz on either case set.
      - serious
      - Each clear trial takes its slot 400 cycles ahead at least (the 300-cycle lead and the bench's 100-cycle margin), so its first sample is at least 100 cycles ahead at any clock pair the bench accepts. Before a trial, calibration burst or arm step drives anything, the bench stops with the reason if its first beat is already due. Nothing else in the bench changed, and the bench was read for other places that rely on the clocks' repeat or on counts from 8.51 ns.
-     - ``make bench``, ``make bench-125`` and ``make check-clear-lead-bad`` (CI), ``make signoff-function``, ``make signoff-function-125``, ``make traces`` and ``make traces-gates``, run bench-01
+     - ``make bench``, ``make bench-125`` and ``make check-clear-lead-bad`` (CI), ``make signoff-function`` (the 125 MHz set from the third part), ``make signoff-function-117``, ``make traces`` and ``make traces-gates``, run bench-01
      - passes: all 12 runs of both sets on the RTL, both netlists from every start, coverage and mutants as in 1.3, the 117.5 MHz set also at 8.000 ns; the copy with the old lead stops at once. The testbench is locked again with this change

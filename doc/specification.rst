@@ -635,7 +635,7 @@ Clocks and modes
      - ``shift``
      - domain
    * - ``clk``
-     - 117.5 MHz, 8.51 ns
+     - 125 MHz, 8.000 ns (117.5 MHz, 8.51 ns on the 117.5 MHz grade)
      - 25 MHz, 40 ns
      - all datapath units, the memories, ``reg_file``
    * - ``cfg_clk``
