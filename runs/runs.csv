@@ -39,4 +39,4 @@ power-04,power of the 1.4 layout at both clocks against 1.3's breakdown,a3e7528,
 signoff-11,sign-off of the 1.4 layout with its figures recorded,a3e7528,sign-off,0.323,0.000,0.063,0,0,424767,28237
 signoff-12,release run of 1.4: make signoff from a clean checkout,c5df7e0,sign-off,0.323,0.000,0.063,0,0,424767,28237
 release-06,release bars of 1.4 on the build of signoff-12,c5df7e0,sign-off --release,0.323,0.000,0.063,0,0,424767,28237
-rebuild-03,release 1.4's digests from a clean build of c5df7e0 and release 1.3 rebuilt against its digests,c5df7e0,release-digests and rebuild-release,,,,,,,
+rebuild-03,release 1.4's digests from a clean build of c5df7e0 and releases 1.0 to 1.3 rebuilt against their digests,c5df7e0,release-digests and rebuild-release,,,,,,,

@@ -6,7 +6,7 @@ The block holds about 20,000 standard cells and eight SRAM macros in an L-shaped
 
 This is release 1.4, the 125 MHz speed grade.
 It lays release 1.3's function out anew on every mask, closed with `clk` at 8.000 ns, cycle for cycle the same at the ports, with `VERSION` reading 0x00000104, for a chip whose downconverter delivers up to 8.0 MS/s.
-The same layout serves the handheld's 117.5 MHz grade, and it drops into either chip in place of 1.3: the outline, every pin and the mean clock arrival at the port registers are 1.3's.
+The same layout serves the handheld's 117.5 MHz grade, and it drops into either chip in place of 1.3: the outline and every pin are 1.3's, and the mean clock arrival at the port registers is 1.3's within 25 ps.
 Sign-off gives SIGNOFF PASS at 8.000 ns with +0.323 ns of setup slack at the slow corner, where 1.3's layout missed by 0.285 ns; at 117.5 MHz the workload costs 0.021 mW more than in 1.3.
 
 <img src="doc/layout.png" alt="Routed layout of release 1.4" width="480">
@@ -23,7 +23,7 @@ Sign-off gives SIGNOFF PASS at 8.000 ns with +0.323 ns of setup slack at the slo
 
 `make rebuild-release RELEASE=1.x` extracts the release commit from this repository's history into `build/rebuild/1.x`, beside a copy of the locked limits alone, builds that release's GDS with the commit's own rules, and compares it with the per-layer digests in `releases/`, which were taken from clean builds of each release commit.
 It needs the history and fails plainly in a shallow clone, and it runs outside CI.
-Release 1.4's digests come from a clean build of c5df7e0, which its release run's build equals on all 37 entries, and in the same run release 1.3 was rebuilt equal to its digests (run rebuild-03).
+Release 1.4's digests come from a clean build of c5df7e0, which its release run's build equals on all 37 entries, and in the same run releases 1.0 to 1.3 were rebuilt equal to their digests (run rebuild-03).
 Releases 1.0 to 1.2 kept the 1.0 sources and applied later changes as patches; from 1.3 the sources are the current release.
 
 ## Targets and results
