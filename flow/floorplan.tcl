@@ -32,35 +32,30 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The box is 1.6 wide by 1 high and loses its northeast quarter, so the L core of height h with
-# margins mx and my has 1.2 h^2 - 2 (1.6 my + mx) h + 4 mx my um2, which the cells and macros fill to 53%.
-set utilization 0.53
+# The notch is the downconverter's region, 991.68 x 619.92 um at the northeast corner of the box. The
+# west leg's width and the south leg's height were fixed once, from the arrangement that the Floorplan
+# chose (section Outline), and the chip places its neighbours against them.
+set notch_width 991.68
+set notch_height 619.92
+set west_leg 861.60
+set south_leg 521.64
+if {[info exists ::env(OUTLINE_LEGS)]} { lassign $::env(OUTLINE_LEGS) west_leg south_leg }
 set margin_x 9.6
 set margin_y 7.56
-set core_need [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {-2.0 * (1.6 * $margin_y + $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_need}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * 1.2 * $c)) / (2.0 * 1.2)}]
-
-# The west column's two banks, the output buffer with its channel and a strip for stream_out
-# below them set the least height.
-set least_height 1202.04
-if {$height < $least_height} {
-    puts "outline: [format %.0f $height] um would leave the macros no room, so the least height stands"
-    set height $least_height
-}
-set height [expr {7.56 * ceil($height / 7.56)}]
-set half_width [expr {0.48 * round(0.8 * $height / 0.48)}]
-set width [expr {2.0 * $half_width}]
-set half_height [expr {$height / 2.0}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, box %.2f x %.2f um" $cell_area $macro_area $width $height]
+set width [expr {$west_leg + $notch_width}]
+set height [expr {$south_leg + $notch_height}]
+set inner_x $west_leg
+set inner_y $south_leg
+set core_area [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - $notch_width * $notch_height}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, box %.2f x %.2f um (%.0f um2), L core %.0f um2, utilization %.2f%%" \
+    $cell_area $macro_area $width $height [expr {$width * $height}] $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height] \
+    -die_area [list 0 0 $width 0 $width $inner_y $inner_x $inner_y $inner_x $height 0 $height] \
     -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] $margin_y \
-        [expr {$width - $margin_x}] [expr {$half_height - $margin_y}] \
-        [expr {$half_width - $margin_x}] [expr {$half_height - $margin_y}] \
-        [expr {$half_width - $margin_x}] [expr {$height - $margin_y}] $margin_x [expr {$height - $margin_y}]]
+        [expr {$width - $margin_x}] [expr {$inner_y - $margin_y}] \
+        [expr {$inner_x - $margin_x}] [expr {$inner_y - $margin_y}] \
+        [expr {$inner_x - $margin_x}] [expr {$height - $margin_y}] $margin_x [expr {$height - $margin_y}]]
 
 # tracks on the cell grid
 make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
@@ -75,7 +70,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # half a micron off its edges so that the input stream pins on its south edge keep their spacing.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
-        [ord::microns_to_dbu [expr {$half_width + 0.5}]] [ord::microns_to_dbu [expr {$half_height + 0.5}]] \
+        [ord::microns_to_dbu [expr {$inner_x + 0.5}]] [ord::microns_to_dbu [expr {$inner_y + 0.5}]] \
         [ord::microns_to_dbu $width] [ord::microns_to_dbu $height]
 }
 

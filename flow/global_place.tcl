@@ -7,12 +7,14 @@ repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 
 # spare clusters on a grid, fixed ahead of placement
 set spare_part grid
-source flow/spares.tcl
+if {![info exists ::env(SPARES_OFF)]} { source flow/spares.tcl }
 
 # A denser placement keeps the wires of the butterfly and its clock short: 0.70 took 2% off the
 # workload's power against 0.60, at a setup slack still above 0.2 ns (run place-03).
+# At 65% the south leg's lookup logic packed to 94% of what routing can fill, which left gcells over the
+# global router's reserve, so the placer swells cells until demand is 0.9 of capacity (run place-04).
 set_routing_layers -signal Metal2-Metal5
-global_placement -timing_driven -routability_driven -density 0.70
+global_placement -timing_driven -routability_driven -density 0.70 -routability_target_rc_metric 0.9
 
 # first cell of each SRAM output beside its pin
 # Each read-data pin drives one cell, a flop or a buffer. Left where the placer puts it, the wire to it

@@ -8,7 +8,20 @@ set x0 [ord::dbu_to_microns [$core xMin]]
 set y0 [ord::dbu_to_microns [$core yMin]]
 set x1 [ord::dbu_to_microns [$core xMax]]
 set y1 [ord::dbu_to_microns [$core yMax]]
-set notch_x [expr {[ord::dbu_to_microns [$die xMax]] / 2.0 - $x0}]
+# the notch's inner corner is the outline's one vertex inside the die box
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+        set inner_x [ord::dbu_to_microns $x]
+        set inner_y [ord::dbu_to_microns $y]
+    }
+}
+# core edges at the notch
+set notch_x [expr {$inner_x - $x0}]
+set notch_y [expr {$inner_y - $y0}]
+set arrangement B
+if {[info exists ::env(ARRANGEMENT)]} { set arrangement $::env(ARRANGEMENT) }
+puts "macros: arrangement $arrangement"
 
 # memories by wrapper instance
 set srams {}
@@ -52,13 +65,25 @@ set engine_x1 [expr {$east_x - $channel}]
 set kernel_x [expr {0.48 * round((($engine_x0 + $engine_x1 - $kernel_width) / 2.0) / 0.48)}]
 place_sram [dict get $srams u_kb] $kernel_x [expr {$y1 - $kernel_height}] R0
 
-# output buffer in the southwest corner, pins north
-place_sram [dict get $srams u_ob] $x0 $y0 MX
-
-# sample buffers along the south edge of the east half, pins north
 set sample_width [lindex [master_size [dict get $srams u_pp0]] 0]
-place_sram [dict get $srams u_pp1] [expr {$x1 - $sample_width}] $y0 MX
-place_sram [dict get $srams u_pp0] [expr {$x1 - 2 * $sample_width - $bank_gap}] $y0 MX
+lassign [master_size [dict get $srams u_ob]] output_width output_height
+switch $arrangement {
+    A {
+        # output buffer in the southwest corner, pins north
+        place_sram [dict get $srams u_ob] $x0 $y0 MX
+        # sample buffers along the south edge of the east half, pins north
+        place_sram [dict get $srams u_pp1] [expr {$x1 - $sample_width}] $y0 MX
+        place_sram [dict get $srams u_pp0] [expr {$x1 - 2 * $sample_width - $bank_gap}] $y0 MX
+    }
+    B {
+        # sample buffers in the southeast corner and the output buffer beside them, all pins north
+        place_sram [dict get $srams u_pp1] [expr {$x1 - $sample_width}] $y0 MX
+        place_sram [dict get $srams u_pp0] [expr {$x1 - 2 * $sample_width - $bank_gap}] $y0 MX
+        set output_x [expr {0.48 * floor(($x1 - 2 * $sample_width - 2 * $bank_gap - $output_width) / 0.48)}]
+        place_sram [dict get $srams u_ob] $output_x $y0 MX
+    }
+    default { error "macros: no arrangement $arrangement" }
+}
 
 # keep-outs
 cut_rows -halo_width_x $halo -halo_width_y $halo

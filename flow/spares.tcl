@@ -446,6 +446,10 @@ if {$::spare_part eq "grid"} {
         set clusters [plan $pitch]
         set worst [coverage [planned_cells $clusters]]
         if {[lindex $worst 0] <= $reach} break
+        # A row that no grid point comes near in y at half the reach is out of reach at any pitch.
+        if {[lindex $worst 0] >= 1 << 59 && $pitch < $reach / 2} {
+            error "spares: the rows at [ord::dbu_to_microns [lindex $worst 1]], [ord::dbu_to_microns [lindex $worst 2]] um lie beyond the reach of every grid point"
+        }
         set pitch [expr {$pitch - $step}]
         if {$pitch < $step} { error "spares: no pitch brings the cell area within reach of every kind of spare" }
     }

@@ -122,3 +122,48 @@ $(TIMING_DIR)/classes_%.txt: $(TIMING_DIR)/%/slow.tsv $(TIMING_DIR)/%/fast.tsv s
 	@mv $@.new $@
 	@sed -n '/^setup and hold by class/,/^$$/p' $@
 	@echo "timing classes: $@"
+
+# A floorplan's timing by class at global route, on the estimated parasitics of the global routes, at
+# 8.000 ns and both corners.
+GLOBAL_TIMING_DIR ?= $(BUILD)/timing/global_route
+
+.PHONY: timing-classes-global
+
+timing-classes-global: $(GLOBAL_TIMING_DIR)/classes.txt
+
+define global_timing
+$(GLOBAL_TIMING_DIR)/$(1).tsv: $(LAYOUT_DIR)/10_global_route.odb constraints/func.sdc scripts/timing_baseline.tcl
+	@mkdir -p $$(@D)
+	@DATABASE=$(LAYOUT_DIR)/10_global_route.odb PARASITICS=global_routes CONSTRAINTS=constraints/func.sdc \
+		BASELINE_CORNER=$(1) BASELINE_OUT=$$@.new $(QUERY) scripts/timing_baseline.tcl > $$(@D)/$(1).log 2>&1 \
+		|| { tail -5 $$(@D)/$(1).log; exit 1; }
+	@mv $$@.new $$@
+	@grep '^timing baseline: ' $$(@D)/$(1).log | sed 's/^timing baseline: /timing at global route: /'
+endef
+$(foreach corner,slow fast,$(eval $(call global_timing,$(corner))))
+
+$(GLOBAL_TIMING_DIR)/classes.txt: $(GLOBAL_TIMING_DIR)/slow.tsv $(GLOBAL_TIMING_DIR)/fast.tsv scripts/timing_classes.py
+	@$(PYTHON_EXE) scripts/timing_classes.py report --period 8.000 --slow $(GLOBAL_TIMING_DIR)/slow.tsv \
+		--fast $(GLOBAL_TIMING_DIR)/fast.tsv --table $(GLOBAL_TIMING_DIR)/classes.tsv > $@.new || { tail -3 $@.new; exit 1; }
+	@mv $@.new $@
+	@sed -n '/^setup and hold by class/,/^$$/p' $@
+	@echo "timing classes at global route: $@"
+
+# Routing demand by layer at global route, as a table by region and a picture per layer. The regions are
+# the arrangement's: the east column with its channel, the notch's inner corner and the engine.
+CONGESTION_DIR ?= $(BUILD)/congestion
+CONGESTION_REGIONS ?= east_column=693,280,862,1134 inner_corner=700,250,1020,522 engine=168,280,693,1134
+
+.PHONY: congestion-map
+
+congestion-map: $(CONGESTION_DIR)/demand.txt
+
+$(CONGESTION_DIR)/global_route.guide: $(LAYOUT_DIR)/10_global_route.odb scripts/congestion_guides.tcl
+	@mkdir -p $(@D)
+	@DATABASE=$< GUIDE_OUT=$(abspath $@) $(QUERY) scripts/congestion_guides.tcl > $(@D)/guides.log 2>&1 || { tail -5 $(@D)/guides.log; exit 1; }
+
+$(CONGESTION_DIR)/demand.txt: $(CONGESTION_DIR)/global_route.guide $(LAYOUT_DIR)/10_global_route.def scripts/congestion_map.py
+	@python3 scripts/congestion_map.py $< --def $(LAYOUT_DIR)/10_global_route.def $(addprefix --region ,$(CONGESTION_REGIONS)) \
+		--picture $(CONGESTION_DIR)/demand_{layer}.png > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@

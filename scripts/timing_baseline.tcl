@@ -11,21 +11,34 @@ foreach master $srams {
     read_liberty $kit/sg13g2_sram/lib/${master}_$sram_view.lib
 }
 read_db $::env(DATABASE)
-read_spef $::env(PARASITICS)
 
-# Only a driver whose net has no load may go without parasitics, such as a spare cell's output. An
-# output without a net is reported as a null object, which is expected here.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found 0 partially unannotated drivers} $annotation]} { error "parasitics: $annotation" }
-suppress_message STA 106
-foreach line [split $annotation \n] {
-    if {![string match " *" $line]} continue
-    set net [get_nets -quiet -of_objects [get_pins [string trim $line]]]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-        error "parasitics: driver [string trim $line] has loads but no parasitics"
+# A placed database without extracted parasitics is timed on its global routes, as the router's own
+# stage estimates them, to judge a floorplan ahead of detailed routing.
+if {$::env(PARASITICS) eq "global_routes"} {
+    source $platform/setRC.tcl
+    set_routing_layers -signal Metal2-Metal5
+    set_global_routing_layer_adjustment Metal2 0.5
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+} else {
+    read_spef $::env(PARASITICS)
+
+    # Only a driver whose net has no load may go without parasitics, such as a spare cell's output. An
+    # output without a net is reported as a null object, which is expected here.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found 0 partially unannotated drivers} $annotation]} { error "parasitics: $annotation" }
+    suppress_message STA 106
+    foreach line [split $annotation \n] {
+        if {![string match " *" $line]} continue
+        set net [get_nets -quiet -of_objects [get_pins [string trim $line]]]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            error "parasitics: driver [string trim $line] has loads but no parasitics"
+        }
     }
+    unsuppress_message STA 106
 }
-unsuppress_message STA 106
 
 # The constraints keep their OCV derates and uncertainties, and the port delays follow the built tree.
 set ::clock_tree_built 1
