@@ -18,13 +18,19 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 unset_timing_derate
 
-# data ports
-set inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tuser m_axis_tready reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set outputs [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tlast m_axis_tuser[*] reg_ack reg_rdata[*]}]
-set others [get_ports {clk cfg_clk rst_n cfg_rst_n test_mode scan_en scan_in[*] scan_out[*] VDD VSS}]
+# data ports by interface
+set interfaces {s_axis m_axis reg}
+set inputs [dict create s_axis {s_axis_tvalid s_axis_tdata[*] s_axis_tuser} m_axis {m_axis_tready} \
+    reg {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set outputs [dict create s_axis {} m_axis {m_axis_tvalid m_axis_tdata[*] m_axis_tlast m_axis_tuser[*]} \
+    reg {reg_ack reg_rdata[*]}]
+set others {clk cfg_clk rst_n cfg_rst_n test_mode scan_en scan_in[*] scan_out[*] VDD VSS}
 
-# A port in neither list would leave its registers unmarked, so it stops the run.
-set known [lmap port [concat $inputs $outputs $others] { get_full_name $port }]
+# A port in no list would leave its registers unmarked, so it stops the run.
+set known {}
+foreach patterns [concat [dict values $inputs] [dict values $outputs] [list $others]] {
+    foreach port [get_ports $patterns] { lappend known [get_full_name $port] }
+}
 foreach port [get_ports *] {
     if {[get_full_name $port] ni $known} { error "clock arrival: port [get_full_name $port] is in no list of this script" }
 }
@@ -34,20 +40,36 @@ foreach pin [all_registers -clock_pins] {
     dict lappend clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
 }
 
-# registers at ports
+# registers at ports, by interface
 # A data pin counts for the clock pins of its own instance that check it, so that each port of
-# a two-port SRAM is judged alone.
+# a two-port SRAM is judged alone. A register at the ports of two interfaces is in both.
 set at_port {}
-foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    if {[get_property $pin is_port]} continue
-    set instance [get_full_name [get_cells -of_objects $pin]]
-    if {![dict exists $clock_pins $instance]} continue
-    foreach clock_pin [dict get $clock_pins $instance] {
-        if {[llength [get_timing_edges -from $clock_pin -to $pin]]} { dict set at_port [get_full_name $clock_pin] 1 }
+foreach interface $interfaces {
+    set ports [dict get $inputs $interface]
+    if {[llength $ports]} {
+        foreach pin [get_fanout -from [get_ports $ports] -endpoints_only -flat] {
+            if {[get_property $pin is_port]} continue
+            set instance [get_full_name [get_cells -of_objects $pin]]
+            if {![dict exists $clock_pins $instance]} continue
+            foreach clock_pin [dict get $clock_pins $instance] {
+                if {[llength [get_timing_edges -from $clock_pin -to $pin]]} {
+                    dict set at_port [get_full_name $clock_pin] $interface 1
+                }
+            }
+        }
+    }
+    set ports [dict get $outputs $interface]
+    if {[llength $ports]} {
+        foreach pin [get_fanin -to [get_ports $ports] -startpoints_only -flat] {
+            if {![get_property $pin is_port]} { dict set at_port [get_full_name $pin] $interface 1 }
+        }
     }
 }
-foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-    if {![get_property $pin is_port]} { dict set at_port [get_full_name $pin] 1 }
+
+proc summary {label arrivals} {
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    return [format "# %s at %d port registers: mean %.4f ns, earliest %.4f ns, latest %.4f ns" \
+        $label [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # arrival at every register clock pin
@@ -55,27 +77,36 @@ set lines {}
 set summaries {}
 foreach clock {clk cfg_clk} {
     set port_arrivals {}
+    set group_arrivals {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
         set name [get_full_name $pin]
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
             error "clock arrival: $name of $clock has no arrival ($arrival)"
         }
-        set flag [expr {[dict exists $at_port $name] ? "port" : "-"}]
-        if {$flag eq "port"} { lappend port_arrivals $arrival }
-        lappend lines [format "%s %s %.6f %s" $clock $name $arrival $flag]
+        set interface -
+        if {[dict exists $at_port $name]} {
+            set names [dict keys [dict get $at_port $name]]
+            set interface [join $names +]
+            lappend port_arrivals $arrival
+            foreach group $names { dict lappend group_arrivals $group $arrival }
+        }
+        lappend lines [format "%s %s %.6f %s" $clock $name $arrival $interface]
     }
     if {![llength $port_arrivals]} { error "clock arrival: no register of $clock is at a port" }
-    set mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
-    lappend summaries [format "# %s at %d port registers: mean %.4f ns, earliest %.4f ns, latest %.4f ns" \
-        $clock [llength $port_arrivals] $mean [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals]]
+    lappend summaries [summary $clock $port_arrivals]
+    foreach group $interfaces {
+        if {[dict exists $group_arrivals $group]} {
+            lappend summaries [summary "$clock $group" [dict get $group_arrivals $group]]
+        }
+    }
 }
 
 set header "# generated by scripts/clock_arrival.tcl, corner $corner, from $::env(DATABASE) and $::env(PARASITICS)"
 if {[info exists ::env(ARRIVAL_NOTE)]} { append header ", $::env(ARRIVAL_NOTE)" }
 set file [open $::env(ARRIVAL_OUT) w]
 puts $file $header
-puts $file "# clock register_clock_pin arrival_ns port"
+puts $file "# clock register_clock_pin arrival_ns interface"
 puts $file [join $summaries \n]
 puts $file [join [lsort -dictionary $lines] \n]
 close $file
