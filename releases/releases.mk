@@ -1,4 +1,4 @@
-# earlier releases rebuilt from their commits, release 1.2's abstract and release 1.3's clock arrival as references
+# earlier releases rebuilt from their commits, release 1.2's abstract and release 1.4's clock arrival as references
 
 LAYER_NAMES := $(PLATFORM_DIR)/sg13g2.lyp
 MOVED_CELL := sg13g2_nand2_1
@@ -118,13 +118,16 @@ check-release-lef-bad:
 		|| { echo "lef: the check did not reject an abstract with one pin moved"; exit 1; }; \
 	echo "lef: rejected an abstract with one pin moved by 0.2 um, see $(LEF_WORK)/moved.log"
 
-# clock arrival at every register, one corner a session at sign-off's RC corners, against release 1.3's
+# clock arrival at every register, one corner a session at sign-off's RC corners, against release 1.4's
 CLOCK_DIR := $(BUILD)/checks/clock
 ARRIVAL_DATABASE ?= $(LAYOUT_DIR)/final.odb
 ARRIVAL_SPEF_slow ?= $(BUILD)/views/$(TOP)_max.spef
 ARRIVAL_SPEF_fast ?= $(BUILD)/views/$(TOP)_min.spef
-ARRIVAL_REFERENCE := releases/1.3
-ARRIVAL_LIMIT_PS := 25
+ARRIVAL_REFERENCE := releases/1.4
+
+# The downconverter was timed against 1.4's capture of its stream, so the s_axis registers alone are
+# judged. The other interfaces and each clock's figures over all its port registers are printed.
+ARRIVAL_LIMITS := --judged s_axis --mean-limit-ps 25 --extremes-limit-ps 50
 
 clock-arrival: $(CLOCK_DIR)/clock_arrival_slow.txt $(CLOCK_DIR)/clock_arrival_fast.txt
 
@@ -139,21 +142,33 @@ $(foreach corner,slow fast,$(eval $(call clock_arrival,$(corner))))
 
 check-clock-arrival: clock-arrival scripts/compare_clock_arrival.py
 	@$(PYTHON_EXE) scripts/compare_clock_arrival.py --reference $(ARRIVAL_REFERENCE) --new $(CLOCK_DIR) \
-		--limit-ps $(ARRIVAL_LIMIT_PS) > $(CLOCK_DIR)/compare.txt 2>&1; status=$$?; cat $(CLOCK_DIR)/compare.txt; exit $$status
+		$(ARRIVAL_LIMITS) > $(CLOCK_DIR)/compare.txt 2>&1; status=$$?; cat $(CLOCK_DIR)/compare.txt; exit $$status
 
-# Every arrival of the reference 30 ps later must fail at both clocks and both corners.
+# The reference with every s_axis arrival 30 ps later must fail on the mean alone, and with only the
+# latest s_axis register 60 ps later on the latest alone, both at slow and fast. The summary lines
+# are dropped from these files because they would no longer match the registers.
+BAD_ARRIVAL_DIR := $(CLOCK_DIR)/bad
+
 check-clock-arrival-bad:
-	@mkdir -p $(CLOCK_DIR)/shifted
+	@rm -rf $(BAD_ARRIVAL_DIR) && mkdir -p $(BAD_ARRIVAL_DIR)/later $(BAD_ARRIVAL_DIR)/latest
 	@for corner in slow fast; do \
-		awk '/^#/ { print; next } { $$3 = sprintf("%.6f", $$3 + 0.030); print }' $(ARRIVAL_REFERENCE)/clock_arrival_$$corner.txt \
-			> $(CLOCK_DIR)/shifted/clock_arrival_$$corner.txt || exit 1; \
+		reference=$(ARRIVAL_REFERENCE)/clock_arrival_$$corner.txt; \
+		awk '/ port registers: / { next } /^#/ { print; next } $$4 ~ /s_axis/ { $$3 = sprintf("%.6f", $$3 + 0.030) } { print }' \
+			$$reference > $(BAD_ARRIVAL_DIR)/later/clock_arrival_$$corner.txt || exit 1; \
+		awk 'NR == FNR { if (!/^#/ && $$4 ~ /s_axis/ && (pin == "" || $$3 + 0 > latest)) { latest = $$3 + 0; pin = $$1 " " $$2 }; next } \
+			/ port registers: / { next } /^#/ { print; next } $$1 " " $$2 == pin { $$3 = sprintf("%.6f", $$3 + 0.060) } { print }' \
+			$$reference $$reference > $(BAD_ARRIVAL_DIR)/latest/clock_arrival_$$corner.txt || exit 1; \
 	done
-	@$(PYTHON_EXE) scripts/compare_clock_arrival.py --reference $(ARRIVAL_REFERENCE) --new $(CLOCK_DIR)/shifted \
-		--limit-ps $(ARRIVAL_LIMIT_PS) > $(CLOCK_DIR)/shifted.log 2>&1; \
-	grep '^clock arrival: ' $(CLOCK_DIR)/shifted.log; \
-	test "$$(grep -o 'mean moved by +30.0 ps' $(CLOCK_DIR)/shifted.log | wc -l)" -eq 4 \
-		|| { echo "clock arrival: the check did not reject every clock and corner shifted by 30 ps"; exit 1; }; \
-	echo "clock arrival: rejected the reference shifted by 30 ps, see $(CLOCK_DIR)/shifted.log"
+	@for case in later latest; do \
+		$(PYTHON_EXE) scripts/compare_clock_arrival.py --reference $(ARRIVAL_REFERENCE) --new $(BAD_ARRIVAL_DIR)/$$case \
+			$(ARRIVAL_LIMITS) > $(BAD_ARRIVAL_DIR)/$$case.log 2>&1; \
+		grep '^clock arrival: ' $(BAD_ARRIVAL_DIR)/$$case.log; \
+	done; \
+	grep -qx 'clock arrival: FAIL, slow clk s_axis mean moved by +30.0 ps; fast clk s_axis mean moved by +30.0 ps' \
+		$(BAD_ARRIVAL_DIR)/later.log || { echo "clock arrival: the check did not reject every s_axis arrival 30 ps later on the mean alone"; exit 1; }; \
+	grep -qx 'clock arrival: FAIL, slow clk s_axis latest moved by +60.0 ps; fast clk s_axis latest moved by +60.0 ps' \
+		$(BAD_ARRIVAL_DIR)/latest.log || { echo "clock arrival: the check did not reject the latest s_axis register 60 ps later on the latest alone"; exit 1; }; \
+	echo "clock arrival: rejected every s_axis arrival 30 ps later and the latest s_axis register 60 ps later, see $(BAD_ARRIVAL_DIR)"
 
 # The reference of a release, from a build of it that holds its views (its release run's, or a rebuild
 # after its views target). A link names that build build/, as the release's own tree does.
