@@ -108,7 +108,7 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/11_detail_route.odb scripts/clock_offsets
 		$(MAKE) --no-print-directory route || exit 1; \
 		$(MAKE) --no-print-directory clock-pass || exit 1; \
 		last=$$([ $$pass -eq $(CLOCK_PASSES) ] && echo --report); \
-		python3 scripts/clock_offsets.py --reference releases/1.3/clock_arrival_slow.txt $$last \
+		python3 scripts/clock_offsets.py --reference releases/1.4/clock_arrival_slow.txt --aim clk=s_axis cfg_clk=reg $$last \
 			--layout $(CLOCK_PASS_DIR)/clock_arrival_slow.txt --offsets $(LAYOUT_DIR)/clock_offsets.tcl \
 			--start flow/clock_offsets.tcl; status=$$?; \
 		[ $$status -eq 0 ] && break; [ $$status -eq 3 ] || exit 1; \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Compare the mean clock arrival at the port registers of a routed layout with an earlier release's, and write
-the offsets by which the clock tree stage must move its aim so that the next layout meets them."""
+"""Compare the mean clock arrival at a group of port registers of a routed layout with an earlier release's, and
+write the offsets by which the clock tree stage must move its aim so that the next layout meets them."""
 
 import argparse
 import os
@@ -8,16 +8,24 @@ import re
 import sys
 
 
-def means(path):
+def means(path, aims):
     found = {}
     with open(path) as stream:
         for line in stream:
-            match = re.match(r'# (\S+) at (\d+) port registers: mean ([-0-9.]+) ns', line)
-            if match:
+            match = re.match(r'# (\S+) (\S+) at \d+ port registers: mean ([-0-9.]+) ns', line)
+            if match and aims.get(match.group(1)) == match.group(2):
                 found[match.group(1)] = float(match.group(3))
-    if not found:
-        sys.exit(f'clock offsets: no port-register means in {path}')
+    for clock, group in aims.items():
+        if clock not in found:
+            sys.exit(f'clock offsets: no mean of the {group} registers of {clock} in {path}')
     return found
+
+
+def aim(text):
+    clock, _, group = text.partition('=')
+    if not clock or not group:
+        raise argparse.ArgumentTypeError(f'{text} is not CLOCK=GROUP')
+    return clock, group
 
 
 def main():
@@ -26,12 +34,15 @@ def main():
     parser.add_argument('--layout', required=True, help='clock arrival file of the routed layout, slow corner')
     parser.add_argument('--offsets', required=True, help='the clock tree stage\'s offsets, read and rewritten')
     parser.add_argument('--start', help='the offsets to read where the first file is missing')
+    parser.add_argument('--aim', nargs='+', type=aim, default=[('clk', 's_axis'), ('cfg_clk', 'reg')],
+                        help='the group of port registers that each clock aims at, as CLOCK=GROUP')
     parser.add_argument('--tolerance-ps', type=float, default=8.0)
     parser.add_argument('--report', action='store_true', help='report the misses and write nothing')
     arguments = parser.parse_args()
 
-    reference = means(arguments.reference)
-    layout = means(arguments.layout)
+    aims = dict(arguments.aim)
+    reference = means(arguments.reference, aims)
+    layout = means(arguments.layout, aims)
     offsets = {clock: 0.0 for clock in reference}
     current = arguments.offsets if os.path.exists(arguments.offsets) else arguments.start
     if current and os.path.exists(current):
@@ -44,11 +55,9 @@ def main():
 
     settled = True
     for clock in sorted(reference):
-        if clock not in layout:
-            sys.exit(f'clock offsets: {clock} is missing from {arguments.layout}')
         miss = layout[clock] - reference[clock]
-        print(f'clock offsets: {clock} at the port registers {layout[clock]:.4f} ns against {reference[clock]:.4f} ns, '
-              f'{1000 * miss:+.1f} ps, offset {offsets[clock]:+.4f} ns')
+        print(f'clock offsets: {clock} at the {aims[clock]} registers {layout[clock]:.4f} ns '
+              f'against {reference[clock]:.4f} ns, {1000 * miss:+.1f} ps, offset {offsets[clock]:+.4f} ns')
         if abs(miss) * 1000 > arguments.tolerance_ps:
             settled = False
             offsets[clock] -= miss
