@@ -18,7 +18,7 @@ SPEFS := $(SPEF_slow) $(SPEF_typical) $(SPEF_fast)
 VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _geometry.lef .v _power.v $(MODES:%=_%.sdc) $(CORNERS:%=_%.lib)) \
 	$(SPEFS) $(VIEWS_DIR)/clock_insertion.txt
 
-.PHONY: views check-view-timing check-view-timing-nominal check-abstract liberty-delta
+.PHONY: views check-view-timing check-view-timing-nominal check-abstract liberty-delta clock-insertion-delta
 
 views: $(VIEWS)
 
@@ -101,9 +101,33 @@ check-abstract: $(VIEWS_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
 	@$(PYTHON_EXE) scripts/check_abstract.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(LAYOUT_DIR)/final.def \
 		--tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
-# Liberty arcs against the released views of 1.3 at the same RC corners
-RELEASED_VIEWS := releases/1.3
+# Liberty arcs against the released views of 1.4 at the same RC corners
+RELEASED_VIEWS := releases/1.4
 
 liberty-delta: $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(CORNERS:%=$(RELEASED_VIEWS)/$(TOP)_%.lib) scripts/liberty_delta.py
 	@$(PYTHON_EXE) scripts/liberty_delta.py --old $(RELEASED_VIEWS) --new $(VIEWS_DIR) --corners $(CORNERS) \
 		> $(VIEW_WORK)/liberty_delta.txt; status=$$?; cat $(VIEW_WORK)/liberty_delta.txt; exit $$status
+
+# Insertion delay of each clock beside 1.4's, reported and not judged. The chip times its clocks to
+# the new pins again, so no limit applies.
+RELEASED_INSERTION := $(RELEASED_VIEWS)/clock_insertion.txt
+
+clock-insertion-delta: $(VIEWS_DIR)/clock_insertion.txt $(RELEASED_INSERTION)
+	@awk -v corners="$(CORNERS)" -v clocks="clk cfg_clk" -v release=$(notdir $(RELEASED_VIEWS)) \
+		'{ side = NR == FNR ? "old" : "new" } \
+		/^corner / { corner = $$2; sub(/,$$/, "", corner) } \
+		/^Clock / { clock = $$2 } \
+		NF == 3 && $$3 == "latency" { first[side, corner, clock] = $$1; last[side, corner, clock] = $$2 } \
+		END { \
+			printf "%-8s %-8s %-20s %-20s %s\n", "corner", "clock", release " (ns)", "new (ns)", "earliest, latest (ps)"; \
+			split(corners, corner_list); split(clocks, clock_list); \
+			for (i = 1; i in corner_list; i++) for (j = 1; j in clock_list; j++) { \
+				key_old = "old" SUBSEP corner_list[i] SUBSEP clock_list[j]; key_new = "new" SUBSEP corner_list[i] SUBSEP clock_list[j]; \
+				if (!(key_old in first) || !(key_new in first)) { \
+					print "clock insertion: no figures of " clock_list[j] " at " corner_list[i] " in " (key_old in first ? ARGV[2] : ARGV[1]); \
+					failed = 1; continue } \
+				printf "%-8s %-8s %-20s %-20s %+.0f, %+.0f\n", corner_list[i], clock_list[j], \
+					first[key_old] " to " last[key_old], first[key_new] " to " last[key_new], \
+					1000 * (first[key_new] - first[key_old]), 1000 * (last[key_new] - last[key_old]) } \
+			if (!failed) print "clock insertion: every clock at every corner beside release " release "'\''s, not judged"; \
+			exit failed }' $(RELEASED_INSERTION) $(VIEWS_DIR)/clock_insertion.txt
