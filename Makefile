@@ -54,7 +54,7 @@ endef
 $(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_stage,2_scan_swap,scan_swap,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_macros,macros,$(LAYOUT_DIR)/2_scan_swap.odb))
-$(eval $(call layout_stage,4_pins,pins,$(LAYOUT_DIR)/3_macros.odb releases/1.2/rbw_filter.lef))
+$(eval $(call layout_stage,4_pins,pins,$(LAYOUT_DIR)/3_macros.odb releases/1.4/rbw_filter.lef))
 $(eval $(call layout_stage,5_power_grid,power_grid,$(LAYOUT_DIR)/4_pins.odb))
 $(eval $(call layout_stage,6_global_place,global_place,$(LAYOUT_DIR)/5_power_grid.odb flow/spares.tcl))
 $(eval $(call layout_stage,7_scan_stitch,scan_stitch,$(LAYOUT_DIR)/6_global_place.odb))
@@ -87,8 +87,9 @@ PYTHON_EXE ?= python3
 
 gds: $(LAYOUT_DIR)/final.gds
 
-# The routed layout's clock arrival at the port registers is measured at sign-off's maximum RC. Where a
-# mean misses release 1.3's by over 8 ps, the clock tree stage takes the miss as an offset on its aim
+# The routed layout's clock arrival at the port registers is measured at sign-off's maximum RC. Where the
+# mean at the s_axis registers (clk) or at the register port's (cfg_clk) misses release 1.4's by over
+# 8 ps, the clock tree stage takes the miss as an offset on its aim
 # and the stages from the tree on run again, in four passes at most. check-clock-arrival judges the
 # result at both corners.
 CLOCK_PASS_DIR := $(LAYOUT_DIR)/clock_pass

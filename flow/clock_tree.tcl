@@ -12,24 +12,26 @@ source $::env(CLOCK_TREE_HOOK)
 clock_tree_synthesis {*}$tree_options
 report_cts -out_file $::env(REPORTS_DIR)/clock_tree.rpt
 
-# The chip balanced its tree and the stream interfaces against the clock arrival of release 1.3 at its
-# port registers, so each clock gets delay at its root until the mean arrival at its port registers
-# reaches that of 1.3 at the slow corner (Floorplan, section Clock tree). This stage's estimate misses
-# the extracted layout by some tens of picoseconds, so the routed layout is measured at sign-off's RC
-# and the miss comes back here as an offset on the aim (clock_offsets.tcl) until the two agree.
+# The downconverter in the notch was timed against release 1.4's capture of its stream, so clk gets delay
+# at its root until the mean arrival at the s_axis registers reaches 1.4's at the slow corner, and
+# cfg_clk until that at the register port's registers does (Floorplan, section Clock tree). This stage's
+# estimate misses the extracted layout by some tens of picoseconds, so the routed layout is measured at
+# sign-off's RC and the miss comes back here as an offset on the aim (clock_offsets.tcl) until the two agree.
 source flow/port_arrival.tcl
-set arrival_aims {clk 1.743 cfg_clk 0.765}
+set arrival_aims {clk 1.7376 cfg_clk 0.7683}
+set aim_interfaces {clk s_axis cfg_clk reg}
 set offsets $::env(RESULTS_DIR)/clock_offsets.tcl
 source [expr {[file exists $offsets] ? $offsets : "flow/clock_offsets.tcl"}]
 set driver_cell sg13g2_buf_16
 set delay_cell sg13g2_buf_4
 set delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 unset_timing_derate
-set port_pins [port_register_pins]
+set port_pins {}
+dict for {clock interface} $aim_interfaces { dict set port_pins $clock [port_register_pins $interface] }
 
 proc port_mean {clock} {
     estimate_parasitics -placement
-    return [lindex [port_arrival $clock $::port_pins max] 0]
+    return [lindex [port_arrival $clock [dict get $::port_pins $clock] max] 0]
 }
 
 # The first delay cell stands beside the clock pin and drives the root wire, which the port drove. The
@@ -126,7 +128,7 @@ proc clock_family {cell} {
 proc port_clock_cells {clock} {
     set cells {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        if {[get_full_name $pin] ni $::port_pins} continue
+        if {[get_full_name $pin] ni [dict get $::port_pins $clock]} continue
         set cell [clock_driver [[ord::get_db_block] findITerm [get_full_name $pin]]]
         if {$cell ne "" && [clock_family $cell] ne ""} { dict incr cells [$cell getName] }
     }

@@ -16,7 +16,7 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 # Every signal pin keeps release 1.4's edge, layer, shape and order along its edge. The input stream
 # pins face the downconverter, so each keeps 1.4's offset from the notch's inner corner. Each other
 # stretch starts at its anchor and steps by its pitch, in 1.4's order (Floorplan, section Pins).
-set released releases/1.2/rbw_filter.lef
+set released releases/1.4/rbw_filter.lef
 set released_inner {991.68 619.92}
 set arrangement B
 if {[info exists ::env(ARRANGEMENT)]} { set arrangement $::env(ARRANGEMENT) }
