@@ -89,14 +89,8 @@ reason = "register port reset asserts at once and is released through the two-fl
 [decks]
 extra_rules = true
 
-# The block drops into the chip in place of release 1.2, so its abstract's pins, outline and obstructions
-# are 1.2's. The antenna lines describe the new wiring behind each pin and are compared by the project.
-[[rebuilt]]
-committed = "releases/1.2/rbw_filter_geometry.lef"
-built = "build/views/rbw_filter_geometry.lef"
-
-# release 1.4 against release 1.3: the 125 MHz grade, with the same latency, the same outline and sign-off's
-# power at 125 MHz no higher than 1.3's 7.885 mW scaled to 125 MHz, plus 3%
+# release 1.4c: 1.4's grade and latency in the compact L, whose box is frozen, and sign-off's power at
+# 125 MHz no higher than 1.3's 7.885 mW scaled to 125 MHz, plus 3%
 [[goal]]
 figure = "period_clk_ns"
 max = 8.0
@@ -108,8 +102,8 @@ max = 5632
 
 [[goal]]
 figure = "die_area_um2"
-min = 2459049
-max = 2459050
+min = 2115630
+max = 2115631
 
 [[goal]]
 figure = "power_mw"
