@@ -76,10 +76,12 @@ switch $arrangement {
         place_sram [dict get $srams u_pp0] [expr {$x1 - 2 * $sample_width - $bank_gap}] $y0 MX
     }
     B {
-        # sample buffers in the southeast corner and the output buffer beside them, all pins north
+        # Sample buffers in the southeast corner, and the output buffer west of them beyond the south edge's
+        # pin stretch, all pins north. The stretch takes the clock pins towards the middle of the L.
+        set south_stretch 180.0
         place_sram [dict get $srams u_pp1] [expr {$x1 - $sample_width}] $y0 MX
         place_sram [dict get $srams u_pp0] [expr {$x1 - 2 * $sample_width - $bank_gap}] $y0 MX
-        set output_x [expr {0.48 * floor(($x1 - 2 * $sample_width - 2 * $bank_gap - $output_width) / 0.48)}]
+        set output_x [expr {0.48 * floor(($x1 - 2 * $sample_width - $bank_gap - $south_stretch - $output_width) / 0.48)}]
         place_sram [dict get $srams u_ob] $output_x $y0 MX
     }
     default { error "macros: no arrangement $arrangement" }

@@ -23,7 +23,7 @@ if {[info exists ::env(ARRANGEMENT)]} { set arrangement $::env(ARRANGEMENT) }
 # edge: anchor of the first pin (x on the south edge, y on the west edge) and pitch, in um
 set stretches [dict get {
     A {south {726.24 1.44} west {289.80 0.84}}
-    B {south {70.08 1.44} west {190.26 0.84}}
+    B {south {828.48 1.44} west {190.26 0.84}}
 } $arrangement]
 
 # the first rectangle of each signal pin, on its layer; the supply pins are the grid's
