@@ -23,12 +23,12 @@ GATE_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERI
 
 SCAN_TARGETS := $(CHECKED_STAGES:%=check-scan-%)
 RESET_TARGETS := check-reset-rtl $(CHECKED_STAGES:%=check-reset-%)
-CHECKS := check-scan check-reset check-gating check-topmetal2 spare-reach spare-sites power traces-gates
+CHECKS := check-scan check-reset check-gating check-topmetal2 spare-reach spare-budget spare-sites power traces-gates
 CHECKS += check-view-timing check-view-timing-nominal check-abstract liberty-delta
 CHECKS += check-release-lef check-release-lef-bad check-clock-arrival check-clock-arrival-bad
 CHECKS += check-traces-miss-bad
 
-.PHONY: checks spare-reach spare-sites $(CHECKS) $(SCAN_TARGETS) $(RESET_TARGETS)
+.PHONY: checks spare-reach spare-budget spare-sites $(CHECKS) $(SCAN_TARGETS) $(RESET_TARGETS)
 
 # Every check runs, and the target fails at the end if any of them failed.
 checks:
@@ -85,6 +85,17 @@ $(CHECKED_STAGES:%=check-reset-%): check-reset-%: $(CHECK_LAYOUT_DIR)/%.odb
 
 # every row point within a fix's reach of an unused spare of each kind (Floorplan, section Spare cells)
 SPARE_REACH_UM := 140
+
+# The reach must stay within what the setup slack of the register map's paths at 8.000 ns allows a
+# spare's delay (Floorplan, section Release 1.4c).
+spare-budget: $(CHECK_LAYOUT_DIR)/final.odb $(BUILD)/views/$(TOP)_max.spef scripts/spare_budget.tcl constraints/func.sdc
+	@mkdir -p $(CHECKS_DIR)
+	@DATABASE=$< PARASITICS=$(BUILD)/views/$(TOP)_max.spef BUDGET_OUT=$(CHECKS_DIR)/spare_budget.txt $(QUERY) scripts/spare_budget.tcl \
+		> $(CHECKS_DIR)/spare_budget.log 2>&1 || { tail -3 $(CHECKS_DIR)/spare_budget.log; exit 1; }
+	@cat $(CHECKS_DIR)/spare_budget.txt
+	@awk -v reach=$(SPARE_REACH_UM) '$$1 == "register_map" { found = 1; if ($$6 + 0 < reach) { print "spare budget: FAIL, the register map allows " $$6 " um, the reach is " reach " um"; exit 1 } } \
+		END { if (!found) { print "spare budget: FAIL, no register map line"; exit 1 } }' $(CHECKS_DIR)/spare_budget.txt
+	@echo "spare budget: PASS, the register map's slack allows the reach of $(SPARE_REACH_UM) um"
 
 spare-reach: $(CHECK_LAYOUT_DIR)/final.def
 	@python3 scripts/spare_reach.py $< --reach-um $(SPARE_REACH_UM) $(if $(USED_SPARES),--used $(USED_SPARES))
