@@ -2,10 +2,12 @@
 Floorplan
 =========
 
-The block is an L: a box 1.6 times as wide as it is high, whose northeast quarter belongs to the downconverter.
-That quarter, the notch, lies outside the die, so it holds no row, cell, pin, wire or grid shape, and the abstract shows the L.
+The block is an L: a box whose northeast corner, the notch, belongs to the downconverter.
+The notch lies outside the die, so it holds no row, cell, pin, wire or grid shape, and the abstract shows the L.
 Routing blockages on every layer cover the notch as well, half a micron off its edges.
-The engine sits between two columns of working banks in the west half, the output buffer in the southwest corner, and the sample buffers with the input path in the east half of the south leg.
+The engine sits between two columns of working banks in the west leg, with the kernel bank above it.
+The output buffer and the two sample buffers stand in a row along the south edge, and the input path lies in the south leg below the notch.
+This is the compact outline of release 1.4c. Releases 1.0 to 1.4 used a box 1.6 times as wide as high with the output buffer in the southwest corner, and they are built from their own release commits.
 
 .. list-table::
    :header-rows: 1
@@ -14,36 +16,38 @@ The engine sits between two columns of working banks in the west half, the outpu
    * - figure
      - value
    * - box
-     - 1,983.36 x 1,239.84 um
+     - 1,853.28 x 1,141.56 um (2,115,630 um2)
    * - notch
-     - x > 991.68 um and y > 619.92 um
+     - 991.68 x 619.92 um at the northeast corner, x > 861.60 um and y > 521.64 um
+   * - west leg, south leg
+     - 861.60 um wide, 521.64 um high
    * - core margin
      - 9.6 um at the sides, 7.56 um at the top and bottom
    * - L core
-     - 1,790,784 um2
+     - 1,451,219 um2
    * - standard cells after scan replacement
-     - 356,172 um2 (20,242 cells, 2,978 of them flops)
+     - 359,033 um2
    * - macros
      - 587,764 um2
    * - utilization at the start of placement
-     - 52.7%
+     - 65.2%
 
-The figures are those of the synthesized netlist of the current RTL.
-The floorplan script sizes the outline from the synthesized netlist.
-The height for 53%, 1,236.4 um, is rounded up to 1,239.84 um, so the start is 52.7%, and the box of 2,459,049 um2 meets the specification's die-area goal of at most 2,490,000 um2.
+The cell and macro figures are those of the synthesized netlist of the current RTL.
+The box meets the specification's die-area goal of at most 2,490,000 um2 and its compact-outline bound of at most 2,150,000 um2.
 
 
 Outline
 =======
 
-For a core of height h with margins m_x and m_y the L core has an area of 1.2 h^2 - 2 (1.6 m_y + m_x) h + 4 m_x m_y.
-The cells after scan replacement and the macros fill 53% of it at the start of placement.
+The notch keeps release 1.4's size and corner, because the chip keeps the downconverter where it was.
+The west leg's width W and the south leg's height S are the floorplan's choice, and they are fixed in ``flow/floorplan.tcl``.
+With the margins, the L core has an area of (W + 972.48)(S + 604.80) - 614,762 um2, since the notch takes 991.68 x 619.92 um out of the core's box.
+The cells after scan replacement and the macros fill at least 65% of it at the start of placement.
 The cell area is that of the synthesized netlist with every flop counted as ``sg13g2_sdfrbpq_1`` (63.5 um2 against 49.0 um2 for ``sg13g2_dfrbpq_1``).
-The height is rounded up to two rows (7.56 um), so that the notch's south edge falls on a row boundary, and half the width is rounded to the site width (0.48 um).
+S is a whole number of row pairs (7.56 um) so that the notch's south edge falls on a row boundary, and W a whole number of sites (0.48 um).
 
-The height has a floor of 1,202.04 um, set by the west column.
-Two turned banks and their gap take 853.28 um, the output buffer and its pin channel 259.77 um, the halo below the column 10 um, the strip for ``stream_out`` at least 60 um, and the margins 15.12 um.
-Below that floor the outline would stay at the floor and the utilization would fall under 53%, which the placement check reports.
+The height S + 619.92 um has a floor that the macro arrangement sets, and at that floor 65% gives the widest west leg (section Release 1.4c).
+The outline was fixed once, from the arrangement chosen there, and the placement check holds both legs, the notch and the utilization.
 
 The margins leave room for the pins at the die edge.
 The block has no supply ring, because its TopMetal1 straps are its supply pins.
@@ -91,22 +95,25 @@ The floorplan script finds each macro as the one instance of a block master unde
      - south
    * - ``u_ob``
      - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
-     - southwest corner
+     - south edge, west of the south pin stretch
      - MX
      - north
    * - ``u_pp0``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - south edge, east half, west of ``u_pp1``
+     - south edge, east of the south pin stretch
      - MX
      - north
    * - ``u_pp1``
      - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - south edge, east half, on the east core edge
+     - south edge, on the east core edge
      - MX
      - north
 
 Each pair of working banks has one bank in each column, so every pass reads across the engine and writes back across it.
-``u_kb`` faces the engine from above and ``u_ob`` from below.
+``u_kb`` faces the engine from above and ``u_ob`` from below, under the west column and the engine.
+The sample buffers stand 20 um apart in the southeast corner, and ``u_ob`` leaves 180 um between itself and ``u_pp0`` for the south edge's pins.
+That puts ``u_ob`` at x = 124.80 um and leaves a strip of the south leg 105 um wide west of it for the output stream.
+The east column stands over the east end of ``u_ob`` and its pin channel, which sets the outline's height (section Release 1.4c).
 The sample buffers' read data crosses the south leg to the engine through a register at the buffers and another at the engine.
 Macros stand flush with the core edges, so that no thin row is left beside them.
 
@@ -129,35 +136,32 @@ Pins
 ====
 
 Signal pins are 0.2 um wide, on Metal2 on the south edge and the notch edge and on Metal3 on the west edge, at least two tracks apart.
+Every pin keeps release 1.4's edge, layer, shape and order along its edge, read from 1.4's abstract (``releases/1.4/rbw_filter.lef``).
 The notch edge need not fall on a boundary of the global router's 7.2 um cells, so the input stream pins reach 7.2 um into the die, or the router would find them in the blocked cell above the edge.
 The router counts the notch as an obstruction, so a pin that touches the notch edge, or stands closer to it than the Metal2 spacing, is a violation that no wire can mend.
 The input stream pins therefore end 0.21 um (the Metal2 spacing) below the notch edge, and the abstract leaves that gap open to the parent on Metal2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 22 30 48
 
    * - interface
      - ports
-     - edge
+     - place
    * - input stream
-     - ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tdata[31:0]``
-     - notch's south edge, from 20 um east of the inner corner, 1.92 um apart, in that order
+     - ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tdata[31:0]`` (34)
+     - notch's south edge, each at 1.4's offset from the inner corner: centres at x = 881.76 + 1.92 i um
    * - output stream
-     - ``m_axis_*``
-     - west edge, between the output buffer's channel and the west column
-   * - register port
-     - ``reg_*``
-     - south edge, between ``u_ob`` and ``u_pp0``
-   * - clocks and resets
-     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
-     - south edge, in the same stretch
-   * - test
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - south edge, in the same stretch
+     - ``m_axis_*`` (37)
+     - west edge, centres at y = 190.26 + 0.84 i um, 1.4's order from south to north
+   * - register port, clocks, resets and test
+     - ``reg_*``, ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (101)
+     - south edge between ``u_ob`` and ``u_pp0``, centres at x = 828.48 + 1.44 i um, 1.4's order from west to east
 
-The notch's west edge is the back of the east column, so the input stream uses the south edge of the notch only, beside ``stream_in`` in the south leg.
-Within its stretch the pin placer ordered the pins for the shortest wires in release 1.0, and that order held through 1.2. From release 1.3 every signal pin is placed where release 1.2's abstract has it (section Release 1.3).
+The input stream pins face the downconverter's outputs, so they move with the inner corner, by (-130.08, -98.28) um against release 1.4, and the abstract's pins on the notch edge equal 1.4's after that move.
+The other stretches do not fit where 1.4 has them (its 101 south-edge pins span 405 um), so each has an anchor and a pitch, chosen to sit clear of the macros' halos.
+The south stretch spans 144 um and leaves 8 um to each halo, and the west stretch spans 30 um in the strip west of ``u_ob``, below the west column.
+``make check-pins`` checks every pin against this table and 1.4's order.
 Every port but the two clocks gets a buffer next to its pin, ``test_mode`` included, which its constant in the functional mode would otherwise leave out.
 The clock ports get theirs from the clock trees.
 
@@ -196,8 +200,8 @@ Fed only at the two ends of each strap, as by a chip grid that ran along the blo
 Clocks
 ======
 
-``clk`` and ``cfg_clk`` enter on the south edge.
-The placer puts the register bridge beside these pins (its cells lie within 120 um of the south edge), so the ``cfg_clk`` tree and the register port's paths stay short.
+``clk`` and ``cfg_clk`` enter on the south edge, below the notch's inner corner, from where the trees reach the engine, the input path and the output buffer over similar distances.
+The placer puts the register bridge beside these pins, so the ``cfg_clk`` tree and the register port's paths stay short.
 Every gate of the design is an explicit ``sg13g2_slgcp_1`` from the RTL, and 2,786 of the 2,923 flops (95%) lie behind one.
 Each memory wrapper gates its macro's clock with a gate of its own, so the nine SRAM clock pins (two on ``u_ob``) are leaves of the tree like the flops.
 
@@ -508,6 +512,122 @@ them are placed by the timing-driven placer as before.
 The clock tree stage aims at release 1.3's mean arrival at the port registers, 1.743 ns (``clk``) and
 0.765 ns (``cfg_clk``) at the slow corner with maximum RC, and ``make check-clock-arrival`` compares with
 1.3's arrival files in ``releases/1.3``. The pass method of release 1.3 is unchanged.
+
+
+Release 1.4c
+============
+
+Release 1.4c lays release 1.4's sources out anew in a compact L around the same notch, with the same
+stages and settings but for the changes below. The arrangements were judged at placement and global
+route in run place-04.
+
+Outline and arrangement
+-----------------------
+
+The cells after scan replacement and the macros take 946,797 um2, so 65% allows an L core of at most
+1,456,611 um2. With the core formula of section Outline, each height of the box gives the widest west
+leg that 65% allows, and the arrangement of the macros sets the least height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - arrangement
+     - macros
+     - least height
+     - widest west leg at 65%
+   * - A
+     - release 1.4's: ``u_ob`` in the southwest corner under the west column, the sample buffers in the south leg
+     - 1,202.04 um
+     - 772.32 um (box 1,764.00 x 1,202.04 um)
+   * - B
+     - ``u_ob`` on the south edge beside the sample buffers, under the east end of the engine and the east column
+     - 1,141.56 um
+     - 866.40 um (box 1,858.08 x 1,141.56 um)
+
+In A the west column's two turned banks and their gap (853.28 um), the halo under them (10 um), a strip
+of at least 60 um for ``stream_out`` and the output stream pins, ``u_ob`` with its pin channel (259.77 um)
+and the margins (15.12 um) add up to 1,198.17 um, which rounds up to 1,202.04 um. In B the strip is no
+longer under a column, so the east column over ``u_ob``'s east end and its channel set 1,138.17 um, which
+rounds up to 1,141.56 um. A third sketch, C, took B's macros into A's outline, to separate the shape of
+the L from the arrangement.
+
+At a west leg of 772.32 um the engine between the columns' channels is 435.56 um wide, and ``u_kb`` with
+its halos takes 436.64 um of it. A and C therefore leave the rows under the columns' channels beside
+``u_kb`` with no room for a spare cluster within 140 um, and the spare grid finds no pitch that covers
+them. At global route the three were within 0.04 ns of each other at the slow corner and routed with at
+most two gcell edges one track over the reserve. B gives the engine 525 um between the channels, places
+the spare grid at a pitch of 131 um, and was chosen. Its west leg is 861.60 um, 4.8 um under the widest
+that 65% allows, which leaves 0.24 points of utilization in hand against a synthesis that comes out a
+little larger. The legs of 861.60 um and 521.64 um are frozen in ``flow/floorplan.tcl``, in the sign-off
+configuration as the die area (2,115,630 um2, minimum and maximum) and in the placement check, which was
+seen to fail on release 1.4's outline.
+
+Pins and clock trees
+--------------------
+
+The first full layout of B had the south stretch in the southwest corner, west of ``u_ob``. From there
+the tree reached the ``s_axis`` registers at 1.766 ns at the slow corner with no delay at its root, 28.4 ps
+after release 1.4's mean, and 14 levels deep. With ``u_ob`` moved west to leave the stretch between
+``u_ob`` and ``u_pp0``, ``clk`` enters below the inner corner. The tree is then 11 levels deep, and one
+delay cell at the root brings the ``s_axis`` registers to 1.4's mean within 6 ps in one pass.
+
+The downconverter was timed against release 1.4's capture of its stream, so the tree stage aims ``clk``
+at 1.4's mean arrival at the ``s_axis`` registers, 1.7376 ns at the slow corner with maximum RC, and
+``cfg_clk`` at that of the register port's registers, 0.7683 ns. The pass method of release 1.3 is
+unchanged. ``make check-clock-arrival`` holds the ``s_axis`` registers' mean within 25 ps of 1.4's and
+their earliest and latest within 50 ps, at slow and fast (``releases/1.4``), and reports the other
+interfaces beside 1.4's.
+
+Placement
+---------
+
+At 65% the dechirp's lookup logic in the south leg packed to 94% of what the detailed router can fill,
+and the global route left five gcell edges one track over the reserve, one more than the flow lets
+through. Global placement now swells cells where the routes' demand exceeds 0.9 of the capacity
+(``-routability_target_rc_metric 0.9``), and the same placement then routed with at most one such edge.
+
+Spare reach
+-----------
+
+The reach of 140 um came from a budget of 0.5 ns, a little over half of release 1.0's worst setup slack,
+for a spare NOR2 and its wire (section Spare cells). Metal changes of this block have landed in the
+register map and its control and status bits (releases 1.1 and 1.2), so the budget is now taken from
+the setup slack at 8.000 ns of the paths launched or captured by the register map's registers
+(``u_reg_file`` and ``u_reg_bridge``), with the same share of 0.5 / 0.856, and the NOR2's delay of
+0.084 ns plus 2.95 ps per um of wire from the table of that section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - registers
+     - worst slack launched
+     - worst slack captured
+     - budget
+     - reach
+   * - register map (396)
+     - 3.298 ns
+     - 3.810 ns
+     - 1.927 ns
+     - 140 um (ceiling)
+   * - engine sequencer (57)
+     - 0.283 ns
+     - 2.484 ns
+     - 0.165 ns
+     - 28 um
+   * - input stream (36)
+     - 0.469 ns
+     - 4.330 ns
+     - 0.274 ns
+     - 64 um
+
+The register map allows far more than the ceiling, so the reach stays 140 um. ``make spare-budget``
+derives it again from the routed layout and fails if the register map's slack allows less than the
+reach. A metal change on the engine's sequencing or on the input stream's first stages could not take
+a spare at full reach: their own slack allows 28 and 64 um. The grid holds 74 clusters on a pitch of
+131 um, one more cluster stands at the register map, and together they serve all 32 read data bits
+within 140 um of both the read select and the decoder (900 cells, 11,295 um2).
 
 
 Layout stages
