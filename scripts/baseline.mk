@@ -154,7 +154,7 @@ $(GLOBAL_TIMING_DIR)/classes.txt: $(GLOBAL_TIMING_DIR)/slow.tsv $(GLOBAL_TIMING_
 CONGESTION_DIR ?= $(BUILD)/congestion
 CONGESTION_REGIONS ?= east_column=693,280,862,1134 inner_corner=700,250,1020,522 engine=168,280,693,1134
 
-.PHONY: congestion-map
+.PHONY: congestion-map stage-picture
 
 congestion-map: $(CONGESTION_DIR)/demand.txt
 
@@ -167,3 +167,10 @@ $(CONGESTION_DIR)/demand.txt: $(CONGESTION_DIR)/global_route.guide $(LAYOUT_DIR)
 		--picture $(CONGESTION_DIR)/demand_{layer}.png > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
+
+# a picture of the cells at global route, without wires
+stage-picture: $(LAYOUT_DIR)/10_global_route.def scripts/stage_picture.tcl
+	@mkdir -p $(CONGESTION_DIR)
+	@STAGE_DEF=$< PICTURE_OUT=$(CONGESTION_DIR)/placement.png $(PICTURE) scripts/stage_picture.tcl > $(CONGESTION_DIR)/picture.log 2>&1 \
+		|| { tail -5 $(CONGESTION_DIR)/picture.log; exit 1; }
+	@echo "picture: $(CONGESTION_DIR)/placement.png"
