@@ -81,7 +81,8 @@ B's first full layout
 B's first layout had the south pin stretch in the southwest corner. Routed, it met 8.000 ns (worst
 +0.283 ns at slow), but the ``clk`` tree reached the ``s_axis`` registers at 1.7660 ns at slow with
 maximum RC, 28.4 ps after release 1.4's mean, with no delay cell at its root and 14 levels deep. The
-clock pass cannot take delay out, so it stopped after four passes. ``u_ob`` moved west to leave
+clock pass can only add delay at the root, and its second and third passes, with the aim lowered by
+28 and 57 ps, gave the same 1.7660 ns. ``u_ob`` moved west to leave
 180 um between it and ``u_pp0`` for the stretch, which brings ``clk`` in below the inner corner. The
 tree then has 11 levels, and one ``buf_8`` at the root brings the ``s_axis`` mean to 1.7436 ns in one
 pass (+6.0 ps). That layout's global route figures are column B above.
