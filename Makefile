@@ -75,7 +75,7 @@ route: $(LAYOUT_DIR)/11_detail_route.odb
 
 # checks of the placed design
 check-place: place
-	$(CHECK_PLACE) $(LAYOUT_DIR)/5_power_grid.def $(LAYOUT_DIR)/8_detail_place.def
+	$(CHECK_PLACE) $(LAYOUT_DIR)/5_power_grid.def $(LAYOUT_DIR)/8_detail_place.def $(PLACE_PLAN)
 
 equivalence: place
 	$(EQUIVALENCE) $(BUILD)/equivalence $(LAYOUT_DIR)/8_detail_place.v $(SYNTH_DIR)/stages $(RTL)

@@ -2,9 +2,24 @@ import os
 import re
 import sys
 import glob
+import argparse
+import fnmatch
 import odb
 
-start_def, placed_def = sys.argv[1:3]
+# The outline, the macro arrangement and the pin edges are the Floorplan's figures, given by the make rule.
+parser = argparse.ArgumentParser()
+parser.add_argument("start_def")
+parser.add_argument("placed_def")
+parser.add_argument("--west-leg-um", type=float, required=True)
+parser.add_argument("--south-leg-um", type=float, required=True)
+parser.add_argument("--notch-um", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
+parser.add_argument("--margins-um", type=float, nargs=2, required=True, metavar=("X", "Y"))
+parser.add_argument("--utilization-min", type=float, required=True)
+parser.add_argument("--macros", nargs="+", required=True, metavar="NAME:PINS:RULE,...")
+parser.add_argument("--macro-gap-um", type=float, required=True)
+parser.add_argument("--pin-edges", nargs="+", required=True, metavar="EDGE=PATTERN,...")
+args = parser.parse_args()
+start_def, placed_def = args.start_def, args.placed_def
 failures = []
 platform = os.environ["PLATFORM_DIR"]
 kit = os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref"
@@ -52,20 +67,45 @@ placed = load(placed_def)
 um = placed.getDbUnitsPerMicron()
 die = box(placed.getDieArea())
 width, height = die[2], die[3]
-half_width, half_height = width // 2, height // 2
-notch = (half_width, half_height, width, height)
+
+
+def dbu(microns):
+    return round(microns * um)
+
+
+def microns(value):
+    return f"{value / um:.2f}"
+
 
 # outline
+# The notch is the box's northeast corner, so its inner corner is the die polygon's one point inside the box.
+west_leg, south_leg = dbu(args.west_leg_um), dbu(args.south_leg_um)
+notch_width, notch_height = dbu(args.notch_um[0]), dbu(args.notch_um[1])
 die_points = sorted(set((p.getX(), p.getY()) for p in placed.getDieAreaPolygon().getPoints()))
-expected = sorted([(0, 0), (width, 0), (width, half_height), (half_width, half_height), (half_width, height), (0, height)])
-if die_points != expected:
-    fail(f"die is not the L of a box without its northeast quarter: {die_points}")
-if abs(width / height - 1.6) > 0.005:
-    fail(f"box is {width / um:.2f} x {height / um:.2f} um, not 1.6 to 1")
+inside = [(x, y) for x, y in die_points if die[0] < x < die[2] and die[1] < y < die[3]]
+inner_x, inner_y = inside[0] if len(inside) == 1 else (west_leg, south_leg)
+expected = sorted([(0, 0), (width, 0), (width, inner_y), (inner_x, inner_y), (inner_x, height), (0, height)])
+if len(inside) != 1 or die_points != expected:
+    fail(f"die is not a box less a notch at its northeast corner: {die_points}")
+print(f"outline: box {microns(width)} x {microns(height)} um, notch {microns(width - inner_x)} x {microns(height - inner_y)} um "
+      f"from the inner corner at ({microns(inner_x)}, {microns(inner_y)})")
+if inner_x != west_leg:
+    fail(f"west leg is {microns(inner_x)} um wide, planned {microns(west_leg)} um")
+if inner_y != south_leg:
+    fail(f"south leg is {microns(inner_y)} um high, planned {microns(south_leg)} um")
+if (width - inner_x, height - inner_y) != (notch_width, notch_height):
+    fail(f"notch is {microns(width - inner_x)} x {microns(height - inner_y)} um, planned {microns(notch_width)} x {microns(notch_height)} um")
+if (width, height) != (west_leg + notch_width, south_leg + notch_height):
+    fail(f"box is {microns(width)} x {microns(height)} um, planned {microns(west_leg + notch_width)} x {microns(south_leg + notch_height)} um")
+notch = (inner_x, inner_y, width, height)
 
 # The DEF keeps no core outline, so the L core is the rows' box less the notch and the core margins.
+margin_x, margin_y = dbu(args.margins_um[0]), dbu(args.margins_um[1])
 core = box(placed.getCoreArea())
-notch_core = (core[0], core[1], half_width - core[0], half_height - core[1])
+if core != (margin_x, margin_y, width - margin_x, height - margin_y):
+    fail(f"rows span ({microns(core[0])} {microns(core[1])}) to ({microns(core[2])} {microns(core[3])}), "
+         f"not the box less margins of {microns(margin_x)} and {microns(margin_y)} um")
+notch_core = (core[0], core[1], inner_x - margin_x, inner_y - margin_y)
 core_notch = (notch_core[2], notch_core[3], core[2], core[3])
 core_area = (core[2] - core[0]) * (core[3] - core[1]) - (core[2] - core_notch[0]) * (core[3] - core_notch[1])
 
@@ -74,9 +114,9 @@ start = load(start_def)
 cells = sum(area(inst) for inst in start.getInsts() if not is_macro(inst))
 macros = sum(area(inst) for inst in start.getInsts() if is_macro(inst))
 utilization = 100.0 * (cells + macros) / core_area
-print(f"utilization at the start of placement: {utilization:.1f}% of {core_area / um ** 2:.0f} um2")
-if not 52.0 <= utilization <= 54.0:
-    fail(f"utilization {utilization:.1f}% at the start of placement, target 53%")
+print(f"utilization at the start of placement: {utilization:.2f}% of {core_area / um ** 2:.0f} um2")
+if utilization < args.utilization_min:
+    fail(f"utilization {utilization:.2f}% at the start of placement, planned at least {args.utilization_min:g}%")
 final = sum(area(inst) for inst in placed.getInsts())
 print(f"utilization after placement: {100.0 * final / core_area:.1f}%")
 
@@ -137,16 +177,26 @@ for net, layer, shape in signal_shapes(placed):
         fail(f"wire of {net.getName()} on TopMetal2")
 
 # macros
-plan = {
-    "u_wb0": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "east"),
-    "u_wb2": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "east"),
-    "u_wb1": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "west"),
-    "u_wb3": ("RM_IHPSG13_1P_256x32_c2_bm_bist", "west"),
-    "u_kb": ("RM_IHPSG13_1P_512x32_c2_bm_bist", "south"),
-    "u_ob": ("RM_IHPSG13_2P_512x32_c2_bm_bist", "north"),
-    "u_pp0": ("RM_IHPSG13_1P_512x32_c2_bm_bist", "north"),
-    "u_pp1": ("RM_IHPSG13_1P_512x32_c2_bm_bist", "north"),
+masters = {
+    "u_wb0": "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "u_wb2": "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "u_wb1": "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "u_wb3": "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "u_kb": "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "u_ob": "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "u_pp0": "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "u_pp1": "RM_IHPSG13_1P_512x32_c2_bm_bist",
 }
+
+# arrangement: each macro's pin edge and the rules of its place, such as u_wb2:east:west,under=u_wb0
+plan = {}
+for entry in args.macros:
+    fields = entry.split(":")
+    if len(fields) != 3 or fields[0] not in masters or fields[1] not in ("west", "south", "east", "north"):
+        raise SystemExit(f"check: cannot read the macro plan '{entry}'")
+    plan[fields[0]] = (masters[fields[0]], fields[1], fields[2].split(","))
+if sorted(plan) != sorted(masters):
+    raise SystemExit(f"check: the macro plan names {sorted(plan)}, the design has {sorted(masters)}")
 srams = {owner(inst): inst for inst in placed.getInsts() if is_macro(inst)}
 if sorted(srams) != sorted(plan):
     fail(f"memories {sorted(srams)}, planned {sorted(plan)}")
@@ -170,7 +220,7 @@ keep_outs = []
 for name, inst in srams.items():
     if name not in plan:
         continue
-    master, facing = plan[name]
+    master, facing, rules = plan[name]
     outline = box(inst.getBBox())
     if inst.getMaster().getName() != master:
         fail(f"{name} is {inst.getMaster().getName()}, planned {master}")
@@ -188,19 +238,38 @@ for first in srams:
     for second in srams:
         if first < second and overlaps(box(srams[first].getBBox()), box(srams[second].getBBox())):
             fail(f"{first} overlaps {second}")
+
+# A gap between macros may exceed the plan's by less than a site, where a place is rounded to the site grid.
+site = placed.getRows()[0].getSite().getWidth()
+gap = dbu(args.macro_gap_um)
+edges = {
+    "west": (0, core[0], "on the core's west edge"),
+    "south": (1, core[1], "on the core's south edge"),
+    "east": (2, core[2], "on the core's east edge"),
+    "north": (3, core[3], "on the core's north edge"),
+    "notch": (2, notch_core[2], "against the notch's west core edge"),
+}
 if len(srams) == len(plan):
     place = {name: box(inst.getBBox()) for name, inst in srams.items()}
-    if not (place["u_wb0"][0] == place["u_wb2"][0] == core[0] and place["u_wb0"][1] > place["u_wb2"][3]):
-        fail("u_wb0 and u_wb2 are not a column on the west edge, u_wb0 above")
-    if not (place["u_wb1"][2] == place["u_wb3"][2] == notch_core[2] and place["u_wb1"][1] > place["u_wb3"][3]):
-        fail("u_wb1 and u_wb3 are not a column against the notch, u_wb1 above")
-    if not (place["u_kb"][3] == core[3] and place["u_kb"][0] > place["u_wb0"][2] and place["u_kb"][2] < place["u_wb1"][0]):
-        fail("u_kb is not on the north edge between the columns")
-    if not (place["u_ob"][0] == core[0] and place["u_ob"][1] == core[1]):
-        fail("u_ob is not in the southwest corner")
-    for name in ("u_pp0", "u_pp1"):
-        if not (place[name][1] == core[1] and place[name][0] >= notch_core[2]):
-            fail(f"{name} is not on the south edge of the east half")
+    for name, (master, facing, rules) in plan.items():
+        for rule in rules:
+            kind, _, others = rule.partition("=")
+            others = others.split("+") if others else []
+            if kind in edges and not others:
+                side, line, where = edges[kind]
+                if place[name][side] != line:
+                    fail(f"{name} is not {where}")
+            elif kind in ("under", "westof") and len(others) == 1 and others[0] in place:
+                other = place[others[0]]
+                space = other[1] - place[name][3] if kind == "under" else other[0] - place[name][2]
+                if not gap <= space < gap + site:
+                    where = "under" if kind == "under" else "west of"
+                    fail(f"{name} stands {microns(space)} um {where} {others[0]}, planned {microns(gap)} um")
+            elif kind == "between" and len(others) == 2 and all(other in place for other in others):
+                if not (place[others[0]][2] <= place[name][0] and place[name][2] <= place[others[1]][0]):
+                    fail(f"{name} is not between {others[0]} and {others[1]}")
+            else:
+                raise SystemExit(f"check: unknown macro rule '{rule}' of {name}")
 
 # keep-outs
 intruders = {}
@@ -223,14 +292,15 @@ def notch_gap(layer):
 sides = {
     "south": lambda b, layer: b[1] == 0,
     "west": lambda b, layer: b[0] == 0,
-    "notch": lambda b, layer: (b[3] == half_height - notch_gap(layer) and b[0] >= half_width)
-    or (b[2] == half_width - notch_gap(layer) and b[1] >= half_height),
+    "notch": lambda b, layer: (b[3] == inner_y - notch_gap(layer) and b[0] >= inner_x)
+    or (b[2] == inner_x - notch_gap(layer) and b[1] >= inner_y),
 }
-interfaces = [
-    (r"s_axis_.*", "notch"),
-    (r"m_axis_.*", "west"),
-    (r"(reg_.*|clk|cfg_clk|rst_n|cfg_rst_n|scan_en|test_mode|scan_in.*|scan_out.*)", "south"),
-]
+interfaces = []
+for entry in args.pin_edges:
+    edge, _, patterns = entry.partition("=")
+    if edge not in sides or not patterns:
+        raise SystemExit(f"check: cannot read the pin edges '{entry}'")
+    interfaces += [(pattern, edge) for pattern in patterns.split(",")]
 corner_reach = 150 * um
 for term in placed.getBTerms():
     name = term.getName()
@@ -239,7 +309,7 @@ for term in placed.getBTerms():
         if not shapes or any(layer != "TopMetal1" for layer, _ in shapes):
             fail(f"supply pin {name} is not on TopMetal1 alone")
         continue
-    edge = next((side for pattern, side in interfaces if re.fullmatch(pattern, name)), None)
+    edge = next((side for pattern, side in interfaces if fnmatch.fnmatchcase(name, pattern)), None)
     if edge is None:
         fail(f"port {name} belongs to no interface")
     elif len(shapes) != 1:
@@ -248,7 +318,7 @@ for term in placed.getBTerms():
         layer, shape = shapes[0]
         if not sides[edge](shape, layer):
             fail(f"port {name} is not on the {edge} edge")
-        if edge == "notch" and abs(shape[0] - half_width) + abs(shape[1] - half_height) > corner_reach:
+        if edge == "notch" and abs(shape[0] - inner_x) + abs(shape[1] - inner_y) > corner_reach:
             fail(f"port {name} is over 150 um from the inner corner")
         if layer not in ("Metal2", "Metal3", "Metal4", "Metal5"):
             fail(f"port {name} is on {layer}")

@@ -21,6 +21,29 @@ SRAM_MODELS := $(foreach model,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256
 	$(KIT_VERILOG)/sg13g2_sram/verilog/$(model).v)
 GATE_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SRAM_MODELS)
 
+# the frozen outline, macro arrangement and pin plan of release 1.4c (Floorplan, sections Outline,
+# Macros and Pins), for check-place and the pin checks
+WEST_LEG_UM := 861.60
+SOUTH_LEG_UM := 521.64
+NOTCH_UM := 991.68 619.92
+CORE_MARGINS_UM := 9.6 7.56
+UTILIZATION_MIN := 65
+
+# each macro as name:pin edge:rules, a rule being a core edge (west, south, east, north), the notch's
+# west core edge (notch), under= or westof= a neighbour at the macro gap, or between= two macros
+MACRO_PLAN := u_wb0:east:west,north u_wb2:east:west,under=u_wb0 \
+	u_wb1:west:notch,north u_wb3:west:notch,under=u_wb1 \
+	u_kb:south:north,between=u_wb0+u_wb1 \
+	u_pp1:north:south,east u_pp0:north:south,westof=u_pp1 u_ob:north:south,westof=u_pp0
+MACRO_GAP_UM := 20
+
+PIN_EDGES := 'notch=s_axis_*' 'west=m_axis_*' \
+	'south=reg_*,clk,cfg_clk,rst_n,cfg_rst_n,scan_en,test_mode,scan_in*,scan_out*'
+
+PLACE_PLAN = --west-leg-um $(WEST_LEG_UM) --south-leg-um $(SOUTH_LEG_UM) --notch-um $(NOTCH_UM) \
+	--margins-um $(CORE_MARGINS_UM) --utilization-min $(UTILIZATION_MIN) \
+	--macros $(MACRO_PLAN) --macro-gap-um $(MACRO_GAP_UM) --pin-edges $(PIN_EDGES)
+
 SCAN_TARGETS := $(CHECKED_STAGES:%=check-scan-%)
 RESET_TARGETS := check-reset-rtl $(CHECKED_STAGES:%=check-reset-%)
 CHECKS := check-scan check-reset check-gating check-topmetal2 spare-reach spare-sites power traces-gates
