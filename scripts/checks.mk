@@ -200,3 +200,23 @@ power-breakdown-1.3:
 power-against-1.3: $(RELEASE_13_BREAKDOWN_DIR)/breakdown.json $(BREAKDOWN_DIR)/breakdown.json
 	@python3 scripts/power_breakdown.py --compare $^ --labels 1.3 1.4 --runs $(POWER_RUNS) \
 		--report $(BREAKDOWN_DIR)/against_1.3.txt
+
+# The placement check on release 1.4's outline (box 1,983.36 x 1,239.84 um, under 53% at the start)
+# must fail on both legs, the box and the utilization. It needs a build of 1.4, by default its rebuild
+# (make rebuild-release RELEASE=1.4), so it stays out of the checks and the landing steps.
+RELEASE_14_LAYOUT_DIR ?= $(BUILD)/rebuild/1.4/main/build/layout
+OLD_OUTLINE_LOG := $(CHECKS_DIR)/place_1.4.log
+
+.PHONY: check-place-1.4-bad
+check-place-1.4-bad:
+	@test -f $(RELEASE_14_LAYOUT_DIR)/5_power_grid.def && test -f $(RELEASE_14_LAYOUT_DIR)/8_detail_place.def \
+		|| { echo "placement check on 1.4: no 5_power_grid.def and 8_detail_place.def in $(RELEASE_14_LAYOUT_DIR)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_PLACE) $(RELEASE_14_LAYOUT_DIR)/5_power_grid.def $(RELEASE_14_LAYOUT_DIR)/8_detail_place.def $(PLACE_PLAN) \
+		> $(OLD_OUTLINE_LOG) 2>&1; status=$$?; \
+	grep -E '^(outline:|utilization |FAIL |check:)' $(OLD_OUTLINE_LOG); \
+	[ $$status -ne 0 ] && grep -q '^FAIL west leg is 991.68 um wide' $(OLD_OUTLINE_LOG) \
+		&& grep -q '^FAIL south leg is 619.92 um high' $(OLD_OUTLINE_LOG) && grep -q '^FAIL box is 1983.36 x 1239.84 um' $(OLD_OUTLINE_LOG) \
+		&& grep -q '^FAIL utilization 5[0-9.]*% at the start of placement' $(OLD_OUTLINE_LOG) \
+		|| { echo "placement check on 1.4: not rejected on the legs, the box and the utilization, see $(OLD_OUTLINE_LOG)"; exit 1; }; \
+	echo "placement check on 1.4: rejected on the legs, the box and the utilization, see $(OLD_OUTLINE_LOG)"
