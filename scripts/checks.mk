@@ -44,6 +44,14 @@ PLACE_PLAN = --west-leg-um $(WEST_LEG_UM) --south-leg-um $(SOUTH_LEG_UM) --notch
 	--margins-um $(CORE_MARGINS_UM) --utilization-min $(UTILIZATION_MIN) \
 	--macros $(MACRO_PLAN) --macro-gap-um $(MACRO_GAP_UM) --pin-edges $(PIN_EDGES)
 
+# pin stretches: centre of the first pin and pitch, in release 1.4's order along the edge
+SOUTH_PINS_UM := 70.08 1.44
+WEST_PINS_UM := 190.26 0.84
+PIN_TOLERANCE_UM := 0.005
+PIN_REFERENCE := releases/1.4/$(TOP).lef
+PIN_PLAN = --reference $(PIN_REFERENCE) --west-leg-um $(WEST_LEG_UM) --south-leg-um $(SOUTH_LEG_UM) --notch-um $(NOTCH_UM) \
+	--south-pins-um $(SOUTH_PINS_UM) --west-pins-um $(WEST_PINS_UM) --tolerance-um $(PIN_TOLERANCE_UM)
+
 SCAN_TARGETS := $(CHECKED_STAGES:%=check-scan-%)
 RESET_TARGETS := check-reset-rtl $(CHECKED_STAGES:%=check-reset-%)
 CHECKS := check-scan check-reset check-gating check-topmetal2 spare-reach spare-sites power traces-gates
@@ -51,7 +59,7 @@ CHECKS += check-view-timing check-view-timing-nominal check-abstract liberty-del
 CHECKS += check-release-lef check-release-lef-bad check-clock-arrival check-clock-arrival-bad
 CHECKS += check-traces-miss-bad
 
-.PHONY: checks spare-reach spare-sites $(CHECKS) $(SCAN_TARGETS) $(RESET_TARGETS)
+.PHONY: checks spare-reach spare-sites check-pins check-pins-bad $(CHECKS) $(SCAN_TARGETS) $(RESET_TARGETS)
 
 # Every check runs, and the target fails at the end if any of them failed.
 checks:
@@ -61,6 +69,42 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks: all passed"
+
+# pin plan of the placed layout
+PINS_DIR := $(CHECKS_DIR)/pins
+
+check-pins: place
+	@$(PYTHON_EXE) scripts/check_pins.py --def $(LAYOUT_DIR)/$(PLACED_STAGE).def $(PIN_PLAN)
+
+# The check must reject the placed layout with clk moved by 0.2 um along the south edge, and with clk
+# and its east neighbour in release 1.4's order (cfg_clk) swapped.
+MOVED_PIN := clk
+NEIGHBOUR_PIN := cfg_clk
+
+check-pins-bad: place
+	@mkdir -p $(PINS_DIR)
+	@awk -v pin=$(MOVED_PIN) '/^UNITS DISTANCE MICRONS/ { step = 0.2 * $$4 } /^PINS / { inside = 1 } /^END PINS/ { inside = 0 } \
+		inside && $$1 == "-" { name = $$2 } inside && name == pin && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") { $$4 += step } \
+		{ print }' $(LAYOUT_DIR)/$(PLACED_STAGE).def > $(PINS_DIR)/moved.def
+	@awk -v first=$(MOVED_PIN) -v second=$(NEIGHBOUR_PIN) '/^PINS / { inside = 1 } /^END PINS/ { inside = 0 } \
+		inside && $$1 == "-" { name = $$2 } inside && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") && (name == first || name == second) \
+			{ if (NR == FNR) { place[name] = $$0; next } print place[name == first ? second : first]; next } \
+		NR == FNR { next } { print }' $(LAYOUT_DIR)/$(PLACED_STAGE).def $(LAYOUT_DIR)/$(PLACED_STAGE).def > $(PINS_DIR)/swapped.def
+	@$(call rejected_pins,$(PINS_DIR),def)
+
+# Both copies must fail: the moved one on that pin alone, the swapped one on both pins and the order.
+define rejected_pins
+for case in moved swapped; do \
+	$(PYTHON_EXE) scripts/check_pins.py --$(2) $(1)/$$case.$(2) $(PIN_PLAN) > $(1)/$$case.log 2>&1; \
+	grep -E '^(pins: FAIL|pin plan:)' $(1)/$$case.log; \
+done; \
+grep -q '^pin plan: FAIL, 1 fault and ' $(1)/moved.log && grep -q '^pins: FAIL pin $(MOVED_PIN), place [0-9]* of [0-9]* on the south edge' $(1)/moved.log \
+	|| { echo "pin plan: the check did not reject $(MOVED_PIN) moved by 0.2 um, see $(1)/moved.log"; exit 1; }; \
+grep -q '^pin plan: FAIL, 3 faults and ' $(1)/swapped.log && grep -q '^pins: FAIL pin $(MOVED_PIN), place' $(1)/swapped.log \
+	&& grep -q '^pins: FAIL pin $(NEIGHBOUR_PIN), place' $(1)/swapped.log && grep -q '^pins: FAIL south edge: order differs' $(1)/swapped.log \
+	|| { echo "pin plan: the check did not reject $(MOVED_PIN) and $(NEIGHBOUR_PIN) swapped, see $(1)/swapped.log"; exit 1; }; \
+echo "pin plan: rejected $(MOVED_PIN) moved by 0.2 um and $(MOVED_PIN) swapped with $(NEIGHBOUR_PIN), see $(1)"
+endef
 
 # scan shift through every chain, with lengths and clocks traced in the database
 check-scan: $(SCAN_TARGETS)
