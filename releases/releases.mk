@@ -1,4 +1,5 @@
-# earlier releases rebuilt from their commits, release 1.2's abstract and release 1.4's clock arrival as references
+# earlier releases rebuilt from their commits, the built abstract against the pin plan, and release 1.4's
+# clock arrival as a reference
 
 LAYER_NAMES := $(PLATFORM_DIR)/sg13g2.lyp
 MOVED_CELL := sg13g2_nand2_1
@@ -80,43 +81,32 @@ check-release-digests-bad:
 		|| { echo "release digests: the check did not reject the $(RELEASE) layout with one cell moved"; exit 1; }; \
 	echo "release digests: rejected the $(RELEASE) layout with one cell moved, see $(MOVED_BUILD)/compare.log"
 
-# The abstract must stay release 1.2's. The released file's first line, a comment that names the
-# generator, is not committed, so a built abstract is compared without such a line.
-RELEASED_LEF := releases/1.2/$(TOP).lef
-RELEASED_GEOMETRY := releases/1.2/$(TOP)_geometry.lef
+# The built abstract against the frozen outline and the pin plan: its size and outline on the overlap
+# layer are the L, its obstructions cover the L on every layer that release 1.4's abstract obstructs, and
+# every signal pin stands as check-pins requires. Pins, outline and obstructions against the routed
+# layout are check-abstract's.
 BUILT_LEF ?= $(BUILD)/views/$(TOP).lef
 LEF_WORK := $(BUILD)/checks/lef
 
-# The abstract's pins, outline and obstructions must equal 1.2's. The antenna lines of each pin describe
-# the block's own wiring behind it, which a new layout changes, so they are counted and reported apart.
 check-release-lef: $(BUILT_LEF)
-	@test -f $(RELEASED_LEF) || { echo "lef: FAIL, $(RELEASED_LEF) is missing"; exit 1; }
-	@mkdir -p $(LEF_WORK)
-	@sed '1{/^#/d}' $(BUILT_LEF) | grep -v ANTENNA | diff $(RELEASED_GEOMETRY) - > $(LEF_WORK)/lef.diff; status=$$?; \
-	antenna=$$(sed '1{/^#/d}' $(BUILT_LEF) | diff $(RELEASED_LEF) - | grep -c '^>.*ANTENNA'); \
-	if [ $$status -eq 0 ]; then \
-		echo "lef: PASS, $(BUILT_LEF) equals release 1.2's abstract in every pin, the outline and the obstructions ($$(wc -l < $(RELEASED_GEOMETRY)) lines); $$antenna antenna lines differ"; \
-	elif [ $$status -eq 1 ]; then \
-		head -10 $(LEF_WORK)/lef.diff; \
-		echo "lef: FAIL, $(BUILT_LEF) differs from release 1.2's abstract in $$(grep -c '^[<>]' $(LEF_WORK)/lef.diff) lines, see $(LEF_WORK)/lef.diff"; \
-		exit 1; \
-	else \
-		echo "lef: FAIL, the comparison could not run"; exit 1; \
-	fi
+	@$(PYTHON_EXE) scripts/check_pins.py --lef $(BUILT_LEF) $(PIN_PLAN)
 
-# the released abstract without its antenna lines, which sign-off's rebuilt check compares
+# the same two copies as check-pins-bad, of the built abstract
+check-release-lef-bad: $(BUILT_LEF)
+	@mkdir -p $(LEF_WORK)
+	@awk -v pin=$(MOVED_PIN) -v CONVFMT=%.3f -v OFMT=%.3f '$$1 == "PIN" { name = $$2 } $$1 == "END" && $$2 == name { name = "" } \
+		name == pin && $$1 == "RECT" { $$2 += 0.2; $$4 += 0.2; print "        " $$0; next } { print }' $(BUILT_LEF) > $(LEF_WORK)/moved.lef
+	@awk -v first=$(MOVED_PIN) -v second=$(NEIGHBOUR_PIN) '$$1 == "PIN" { name = $$2 } $$1 == "END" && $$2 == name { name = "" } \
+		$$1 == "RECT" && (name == first || name == second) { if (NR == FNR) { rect[name] = $$0; next } print rect[name == first ? second : first]; next } \
+		NR == FNR { next } { print }' $(BUILT_LEF) $(BUILT_LEF) > $(LEF_WORK)/swapped.lef
+	@$(call rejected_pins,$(LEF_WORK),lef)
+
+# release 1.2's abstract without its antenna lines, which sign-off's rebuilt check compares
+RELEASED_LEF := releases/1.2/$(TOP).lef
+RELEASED_GEOMETRY := releases/1.2/$(TOP)_geometry.lef
+
 $(RELEASED_GEOMETRY): $(RELEASED_LEF)
 	grep -v ANTENNA $< > $@
-
-check-release-lef-bad:
-	@mkdir -p $(LEF_WORK)
-	@awk '!moved && $$1 == "RECT" { $$2 += 0.2; $$4 += 0.2; moved = 1; print "        " $$0; next } { print }' \
-		$(RELEASED_LEF) > $(LEF_WORK)/moved.lef
-	@$(MAKE) --no-print-directory check-release-lef BUILT_LEF=$(LEF_WORK)/moved.lef > $(LEF_WORK)/moved.log 2>&1; \
-	grep '^lef: ' $(LEF_WORK)/moved.log; \
-	grep -q '^lef: FAIL, .* differs from release 1.2.s abstract in 2 lines' $(LEF_WORK)/moved.log \
-		|| { echo "lef: the check did not reject an abstract with one pin moved"; exit 1; }; \
-	echo "lef: rejected an abstract with one pin moved by 0.2 um, see $(LEF_WORK)/moved.log"
 
 # clock arrival at every register, one corner a session at sign-off's RC corners, against release 1.4's
 CLOCK_DIR := $(BUILD)/checks/clock

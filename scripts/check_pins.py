@@ -388,7 +388,8 @@ def judge(args, path):
                 pin_layer == layer and shape[0] - slack <= piece[0] and piece[2] <= shape[2] + slack
                 and shape[3] - tolerance <= piece[1] and piece[3] <= south_leg for pin_layer, shape in openings)]
             if stray:
-                faults.append(f"obstruction on {layer} leaves {len(stray)} pieces of the L open away from the notch-edge pins, "
+                faults.append(f"obstruction on {layer} leaves {len(stray)} piece{'s' if len(stray) > 1 else ''} of the L open "
+                              f"away from the notch-edge pins, "
                               f"such as {shape_text(stray[0])}")
             if outside_pieces:
                 faults.append(f"obstruction on {layer} reaches outside the L, such as {shape_text(outside_pieces[0])}")
