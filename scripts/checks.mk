@@ -21,6 +21,37 @@ SRAM_MODELS := $(foreach model,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256
 	$(KIT_VERILOG)/sg13g2_sram/verilog/$(model).v)
 GATE_MODELS := $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SRAM_MODELS)
 
+# the frozen outline, macro arrangement and pin plan of release 1.4c (Floorplan, sections Outline,
+# Macros and Pins), for check-place and the pin checks
+WEST_LEG_UM := 861.60
+SOUTH_LEG_UM := 521.64
+NOTCH_UM := 991.68 619.92
+CORE_MARGINS_UM := 9.6 7.56
+UTILIZATION_MIN := 65
+
+# each macro as name:pin edge:rules, a rule being a core edge (west, south, east, north), the notch's
+# west core edge (notch), under= or westof= a neighbour at the macro gap, or between= two macros
+MACRO_PLAN := u_wb0:east:west,north u_wb2:east:west,under=u_wb0 \
+	u_wb1:west:notch,north u_wb3:west:notch,under=u_wb1 \
+	u_kb:south:north,between=u_wb0+u_wb1 \
+	u_pp1:north:south,east u_pp0:north:south,westof=u_pp1 u_ob:north:south,westof=u_pp0
+MACRO_GAP_UM := 20
+
+PIN_EDGES := 'notch=s_axis_*' 'west=m_axis_*' \
+	'south=reg_*,clk,cfg_clk,rst_n,cfg_rst_n,scan_en,test_mode,scan_in*,scan_out*'
+
+PLACE_PLAN = --west-leg-um $(WEST_LEG_UM) --south-leg-um $(SOUTH_LEG_UM) --notch-um $(NOTCH_UM) \
+	--margins-um $(CORE_MARGINS_UM) --utilization-min $(UTILIZATION_MIN) \
+	--macros $(MACRO_PLAN) --macro-gap-um $(MACRO_GAP_UM) --pin-edges $(PIN_EDGES)
+
+# pin stretches: centre of the first pin and pitch, in release 1.4's order along the edge
+SOUTH_PINS_UM := 70.08 1.44
+WEST_PINS_UM := 190.26 0.84
+PIN_TOLERANCE_UM := 0.005
+PIN_REFERENCE := releases/1.4/$(TOP).lef
+PIN_PLAN = --reference $(PIN_REFERENCE) --west-leg-um $(WEST_LEG_UM) --south-leg-um $(SOUTH_LEG_UM) --notch-um $(NOTCH_UM) \
+	--south-pins-um $(SOUTH_PINS_UM) --west-pins-um $(WEST_PINS_UM) --tolerance-um $(PIN_TOLERANCE_UM)
+
 SCAN_TARGETS := $(CHECKED_STAGES:%=check-scan-%)
 RESET_TARGETS := check-reset-rtl $(CHECKED_STAGES:%=check-reset-%)
 CHECKS := check-scan check-reset check-gating check-topmetal2 spare-reach spare-budget spare-sites power traces-gates
@@ -28,7 +59,7 @@ CHECKS += check-view-timing check-view-timing-nominal check-abstract liberty-del
 CHECKS += check-release-lef check-release-lef-bad check-clock-arrival check-clock-arrival-bad
 CHECKS += check-traces-miss-bad
 
-.PHONY: checks spare-reach spare-budget spare-sites $(CHECKS) $(SCAN_TARGETS) $(RESET_TARGETS)
+.PHONY: checks spare-reach spare-budget spare-sites check-pins check-pins-bad $(CHECKS) $(SCAN_TARGETS) $(RESET_TARGETS)
 
 # Every check runs, and the target fails at the end if any of them failed.
 checks:
@@ -38,6 +69,42 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks: all passed"
+
+# pin plan of the placed layout
+PINS_DIR := $(CHECKS_DIR)/pins
+
+check-pins: place
+	@$(PYTHON_EXE) scripts/check_pins.py --def $(LAYOUT_DIR)/$(PLACED_STAGE).def $(PIN_PLAN)
+
+# The check must reject the placed layout with clk moved by 0.2 um along the south edge, and with clk
+# and its east neighbour in release 1.4's order (cfg_clk) swapped.
+MOVED_PIN := clk
+NEIGHBOUR_PIN := cfg_clk
+
+check-pins-bad: place
+	@mkdir -p $(PINS_DIR)
+	@awk -v pin=$(MOVED_PIN) '/^UNITS DISTANCE MICRONS/ { step = 0.2 * $$4 } /^PINS / { inside = 1 } /^END PINS/ { inside = 0 } \
+		inside && $$1 == "-" { name = $$2 } inside && name == pin && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") { $$4 += step } \
+		{ print }' $(LAYOUT_DIR)/$(PLACED_STAGE).def > $(PINS_DIR)/moved.def
+	@awk -v first=$(MOVED_PIN) -v second=$(NEIGHBOUR_PIN) '/^PINS / { inside = 1 } /^END PINS/ { inside = 0 } \
+		inside && $$1 == "-" { name = $$2 } inside && $$1 == "+" && ($$2 == "FIXED" || $$2 == "PLACED") && (name == first || name == second) \
+			{ if (NR == FNR) { place[name] = $$0; next } print place[name == first ? second : first]; next } \
+		NR == FNR { next } { print }' $(LAYOUT_DIR)/$(PLACED_STAGE).def $(LAYOUT_DIR)/$(PLACED_STAGE).def > $(PINS_DIR)/swapped.def
+	@$(call rejected_pins,$(PINS_DIR),def)
+
+# Both copies must fail: the moved one on that pin alone, the swapped one on both pins and the order.
+define rejected_pins
+for case in moved swapped; do \
+	$(PYTHON_EXE) scripts/check_pins.py --$(2) $(1)/$$case.$(2) $(PIN_PLAN) > $(1)/$$case.log 2>&1; \
+	grep -E '^(pins: FAIL|pin plan:)' $(1)/$$case.log; \
+done; \
+grep -q '^pin plan: FAIL, 1 fault and ' $(1)/moved.log && grep -q '^pins: FAIL pin $(MOVED_PIN), place [0-9]* of [0-9]* on the south edge' $(1)/moved.log \
+	|| { echo "pin plan: the check did not reject $(MOVED_PIN) moved by 0.2 um, see $(1)/moved.log"; exit 1; }; \
+grep -q '^pin plan: FAIL, 3 faults and ' $(1)/swapped.log && grep -q '^pins: FAIL pin $(MOVED_PIN), place' $(1)/swapped.log \
+	&& grep -q '^pins: FAIL pin $(NEIGHBOUR_PIN), place' $(1)/swapped.log && grep -q '^pins: FAIL south edge: order differs' $(1)/swapped.log \
+	|| { echo "pin plan: the check did not reject $(MOVED_PIN) and $(NEIGHBOUR_PIN) swapped, see $(1)/swapped.log"; exit 1; }; \
+echo "pin plan: rejected $(MOVED_PIN) moved by 0.2 um and $(MOVED_PIN) swapped with $(NEIGHBOUR_PIN), see $(1)"
+endef
 
 # scan shift through every chain, with lengths and clocks traced in the database
 check-scan: $(SCAN_TARGETS)
@@ -188,3 +255,23 @@ power-breakdown-1.3:
 power-against-1.3: $(RELEASE_13_BREAKDOWN_DIR)/breakdown.json $(BREAKDOWN_DIR)/breakdown.json
 	@python3 scripts/power_breakdown.py --compare $^ --labels 1.3 1.4 --runs $(POWER_RUNS) \
 		--report $(BREAKDOWN_DIR)/against_1.3.txt
+
+# The placement check on release 1.4's outline (box 1,983.36 x 1,239.84 um, under 53% at the start)
+# must fail on both legs, the box and the utilization. It needs a build of 1.4, by default its rebuild
+# (make rebuild-release RELEASE=1.4), so it stays out of the checks and the landing steps.
+RELEASE_14_LAYOUT_DIR ?= $(BUILD)/rebuild/1.4/main/build/layout
+OLD_OUTLINE_LOG := $(CHECKS_DIR)/place_1.4.log
+
+.PHONY: check-place-1.4-bad
+check-place-1.4-bad:
+	@test -f $(RELEASE_14_LAYOUT_DIR)/5_power_grid.def && test -f $(RELEASE_14_LAYOUT_DIR)/8_detail_place.def \
+		|| { echo "placement check on 1.4: no 5_power_grid.def and 8_detail_place.def in $(RELEASE_14_LAYOUT_DIR)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_PLACE) $(RELEASE_14_LAYOUT_DIR)/5_power_grid.def $(RELEASE_14_LAYOUT_DIR)/8_detail_place.def $(PLACE_PLAN) \
+		> $(OLD_OUTLINE_LOG) 2>&1; status=$$?; \
+	grep -E '^(outline:|utilization |FAIL |check:)' $(OLD_OUTLINE_LOG); \
+	[ $$status -ne 0 ] && grep -q '^FAIL west leg is 991.68 um wide' $(OLD_OUTLINE_LOG) \
+		&& grep -q '^FAIL south leg is 619.92 um high' $(OLD_OUTLINE_LOG) && grep -q '^FAIL box is 1983.36 x 1239.84 um' $(OLD_OUTLINE_LOG) \
+		&& grep -q '^FAIL utilization 5[0-9.]*% at the start of placement' $(OLD_OUTLINE_LOG) \
+		|| { echo "placement check on 1.4: not rejected on the legs, the box and the utilization, see $(OLD_OUTLINE_LOG)"; exit 1; }; \
+	echo "placement check on 1.4: rejected on the legs, the box and the utilization, see $(OLD_OUTLINE_LOG)"
