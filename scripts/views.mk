@@ -18,7 +18,7 @@ SPEFS := $(SPEF_slow) $(SPEF_typical) $(SPEF_fast)
 VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef _geometry.lef .v _power.v $(MODES:%=_%.sdc) $(CORNERS:%=_%.lib)) \
 	$(SPEFS) $(VIEWS_DIR)/clock_insertion.txt
 
-.PHONY: views check-view-timing check-view-timing-nominal check-abstract liberty-delta clock-insertion-delta
+.PHONY: views check-view-timing check-view-timing-nominal check-abstract liberty-delta clock-insertion-delta pin-table
 
 views: $(VIEWS)
 
@@ -107,6 +107,12 @@ RELEASED_VIEWS := releases/1.4
 liberty-delta: $(CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(CORNERS:%=$(RELEASED_VIEWS)/$(TOP)_%.lib) scripts/liberty_delta.py
 	@$(PYTHON_EXE) scripts/liberty_delta.py --old $(RELEASED_VIEWS) --new $(VIEWS_DIR) --corners $(CORNERS) \
 		> $(VIEW_WORK)/liberty_delta.txt; status=$$?; cat $(VIEW_WORK)/liberty_delta.txt; exit $$status
+
+# every signal pin beside 1.4's, for the integration notes
+PIN_TABLE := doc/pins.rst
+
+pin-table: $(VIEWS_DIR)/$(TOP).lef $(RELEASED_VIEWS)/$(TOP).lef scripts/pin_table.py
+	@$(PYTHON_EXE) scripts/pin_table.py --new $(VIEWS_DIR)/$(TOP).lef --old $(RELEASED_VIEWS)/$(TOP).lef --output $(PIN_TABLE)
 
 # Insertion delay of each clock beside 1.4's, reported and not judged. The chip times its clocks to
 # the new pins again, so no limit applies.
