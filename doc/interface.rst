@@ -293,7 +293,7 @@ Addresses that the table does not list read as 0 and ignore writes.
      - ``VERSION``
      - r
      - 0x00000104
-     - Release of the block, bits 15:8 major release (1), bits 7:0 minor release (4), other bits 0. Release 1.2 reads 0x00000102, release 1.3 0x00000103.
+     - Release of the RTL, bits 15:8 the major release (1) and bits 7:0 the minor release (4) of the RTL, other bits 0. Release 1.2 reads 0x00000102, release 1.3 0x00000103, and releases 1.4 and 1.4c 0x00000104.
    * - 0x004
      - ``PHASE``
      - rw
@@ -334,6 +334,9 @@ The reset value of ``STATUS`` shows ``IDLE``, which holds after every main reset
 ``VERSION`` is a constant, the same after either reset and in every state of the block.
 A write to it is acknowledged like any register write and changes nothing.
 Releases 1.0 and 1.1 have no ``VERSION`` and read 0 at 0x003, as at every unlisted address, so firmware tells release 1.2 or later by a nonzero value there.
+``VERSION`` names the release of the RTL, not of the layout.
+Release 1.4c is release 1.4's RTL laid out anew, and the two differ only in their layout and views, so both read 0x00000104 and the register cannot tell 1.4 from 1.4c.
+The release table maps release 1.4c to RTL release 1.4 (README, section Releases).
 A register is read and written at the ``clk`` edge at which ``reg_file`` carries out the transfer.
 A read returns the value before that edge, and a write takes effect at it.
 
