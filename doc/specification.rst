@@ -3,6 +3,7 @@ Specification
 =============
 
 Cortez-RBW is the chirp-matched resolution-bandwidth filter of the swept-analyzer IF ASIC, built in IHP SG13G2 with a 117.5 MHz main clock, and from release 1.4 in a 125 MHz speed grade of the same function (section Speed grades).
+Release 1.4c lays release 1.4's RTL out in a smaller L around the same downconverter (section Floorplan).
 It takes the decimated IQ stream of the downconverter, removes the quadratic phase of the sweep, convolves the result with a programmable 512-point kernel spectrum by overlap-save, and sends 384 filtered samples per block to the trace detector.
 The design is one level, the module ``rbw_filter``, with eight SRAM macros and a planned size of about 20,200 cells, as the first synthesis at ``COEF_WIDTH`` 18 gave (20,152), and the cell ceiling is twice that, 40,000.
 The plan's first estimate of about 31,000 cells did not match the design as built, and nothing was added or cut to reach it.
@@ -915,11 +916,61 @@ The port traces of all twelve runs are compared cycle by cycle with release 1.2'
 
 Release 1.4 is a faster speed grade of release 1.3's function. Its RTL changes nothing but ``VERSION``, which reads 0x00000104.
 
+Release 1.4c changes no RTL.
+It carries release 1.4's RTL, model, testbench and both case sets unchanged, so its function at the ports is 1.4's cycle for cycle and ``VERSION`` still reads 0x00000104.
+Only the layout and its views are new (section Floorplan).
+
 
 Floorplan
 =========
 
 The outline, macro placement, channels, halos, pin placement and the power grid are given in the Floorplan.
-The first estimate of the plan is an L-shaped core in a 2,048 x 1,280 um box, with the downconverter's notch at x > 1,024 um and y > 640 um, filled to 53% by the cells after scan replacement and the macros at the start of placement.
 The block uses Metal1 to Metal5 and TopMetal1.
 TopMetal2 is the chip's grid and the block draws nothing on it.
+
+The outline is an L, a box whose northeast corner, the notch, is the downconverter's region and holds nothing of the block.
+The first estimate of the plan was an L-shaped core in a 2,048 x 1,280 um box, with the notch at x > 1,024 um and y > 640 um, filled to 53% at the start of placement.
+The outline fixed at RTL freeze served releases 1.0 to 1.4.
+Release 1.4c is laid out for a chip that keeps the same downconverter in the same place but gives the block less area, so the notch keeps its size and place and the two legs of the L become narrower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - releases 1.0 to 1.4
+     - release 1.4c
+   * - notch, at the northeast corner
+     - 991.68 x 619.92 um
+     - 991.68 x 619.92 um
+   * - west leg, width
+     - 991.68 um
+     - 861.60 um
+   * - south leg, height
+     - 619.92 um
+     - 521.64 um
+   * - box
+     - 1,983.36 x 1,239.84 um, 2,459,049 um2
+     - 1,853.28 x 1,141.56 um, 2,115,630 um2
+   * - inner corner of the notch
+     - (991.68, 619.92) um
+     - (861.60, 521.64) um
+   * - L-shaped core
+     - 1,790,784 um2
+     - 1,451,219 um2
+   * - utilization at the start of placement
+     - 53% planned, 52.7% at RTL freeze, 52.9% in release 1.4
+     - at least 65%, 65.2% reached
+   * - box area, target
+     - at most 2,490,000 um2
+     - at most 2,150,000 um2
+
+The utilization at the start of placement is the area of the cells after scan replacement, with every flop counted as ``sg13g2_sdfrbpq_1``, and of the macros, over the L-shaped core inside the core margins.
+Release 1.4c counts it as release 1.4 does, on the same netlist, whose cells take 359,033 um2 and macros 587,764 um2.
+The die-area goal of at most 2,490,000 um2 stays in force for every release.
+
+The outline of release 1.4c is frozen at the box above, because the chip places its neighbours against one known L.
+Its sign-off configuration holds the die area at that box, at least and at most, and the placement check holds both leg sizes, the notch's size and place and a starting utilization of at least 65%.
+The notch's inner corner moves by (-130.08, -98.28) um against release 1.4.
+Every pin stays on its edge and in release 1.4's order along it, and the input stream pins keep their offset from the inner corner, so they face the downconverter's outputs as before.
+The Integration notes give every pin's place (section Release 1.4c).
