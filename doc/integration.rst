@@ -9,6 +9,178 @@ The figures below are those of the release run release-02 (commit 32697fa) of re
 The make targets that the sections of releases 1.1 and 1.2 name are those of their release commits.
 
 
+Release 1.4c
+============
+
+Release 1.4c is release 1.4 laid out anew in a smaller L, for a chip that keeps 1.4's downconverter in the same place beside the ADC pads but gives the block less area around it.
+Its RTL, model, testbench and both case sets are 1.4's, so its function at the ports is 1.4's cycle for cycle, and one layout serves both speed grades as in 1.4.
+Every mask changes, and so do the outline, the place of every pin and every view.
+The figures in this section come from the views of the layout at commit <layout commit> and from ``make pin-table``, ``make liberty-delta``, ``make clock-insertion-delta`` and ``make check-clock-arrival`` on them.
+
+The notch is still the downconverter's region, 991.68 x 619.92 um at the northeast corner, and both legs of the L are narrower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.4
+     - 1.4c
+   * - box
+     - 1,983.36 x 1,239.84 um
+     - 1,853.28 x 1,141.56 um
+   * - box area
+     - 2,459,049 um2
+     - 2,115,630 um2
+   * - west leg, width
+     - 991.68 um
+     - 861.60 um
+   * - south leg, height
+     - 619.92 um
+     - 521.64 um
+   * - notch
+     - x > 991.68 um, y > 619.92 um
+     - x > 861.60 um, y > 521.64 um
+   * - inner corner of the notch
+     - (991.68, 619.92) um
+     - (861.60, 521.64) um
+
+The notch's inner corner moves by (-130.08, -98.28) um in the block's coordinates, whose origin is the southwest corner of the box.
+The notch's northeast corner is the box's, so the whole notch moves by that amount.
+Placed with its notch on the downconverter where 1.4's was, the block's origin therefore lies 130.08 um east and 98.28 um north of 1.4's in the chip, its west edge 130.08 um further east and its south edge 98.28 um further north.
+The abstract shows the new L on the overlap layer and obstructs only the L, and the block still draws nothing in the notch, its grid included.
+
+Every signal pin keeps its edge, its layer, its shape and 1.4's order along its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 8 8 46
+
+   * - interface
+     - edge
+     - layer
+     - pins
+     - place in 1.4c
+   * - input stream ``s_axis_*``
+     - notch's south edge
+     - Metal2
+     - 34
+     - Each pin keeps 1.4's offset from the inner corner, from 20.16 um east of it, 1.92 um apart, ending 0.21 um below the notch edge. Every pin moves by the corner's (-130.08, -98.28) um.
+   * - register port, clocks, resets, test
+     - south edge
+     - Metal2
+     - 101
+     - x = 828.48 + 1.44 i um for i = 0 to 100, in 1.4's order from west to east, between the output buffer and the sample buffers. The moves along the edge lie between -140.64 and +131.52 um.
+   * - output stream ``m_axis_*``
+     - west edge
+     - Metal3
+     - 37
+     - y = 190.26 + 0.84 i um for i = 0 to 36, in 1.4's order from south to north. The moves along the edge lie between -134.82 and -103.74 um.
+
+Both clocks stay on the south edge and move east along it:
+
+- ``clk`` from (748.80, 0.36) um to (864.48, 0.36) um, by 115.68 um,
+- ``cfg_clk`` from (749.76, 0.36) um to (865.92, 0.36) um, by 116.16 um.
+
+With the block placed on the downconverter as above, ``clk`` lies 245.76 um east and 98.28 um north of 1.4's ``clk`` in the chip, and ``cfg_clk`` 246.24 um east and 98.28 um north of 1.4's ``cfg_clk``.
+The coordinates of every signal pin are listed at the end of this section.
+
+The chip must do the following for 1.4c:
+
+- take the new abstract and place the block with its notch on the downconverter;
+- take every mask of the block and generate the chip's fill over it again;
+- reload every view, since each one is new;
+- route the detector stream, the register port, the resets, the test ports and both clocks to their moved pins, and time them again;
+- time the block with ``clk`` at 125 MHz (8.000 ns) or 117.5 MHz (8.51 ns) with the new views and constraints;
+- expect ``VERSION`` to read 0x00000104, as in 1.4;
+- keep the output and input delays of the neighbours in nanoseconds as the port budgets assume (section Timing budgets).
+
+``VERSION`` gives the release of the RTL, and 1.4 and 1.4c differ only in their layout and views, so the register cannot tell 1.4 from 1.4c (Interface, section Registers).
+
+The input stream pins face the downconverter as before, and in the chip they stand where 1.4's stood.
+The downconverter was timed against 1.4's capture of its stream, so the ``s_axis`` port registers' mean clock arrival stays within 25 ps of 1.4's at the slow and the fast corner, and their earliest and latest arrivals within 50 ps, at the RC corners of sign-off and without derates (``make check-clock-arrival``).
+These arrivals count from the block's ``clk`` pin.
+The chip must therefore bring ``clk`` to the moved pin with the arrival, against the downconverter's clock, that it gave 1.4's pin, or time the input stream again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 25 25
+
+   * - port registers, corner
+     - 1.4 mean
+     - 1.4c mean
+     - 1.4 earliest to latest
+     - 1.4c earliest to latest
+   * - ``s_axis`` (34), slow
+     - 1.7376 ns
+     - <s_axis mean slow>
+     - 1.6304 to 1.7661 ns
+     - <s_axis earliest slow> to <s_axis latest slow>
+   * - ``s_axis`` (34), fast
+     - 0.7252 ns
+     - <s_axis mean fast>
+     - 0.6753 to 0.7389 ns
+     - <s_axis earliest fast> to <s_axis latest fast>
+   * - ``m_axis`` (46), slow
+     - 1.7455 ns
+     - <m_axis mean slow>
+     - 1.6591 to 1.7743 ns
+     - <m_axis earliest slow> to <m_axis latest slow>
+   * - ``m_axis`` (46), fast
+     - 0.7275 ns
+     - <m_axis mean fast>
+     - 0.6905 to 0.7414 ns
+     - <m_axis earliest fast> to <m_axis latest fast>
+   * - register port (79), slow
+     - 0.7683 ns
+     - <reg mean slow>
+     - 0.7279 to 0.8029 ns
+     - <reg earliest slow> to <reg latest slow>
+   * - register port (79), fast
+     - 0.3325 ns
+     - <reg mean fast>
+     - 0.3077 to 0.3472 ns
+     - <reg earliest fast> to <reg latest fast>
+
+Only the ``s_axis`` rows are held to 1.4's.
+The ``m_axis`` and register port rows and the insertion delays are given for the chip's own timing of the moved pins.
+The insertion delay of ``clk`` over all its sinks is <clk insertion slow> at slow and <clk insertion fast> at fast (1.4: 1.451 to 1.807 and 0.610 to 0.754 ns), and of ``cfg_clk`` <cfg_clk insertion slow> and <cfg_clk insertion fast> (1.4: 0.728 to 0.803 and 0.308 to 0.347 ns).
+
+The timing views are written with ``clk`` at 8.000 ns at sign-off's RC corners, the slow view at maximum RC, the typical at nominal RC and the fast at minimum RC, as in 1.4, and are checked against sign-off's timing by ``make check-view-timing``.
+The functional constraints, ``rbw_filter_func.sdc``, carry ``clk`` at 8.000 ns and bound the paths between the clocks and the assertion of each reset by one ``clk`` period, 8.000 ns.
+The same views serve the 117.5 MHz grade, for which the chip sets ``clk`` and the three bounds to 8.51 ns in its copy of the constraints, as for 1.4.
+Written from the 1.4c layout with ``clk`` and the three bounds at 8.51 ns, the three views are <equal byte for byte to, or how they differ from> those written at 8.000 ns.
+The minimum period of ``clk`` in the slow view is <clk minimum period slow>, against 7.679 ns in 1.4's slow view.
+The port budgets are 1.4's in nanoseconds (section Timing budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - change in 1.4c
+   * - ``rbw_filter.lef``
+     - The new L on the overlap layer and in the obstructions, every signal pin moved as listed below with its layer and shape kept, and the TopMetal1 straps over the new L as the supply pins.
+   * - ``rbw_filter.gds``, ``rbw_filter.v``, ``rbw_filter_power.v``
+     - A new layout on every mask.
+   * - ``rbw_filter_max.spef``, ``rbw_filter.spef``, ``rbw_filter_min.spef``
+     - New.
+   * - ``rbw_filter_slow.lib``, ``rbw_filter_typical.lib``, ``rbw_filter_fast.lib``
+     - Every arc compared with 1.4's views at the same RC corner. <liberty moves>
+   * - ``rbw_filter_func.sdc``, ``rbw_filter_shift.sdc``
+     - ``clk`` and the three one-period bounds at 8.000 ns in the functional mode as in 1.4, and port delays against the new port registers. The shift mode is unchanged at 25 MHz.
+   * - ``clock_insertion.txt``
+     - New figures, as above.
+
+The comparisons above use the abstract, views and clock arrival of a clean build of 1.4's release commit, kept in ``releases/1.4``.
+Release 1.4 is rebuilt from its release commit with ``make rebuild-release RELEASE=1.4`` (README, section Releases).
+
+The table gives the centre of every signal pin's shape in um, in the block's coordinates, for 1.4c and for 1.4, and its move.
+``make pin-table`` writes it from the abstract and 1.4's, and fails if a pin is missing from either or has changed its edge, layer, shape or place in the order along its edge.
+
+.. include:: pins.rst
+
+
 Release 1.4
 ===========
 
