@@ -932,6 +932,7 @@ The outline is an L, a box whose northeast corner, the notch, is the downconvert
 The first estimate of the plan was an L-shaped core in a 2,048 x 1,280 um box, with the notch at x > 1,024 um and y > 640 um, filled to 53% at the start of placement.
 The outline fixed at RTL freeze served releases 1.0 to 1.4.
 Release 1.4c is laid out for a chip that keeps the same downconverter in the same place but gives the block less area, so the notch keeps its size and place and the two legs of the L become narrower.
+The Floorplan derives both legs from the arrangement of the macros and the 65% target (section Release 1.4c).
 
 .. list-table::
    :header-rows: 1
