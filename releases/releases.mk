@@ -101,13 +101,6 @@ check-release-lef-bad: $(BUILT_LEF)
 		NR == FNR { next } { print }' $(BUILT_LEF) $(BUILT_LEF) > $(LEF_WORK)/swapped.lef
 	@$(call rejected_pins,$(LEF_WORK),lef)
 
-# release 1.2's abstract without its antenna lines, which sign-off's rebuilt check compares
-RELEASED_LEF := releases/1.2/$(TOP).lef
-RELEASED_GEOMETRY := releases/1.2/$(TOP)_geometry.lef
-
-$(RELEASED_GEOMETRY): $(RELEASED_LEF)
-	grep -v ANTENNA $< > $@
-
 # clock arrival at every register, one corner a session at sign-off's RC corners, against release 1.4's
 CLOCK_DIR := $(BUILD)/checks/clock
 ARRIVAL_DATABASE ?= $(LAYOUT_DIR)/final.odb

@@ -254,7 +254,9 @@ if len(srams) == len(plan):
     for name, (master, facing, rules) in plan.items():
         for rule in rules:
             kind, _, others = rule.partition("=")
+            others, _, own_gap = others.partition("@")
             others = others.split("+") if others else []
+            rule_gap = dbu(float(own_gap)) if own_gap else gap
             if kind in edges and not others:
                 side, line, where = edges[kind]
                 if place[name][side] != line:
@@ -262,9 +264,9 @@ if len(srams) == len(plan):
             elif kind in ("under", "westof") and len(others) == 1 and others[0] in place:
                 other = place[others[0]]
                 space = other[1] - place[name][3] if kind == "under" else other[0] - place[name][2]
-                if not gap <= space < gap + site:
+                if not rule_gap <= space < rule_gap + site:
                     where = "under" if kind == "under" else "west of"
-                    fail(f"{name} stands {microns(space)} um {where} {others[0]}, planned {microns(gap)} um")
+                    fail(f"{name} stands {microns(space)} um {where} {others[0]}, planned {microns(rule_gap)} um")
             elif kind == "between" and len(others) == 2 and all(other in place for other in others):
                 if not (place[others[0]][2] <= place[name][0] and place[name][2] <= place[others[1]][0]):
                     fail(f"{name} is not between {others[0]} and {others[1]}")

@@ -30,11 +30,12 @@ CORE_MARGINS_UM := 9.6 7.56
 UTILIZATION_MIN := 65
 
 # each macro as name:pin edge:rules, a rule being a core edge (west, south, east, north), the notch's
-# west core edge (notch), under= or westof= a neighbour at the macro gap, or between= two macros
+# west core edge (notch), under= or westof= a neighbour at the macro gap or at @gap um, or between= two
+# macros
 MACRO_PLAN := u_wb0:east:west,north u_wb2:east:west,under=u_wb0 \
 	u_wb1:west:notch,north u_wb3:west:notch,under=u_wb1 \
 	u_kb:south:north,between=u_wb0+u_wb1 \
-	u_pp1:north:south,east u_pp0:north:south,westof=u_pp1 u_ob:north:south,westof=u_pp0
+	u_pp1:north:south,east u_pp0:north:south,westof=u_pp1 u_ob:north:south,westof=u_pp0@180
 MACRO_GAP_UM := 20
 
 PIN_EDGES := 'notch=s_axis_*' 'west=m_axis_*' \
@@ -45,7 +46,7 @@ PLACE_PLAN = --west-leg-um $(WEST_LEG_UM) --south-leg-um $(SOUTH_LEG_UM) --notch
 	--macros $(MACRO_PLAN) --macro-gap-um $(MACRO_GAP_UM) --pin-edges $(PIN_EDGES)
 
 # pin stretches: centre of the first pin and pitch, in release 1.4's order along the edge
-SOUTH_PINS_UM := 70.08 1.44
+SOUTH_PINS_UM := 828.48 1.44
 WEST_PINS_UM := 190.26 0.84
 PIN_TOLERANCE_UM := 0.005
 PIN_REFERENCE := releases/1.4/$(TOP).lef

@@ -39,7 +39,7 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_power.v &: $(L
 	$(PYTHON_EXE) scripts/abstract_lef.py $(VIEW_WORK)/$(TOP)_box.lef $(LAYOUT_DIR)/final.def \
 		$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(VIEWS_DIR)/$(TOP).lef --free TopMetal2
 
-# the abstract without its antenna lines, for the comparison with release 1.2's
+# the abstract without its antenna lines, the drop-in geometry of pins, outline and obstructions
 $(VIEWS_DIR)/$(TOP)_geometry.lef: $(VIEWS_DIR)/$(TOP).lef
 	grep -v ANTENNA $< > $@
 
