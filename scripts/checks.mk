@@ -234,7 +234,7 @@ $(POWER_GRADES:%=power-%): power-%: $(CHECK_LAYOUT_DIR)/final.def
 BREAKDOWN_LAYOUT_DIR ?= $(CHECK_LAYOUT_DIR)
 BREAKDOWN_DIR ?= $(CHECKS_DIR)/power_breakdown
 
-.PHONY: power-breakdown power-breakdown-1.3 power-against-1.3
+.PHONY: power-breakdown power-breakdown-1.4 power-against-1.4
 power-breakdown: $(BREAKDOWN_LAYOUT_DIR)/final.def
 	@mkdir -p $(BREAKDOWN_DIR)
 	@SIMULATE='$(SIMULATE_GATES_TEMPLATE)' DUMP='$(DUMP_TEMPLATE)' ANALYSE='$(QUERY_ONE)' python3 scripts/power_breakdown.py \
@@ -243,19 +243,18 @@ power-breakdown: $(BREAKDOWN_LAYOUT_DIR)/final.def
 		--cases $(CASES_117) --period-ns $(PERIOD_117) \
 		--work $(BREAKDOWN_DIR) --report $(BREAKDOWN_DIR)/tables.txt
 
-# The same breakdown of release 1.3's layout, by default its rebuild (make rebuild-release RELEASE=1.3),
-# and both by unit side by side. The three runs' cases are 1.3's, and the testbench changed since only
-# in the clear trials.
-RELEASE_13_LAYOUT_DIR ?= $(BUILD)/rebuild/1.3/main/build/layout
-RELEASE_13_BREAKDOWN_DIR := $(CHECKS_DIR)/power_breakdown_1.3
+# The same breakdown of release 1.4's layout, by default its rebuild (make rebuild-release RELEASE=1.4),
+# and both by unit side by side. Both take the same testbench and cases.
+RELEASE_14_LAYOUT_DIR ?= $(BUILD)/rebuild/1.4/main/build/layout
+RELEASE_14_BREAKDOWN_DIR := $(CHECKS_DIR)/power_breakdown_1.4
 
-power-breakdown-1.3:
+power-breakdown-1.4:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-breakdown \
-		BREAKDOWN_LAYOUT_DIR=$(RELEASE_13_LAYOUT_DIR) BREAKDOWN_DIR=$(RELEASE_13_BREAKDOWN_DIR)
+		BREAKDOWN_LAYOUT_DIR=$(RELEASE_14_LAYOUT_DIR) BREAKDOWN_DIR=$(RELEASE_14_BREAKDOWN_DIR)
 
-power-against-1.3: $(RELEASE_13_BREAKDOWN_DIR)/breakdown.json $(BREAKDOWN_DIR)/breakdown.json
-	@python3 scripts/power_breakdown.py --compare $^ --labels 1.3 1.4 --runs $(POWER_RUNS) \
-		--report $(BREAKDOWN_DIR)/against_1.3.txt
+power-against-1.4: $(RELEASE_14_BREAKDOWN_DIR)/breakdown.json $(BREAKDOWN_DIR)/breakdown.json
+	@python3 scripts/power_breakdown.py --compare $^ --labels 1.4 1.4c --runs $(POWER_RUNS) \
+		--report $(BREAKDOWN_DIR)/against_1.4.txt
 
 # The placement check on release 1.4's outline (box 1,983.36 x 1,239.84 um, under 53% at the start)
 # must fail on both legs, the box and the utilization. It needs a build of 1.4, by default its rebuild
