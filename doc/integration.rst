@@ -15,7 +15,7 @@ Release 1.4c
 Release 1.4c is release 1.4 laid out anew in a smaller L, for a chip that keeps 1.4's downconverter in the same place beside the ADC pads but gives the block less area around it.
 Its RTL, model, testbench and both case sets are 1.4's, so its function at the ports is 1.4's cycle for cycle, and one layout serves both speed grades as in 1.4.
 Every mask changes, and so do the outline, the place of every pin and every view.
-The figures in this section come from the views of the layout at commit <layout commit> and from ``make pin-table``, ``make liberty-delta``, ``make clock-insertion-delta`` and ``make check-clock-arrival`` on them.
+The figures in this section come from the views of the layout at commit 46d0fb3 and from ``make pin-table``, ``make liberty-delta``, ``make clock-insertion-delta`` and ``make check-clock-arrival`` on them.
 
 The notch is still the downconverter's region, 991.68 x 619.92 um at the northeast corner, and both legs of the L are narrower.
 
@@ -113,44 +113,44 @@ The chip must therefore bring ``clk`` to the moved pin with the arrival, against
      - 1.4c earliest to latest
    * - ``s_axis`` (34), slow
      - 1.7376 ns
-     - <s_axis mean slow>
+     - 1.7436 ns
      - 1.6304 to 1.7661 ns
-     - <s_axis earliest slow> to <s_axis latest slow>
+     - 1.6546 to 1.7642 ns
    * - ``s_axis`` (34), fast
      - 0.7252 ns
-     - <s_axis mean fast>
+     - 0.7276 ns
      - 0.6753 to 0.7389 ns
-     - <s_axis earliest fast> to <s_axis latest fast>
+     - 0.6878 to 0.7367 ns
    * - ``m_axis`` (46), slow
      - 1.7455 ns
-     - <m_axis mean slow>
+     - 1.6446 ns
      - 1.6591 to 1.7743 ns
-     - <m_axis earliest slow> to <m_axis latest slow>
+     - 1.5952 to 1.6890 ns
    * - ``m_axis`` (46), fast
      - 0.7275 ns
-     - <m_axis mean fast>
+     - 0.6728 ns
      - 0.6905 to 0.7414 ns
-     - <m_axis earliest fast> to <m_axis latest fast>
+     - 0.6542 to 0.6857 ns
    * - register port (79), slow
      - 0.7683 ns
-     - <reg mean slow>
+     - 0.7734 ns
      - 0.7279 to 0.8029 ns
-     - <reg earliest slow> to <reg latest slow>
+     - 0.7460 to 0.7947 ns
    * - register port (79), fast
      - 0.3325 ns
-     - <reg mean fast>
+     - 0.3300 ns
      - 0.3077 to 0.3472 ns
-     - <reg earliest fast> to <reg latest fast>
+     - 0.3135 to 0.3399 ns
 
 Only the ``s_axis`` rows are held to 1.4's.
 The ``m_axis`` and register port rows and the insertion delays are given for the chip's own timing of the moved pins.
-The insertion delay of ``clk`` over all its sinks is <clk insertion slow> at slow and <clk insertion fast> at fast (1.4: 1.451 to 1.807 and 0.610 to 0.754 ns), and of ``cfg_clk`` <cfg_clk insertion slow> and <cfg_clk insertion fast> (1.4: 0.728 to 0.803 and 0.308 to 0.347 ns).
+The insertion delay of ``clk`` over all its sinks is 1.453 to 1.791 ns at slow and 0.604 to 0.737 ns at fast (1.4: 1.451 to 1.807 and 0.610 to 0.754 ns), and of ``cfg_clk`` 0.738 to 0.795 ns and 0.307 to 0.340 ns (1.4: 0.728 to 0.803 and 0.308 to 0.347 ns).
 
 The timing views are written with ``clk`` at 8.000 ns at sign-off's RC corners, the slow view at maximum RC, the typical at nominal RC and the fast at minimum RC, as in 1.4, and are checked against sign-off's timing by ``make check-view-timing``.
 The functional constraints, ``rbw_filter_func.sdc``, carry ``clk`` at 8.000 ns and bound the paths between the clocks and the assertion of each reset by one ``clk`` period, 8.000 ns.
 The same views serve the 117.5 MHz grade, for which the chip sets ``clk`` and the three bounds to 8.51 ns in its copy of the constraints, as for 1.4.
-Written from the 1.4c layout with ``clk`` and the three bounds at 8.51 ns, the three views are <equal byte for byte to, or how they differ from> those written at 8.000 ns.
-The minimum period of ``clk`` in the slow view is <clk minimum period slow>, against 7.679 ns in 1.4's slow view.
+Written from the 1.4c layout with ``clk`` and the three bounds at 8.51 ns, the typical view is equal byte for byte to the one written at 8.000 ns, and the slow and fast views differ from theirs in one table value each, by 0.01 ps in the last digit.
+The minimum period of ``clk`` in the slow view is 7.717 ns, against 7.679 ns in 1.4's slow view.
 The port budgets are 1.4's in nanoseconds (section Timing budgets).
 
 .. list-table::
@@ -166,7 +166,7 @@ The port budgets are 1.4's in nanoseconds (section Timing budgets).
    * - ``rbw_filter_max.spef``, ``rbw_filter.spef``, ``rbw_filter_min.spef``
      - New.
    * - ``rbw_filter_slow.lib``, ``rbw_filter_typical.lib``, ``rbw_filter_fast.lib``
-     - Every arc compared with 1.4's views at the same RC corner. <liberty moves>
+     - Every arc compared with 1.4's views at the same RC corner. All 346 arcs moved at each corner. The largest moves at slow are +722 ps on the ``clk`` to ``scan_out[1]`` delay and -538 ps on ``cfg_clk`` to ``scan_out[7]``, because the scan pins moved away from the chains' last flops.
    * - ``rbw_filter_func.sdc``, ``rbw_filter_shift.sdc``
      - ``clk`` and the three one-period bounds at 8.000 ns in the functional mode as in 1.4, and port delays against the new port registers. The shift mode is unchanged at 25 MHz.
    * - ``clock_insertion.txt``
