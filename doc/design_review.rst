@@ -340,3 +340,51 @@ The first part of the release writes the 125 MHz case set and measures the timin
      - Each clear trial takes its slot 400 cycles ahead at least (the 300-cycle lead and the bench's 100-cycle margin), so its first sample is at least 100 cycles ahead at any clock pair the bench accepts. Before a trial, calibration burst or arm step drives anything, the bench stops with the reason if its first beat is already due. Nothing else in the bench changed, and the bench was read for other places that rely on the clocks' repeat or on counts from 8.51 ns.
      - ``make bench``, ``make bench-125`` and ``make check-clear-lead-bad`` (CI), ``make signoff-function`` (the 125 MHz set from the third part), ``make signoff-function-117``, ``make traces`` and ``make traces-gates``, run bench-01
      - passes: all 12 runs of both sets on the RTL, both netlists from every start, coverage and mutants as in 1.3, the 117.5 MHz set also at 8.000 ns; the copy with the old lead stops at once. The testbench is locked again with this change
+
+
+Change review of release 1.4c
+=============================
+
+The plan of release 1.4c, release 1.4's RTL laid out anew in a compact L around the same notch, was reviewed against the requirements and the project as released at 1.4.
+Rows K1 to K5 are its findings, and the status column gives the runs of the 1.4c layout, recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 18 12
+
+   * - id
+     - failing case
+     - severity
+     - fix or the reason for none
+     - test or run
+     - status
+   * - K1
+     - Only the box area was bounded, so very different L shapes pass: 1,765.44 x 1,194.48 um (65.3%) and 1,853.28 x 1,141.56 um (65.0%) differ by 88 um in the west leg and 53 um in the south leg, and 1,853.28 x 1,156.68 um (63.8%) passes the 2,150,000 um2 bound while missing the target. The chip cannot place its neighbours against an outline that moves.
+     - serious
+     - The outline is fixed once, from the arrangement that the Floorplan chose after judging three at placement and global route: a west leg of 861.60 um and a south leg of 521.64 um (box 1,853.28 x 1,141.56 um, 65.2%). Both legs stand in ``flow/floorplan.tcl``, in the sign-off configuration as the die area (minimum and maximum) and in the placement check with the notch's size and place and the utilization of at least 65%, and the integration notes give them.
+     - ``make check-place`` (CI), ``make check-place-1.4-bad`` on 1.4's build, sign-off ``goals``, run place-04
+     - passes: 65.2% in the frozen L; the check fails on 1.4's outline on both legs, the box and the utilization (52.9%)
+   * - K2
+     - "Other pins move with their edges" cannot be met: 1.4's 101 south-edge pins fill the 405 um between ``u_ob`` and ``u_pp0``, and with a west leg of 773.76 um keeping each pin's x from either end puts 29 pins in front of ``u_pp0`` or 85 in front of ``u_ob``. The rule could then be checked only for edge and order.
+     - serious
+     - Each stretch has an anchor and a pitch in the Floorplan (south edge from 828.48 um at 1.44 um, west edge from 190.26 um at 0.84 um), the input stream pins keep 1.4's offset from the inner corner, and every pin is checked against them with 1.4's order, layer and shape, on the placed design and on the abstract. The integration notes list every pin's coordinates and both clock pins' moves.
+     - ``make check-pins`` and ``make check-pins-bad`` (CI), ``make check-release-lef`` and ``-bad`` (in ``make checks``), ``make pin-table``
+     - passes: all 172 pins at their places; a pin moved by 0.2 um and two pins swapped are rejected
+   * - K3
+     - The pooled mean arrival over all port registers can stay within 25 ps while the ``s_axis`` registers move 60 ps (in 1.3, 34 ``s_axis`` registers average 1.7175 ns and 46 ``m_axis`` registers 1.7616 ns at slow), and ``s_axis`` is the only interface that the unchanged downconverter sees.
+     - serious
+     - The clock arrival files name each port register's interface, the clock tree stage aims ``clk`` at 1.4's mean over the ``s_axis`` registers, and the check holds their mean within 25 ps of 1.4's and their earliest and latest within 50 ps at slow and fast. The other interfaces' arrivals and each clock's insertion delay are reported beside 1.4's (``releases/1.4``).
+     - ``make check-clock-arrival`` and ``-bad`` (in ``make checks``), ``make clock-insertion-delta``, run timing-03
+     - passes: ``s_axis`` mean +6.0 ps at slow and +2.4 ps at fast, earliest and latest within 24.2 ps; both bad references rejected
+   * - K4
+     - The plan said that ``VERSION`` names the function's release, but 1.3 and 1.4 each kept the function at the ports and still changed it, and the Interface defines bits 7:0 as the minor release.
+     - serious
+     - ``VERSION`` is defined as the release of the RTL; the README's release table maps 1.4c to RTL 1.4, and the Interface and the integration notes say that the register cannot tell 1.4 from 1.4c.
+     - the Interface, section Registers; the integration notes, section Release 1.4c; the README, section Releases
+     - done: documents only, the RTL is 1.4's
+   * - K5
+     - The spares' 140 um reach came from a 0.5 ns budget (a NOR2 driving 140 um takes 0.497 ns) set at a little over half of 1.0's 0.856 ns slack; 1.4's worst slack at 8.000 ns is 0.323 ns, and a denser layout adds none, so a metal ECO through a spare at full reach can fail timing.
+     - serious
+     - The Floorplan derives the budget again from the setup slack at 8.000 ns of the paths launched or captured by the register map's registers, where the metal changes of 1.1 and 1.2 landed, with 1.0's share of 0.5 / 0.856. Their worst slack of 3.298 ns allows far more than 140 um, so the reach stays at the ceiling, and a check holds the reach to that budget. The engine's sequencer (0.283 ns, 28 um) and the input stream's first stages (0.469 ns, 64 um) could not take a spare at full reach, which the Floorplan states.
+     - ``make spare-budget``, ``make spare-reach``, ``make spare-sites`` (in ``make checks``), run timing-03
+     - passes: reach 140 um, farthest row point 135.7 um; the register map's cluster serves 32 of 32 bits; the budget check fails at a reach of 150 um
