@@ -4,12 +4,12 @@ Cortez-RBW is the chirp-matched resolution-bandwidth filter of a swept-analyzer 
 It takes the decimated IQ stream of the downconverter, removes the sweep's quadratic phase, convolves each 512-sample overlap-save block with a programmable 512-point kernel spectrum in a radix-2 FFT engine, and returns 384 filtered samples a block to the trace detector.
 The block holds about 20,000 standard cells and eight SRAM macros in an L-shaped outline whose notch is left to the downconverter, with full scan and two-level clock gating.
 
-This is release 1.4, the 125 MHz speed grade.
-It lays release 1.3's function out anew on every mask, closed with `clk` at 8.000 ns, cycle for cycle the same at the ports, with `VERSION` reading 0x00000104, for a chip whose downconverter delivers up to 8.0 MS/s.
-The same layout serves the handheld's 117.5 MHz grade, and it drops into either chip in place of 1.3: the outline and every pin are 1.3's, and the mean clock arrival at the port registers is 1.3's within 25 ps.
-Sign-off gives SIGNOFF PASS at 8.000 ns with +0.323 ns of setup slack at the slow corner, where 1.3's layout missed by 0.285 ns; at 117.5 MHz the workload costs 0.021 mW more than in 1.3.
+This is release 1.4c, a derivative of release 1.4 in a compact L for a chip that keeps the same downconverter in the same place but gives the block less area.
+The RTL, model, testbench and both case sets are 1.4's, so the function is 1.4's at the ports, cycle for cycle, and `VERSION` reads 0x00000104; only the layout and its views are new.
+The box shrinks from 1,983.36 x 1,239.84 um to 1,853.28 x 1,141.56 um around the same 991.68 x 619.92 um notch, with a west leg of 861.60 um and a south leg of 521.64 um, and the cells and macros fill 65.2% of the L core at the start of placement.
+The layout closes `clk` at 8.000 ns and meets 8.51 ns, so it serves both speed grades as 1.4 does, and the `s_axis` registers see 1.4's clock arrival within 6 ps, so the downconverter's timing stands.
 
-<img src="doc/layout.png" alt="Routed layout of release 1.4" width="480">
+<img src="doc/layout.png" alt="Routed layout of release 1.4c" width="480">
 
 ## Releases
 
