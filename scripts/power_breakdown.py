@@ -406,6 +406,19 @@ def comparison(before, after, labels, runs):
     text.append(f"Power by group, {old} against {new} (mW)\n\n"
                 + table(["group"] + columns(parts), rows, [""] + [".3f"] * (3 * len(runs))))
 
+    # Switching power is that of the wires and input pins that each cell drives, so it carries the wires'
+    # share; a macro's own output wires count with the macros.
+    rows = []
+    for component in ("internal", "switching", "leakage"):
+        row = [component]
+        for run in runs:
+            first = sum(values.get(component, 0.0) for values in before[run]["units"].values())
+            second = sum(values.get(component, 0.0) for values in after[run]["units"].values())
+            row += [first, second, change(first, second)]
+        rows.append(row)
+    text.append(f"Power by component, cells and macros, {old} against {new} (mW)\n\n"
+                + table(["component"] + columns(parts), rows, [""] + [".3f"] * (3 * len(runs))))
+
     # units
     units = sorted(set(before[runs[0]]["units"]) | set(after[runs[0]]["units"]))
     rows = []
