@@ -40,3 +40,7 @@ signoff-11,sign-off of the 1.4 layout with its figures recorded,a3e7528,sign-off
 signoff-12,release run of 1.4: make signoff from a clean checkout,c5df7e0,sign-off,0.323,0.000,0.063,0,0,424767,28237
 release-06,release bars of 1.4 on the build of signoff-12,c5df7e0,sign-off --release,0.323,0.000,0.063,0,0,424767,28237
 rebuild-03,release 1.4's digests from a clean build of c5df7e0 and releases 1.0 to 1.3 rebuilt against their digests,c5df7e0,release-digests and rebuild-release,,,,,,,
+place-04,arrangements A B and C of the compact L at placement and global route,46d0fb3,10_global_route,0.422,0.000,0.288,1,,,
+timing-03,the 1.4c layout timed by class at 8.000 and 8.51 ns with its clock arrival and spare budget,46d0fb3,routed layout timed by class at 8.000 and 8.51 ns,0.283,0.000,0.075,,,,
+power-05,power of the 1.4c layout at both clocks against 1.4's breakdown,46d0fb3,routed netlist runs of both case sets,,,,,,,
+signoff-13,sign-off of the 1.4c layout with its figures recorded,46d0fb3,sign-off,0.283,0.000,0.075,0,0,424140,28243

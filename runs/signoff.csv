@@ -2,19 +2,19 @@ name,figure,value
 rbw_filter,bench_block_cycles,5632
 rbw_filter,bench_traffic_end_ns,407388
 rbw_filter,bench_traffic_start_ns,196756
-rbw_filter,cell_area_um2,424767
-rbw_filter,core_area_um2,2.40555e+06
-rbw_filter,die_area_um2,2.45905e+06
+rbw_filter,cell_area_um2,424141
+rbw_filter,core_area_um2,2.06598e+06
+rbw_filter,die_area_um2,2.11563e+06
 rbw_filter,excepted_endpoints,8352
 rbw_filter,exceptions,14
-rbw_filter,hold_slack_ns,0.063476
+rbw_filter,hold_slack_ns,0.074681
 rbw_filter,max_delays_ns,28
 rbw_filter,period_ns,8
-rbw_filter,power_mw,8.15894
-rbw_filter,setup_slack_ns,0.322515
+rbw_filter,power_mw,8.20324
+rbw_filter,setup_slack_ns,0.283262
 rbw_filter,synth_cells,20513
 rbw_filter,timed_endpoints,17298
-rbw_filter,wire_length_um,1.29755e+06
+rbw_filter,wire_length_um,1.35412e+06
 rbw_filter_saturation,bench_block_cycles,5632
 rbw_filter_saturation,bench_traffic_end_ns,420756
 rbw_filter_saturation,bench_traffic_start_ns,196100

@@ -50,6 +50,31 @@ The products class lost most (0.21 ns), and its worst path now starts at the ker
 0.10 ns. These paths were not traced further, since they meet 8.000 ns. Each layout was built once, and differences of about 0.1 ns between layouts are
 not put down to one cause.
 
+Sign-off
+--------
+
+Sign-off of this layout (run signoff-13, ``signoff run signoff/rbw_filter.toml --record``, 22 minutes at
+``-j 8``) passed every check, its figures recorded in ``runs/signoff.csv``::
+
+    PASS  slack        39 of 39 items passed, 226 s
+    PASS  ir           2 of 2 items passed, 649 s
+    PASS  lvs          12 of 12 items passed, 651 s
+    PASS  drc          3 of 3 items passed, 1293 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS rbw_filter: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... die_area_um2=2.1156e+06 core_area_um2=2.066e+06 cell_area_um2=4.2414e+05 wire_length_um=1.3541e+06
+             power_mw=8.2032 period_ns=8 setup_slack_ns=0.28326 hold_slack_ns=0.074681 ...
+
+Its worst paths at both corners::
+
+    slow setup  +0.2833  u_fft_engine.u_sequencer.source_b$_DFF_PN1_ -> ...u_complex_multiplier.partial_high[3][24]$_DFF_P_
+    slow hold   +0.2656  scan_in[5] -> u_block_writer.read_data0[0]$_DFF_P_ (SCD)
+    fast setup  +2.3423  m_axis_tready -> u_stream_out.m_axis_tdata[27]$_DFFE_PN0P_
+    fast hold   +0.0747  u_block_writer.write_data[22]$_DFF_P_ -> u_pp0.u_macro (A_DIN[22])
+
+The ``shift`` mode has +15.299 ns of setup at slow and +18.268 ns at fast. The goals hold the die area
+at 2,115,630 um2 (at least and at most), ``period_clk_ns`` at 8.000 ns and ``power_mw`` at 8.203 mW.
+
 Hold at the SRAM inputs
 -----------------------
 
