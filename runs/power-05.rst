@@ -26,14 +26,15 @@ idle, and share of the workload        0.350, 3.8%      0.341, 3.7%      0.369, 
 quarter rate, and share                2.918, 32.0%     2.946, 32.0%     3.108, 32.0%     3.139, 32.0%
 SRAM estimates                         4.055, 0.001,    4.055, 0.001,    4.340, 0.001,    4.339, 0.001,
                                        0.181            0.181            0.193            0.193
-sign-off ``power_mw``                  not run          not run          8.159            SIGNOFF_POWER
+sign-off ``power_mw``                  not run          not run          8.159            8.203
 =====================================  ===============  ===============  ===============  ===============
 
 Every limit holds at 117.5 MHz: the workload is 0.168 mW under 9.364 mW, idle and quarter rate under
 their targets, and the SRAM estimates equal 1.4's to the microwatt, since the first cell of each read
-output stands at its pin as in 1.4. Both ratios hold at both grades. Sign-off's ``power_mw``, the whole 125 MHz workload run with the
-SRAMs counted among the cells, is 8.203 mW against the goal of 8.64 mW (run signoff-13). 2,970 of 2,984 flops stand behind
-clock gates (99.5%), with 75 spare flops not counted.
+output stands at its pin as in 1.4. Both ratios hold at both grades. Sign-off's ``power_mw``, the
+whole 125 MHz workload run with the SRAMs counted among the cells, is 8.203 mW against the goal of
+8.64 mW (run signoff-13). 2,970 of 2,984 flops stand behind clock gates (99.5%), with 75 spare flops
+not counted.
 
 Against release 1.4
 -------------------
