@@ -555,8 +555,8 @@ the L from the arrangement.
 At a west leg of 772.32 um the engine between the columns' channels is 435.56 um wide, and ``u_kb`` with
 its halos takes 436.64 um of it. A and C therefore leave the rows under the columns' channels beside
 ``u_kb`` with no room for a spare cluster within 140 um, and the spare grid finds no pitch that covers
-them. At global route the three were within 0.04 ns of each other at the slow corner and routed with at
-most two gcell edges one track over the reserve. B gives the engine 525 um between the channels, places
+them. At global route the three were within 0.03 ns of each other at the slow corner and routed with at
+most three gcell edges one track over the reserve. B gives the engine 525 um between the channels, places
 the spare grid at a pitch of 131 um, and was chosen. Its west leg is 861.60 um, 4.8 um under the widest
 that 65% allows, which leaves 0.24 points of utilization in hand against a synthesis that comes out a
 little larger. The legs of 861.60 um and 521.64 um are frozen in ``flow/floorplan.tcl``, in the sign-off

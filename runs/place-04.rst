@@ -28,13 +28,14 @@ with the spares left out (``SPARES_OFF=1``), B with its grid of 74 clusters at a
 Global route
 ------------
 
-Figures of the global route stage, its own two-corner report, and of ``make timing-classes-global``
-(one corner a session, on the parasitics of the global routes):
+Figures of the global route stage (gcell edges over the reserve after the first route and after the
+repairs, and its own two-corner report) and of ``make timing-classes-global`` (one corner a session,
+on the parasitics of the global routes):
 
 =======================================  ==========  ==========  ==========
 figure                                   A           B           C
 =======================================  ==========  ==========  ==========
-gcell edges one track over the reserve   1           1           1
+gcell edges one track over the reserve   1, 1        1, 1        3, 1
 worst setup, slow, stage report          +0.442 ns   +0.422 ns   +0.415 ns
 worst setup, fast, stage report          +2.255 ns   +2.316 ns   +2.246 ns
 worst hold, slow / fast                  +0.306 / +0.150  +0.288 / +0.150  +0.264 / +0.150
