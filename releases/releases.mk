@@ -9,7 +9,7 @@ MOVED_CELL := sg13g2_nand2_1
 
 # release, commit, the make targets (joined by +) that build its GDS there, and its layout and views folders under build/
 RELEASES := 1.0,32697fa,gds,layout,views 1.1,06c1e90,eco,eco/layout,eco/views 1.2,7ce5c7c,version,version/layout,version/views \
-	1.3,8d1b2cc,gds+views,layout,views 1.4,c5df7e0,gds+views,layout,views
+	1.3,8d1b2cc,gds+views,layout,views 1.4,c5df7e0,gds+views,layout,views 1.4c,297de7e,gds+views,layout,views
 
 comma := ,
 release_row := $(subst $(comma), ,$(filter $(RELEASE)$(comma)%,$(RELEASES)))

@@ -20,6 +20,7 @@ The layout closes `clk` at 8.000 ns and meets 8.51 ns, so it serves both speed g
 | 1.2 | 1.2 | 7ce5c7c | signoff-09, release-04 | `make rebuild-release RELEASE=1.2`; sign-off: `make signoff` on a checkout of 7ce5c7c, then `signoff run signoff/rbw_filter_version.toml --release` |
 | 1.3 | 1.3 | 8d1b2cc | signoff-10, release-05 | `make rebuild-release RELEASE=1.3`; sign-off: `make signoff` on a checkout of 8d1b2cc, then `signoff run signoff/rbw_filter.toml --release` |
 | 1.4 | 1.4 | c5df7e0 | signoff-12, release-06 | `make rebuild-release RELEASE=1.4`; sign-off: `make signoff` on a checkout of c5df7e0, then `signoff run signoff/rbw_filter.toml --release` |
+| 1.4c | 1.4 | 297de7e | signoff-14, release-07 | `make rebuild-release RELEASE=1.4c`; sign-off: `make signoff` on a checkout of 297de7e, then `signoff run signoff/rbw_filter.toml --release` |
 
 The RTL column is the release of the RTL, which `VERSION` reads (Interface, section Registers): 1.4c is 1.4's RTL in a new layout, so the register cannot tell the two apart.
 `make rebuild-release RELEASE=1.x` extracts the release commit from this repository's history into `build/rebuild/1.x`, beside a copy of the locked limits alone, builds that release's GDS with the commit's own rules, and compares it with the per-layer digests in `releases/`, which were taken from clean builds of each release commit.
@@ -29,7 +30,7 @@ Releases 1.0 to 1.2 kept the 1.0 sources and applied later changes as patches; f
 
 ## Targets and results
 
-The 1.4c figures come from the layout of commit 46d0fb3, which the later commits leave unchanged: its sign-off (run signoff-13, recorded in `runs/signoff.csv`), the timing by class and clock arrival (run timing-03) and power at both grades (run power-05). The arrangement of the compact L was chosen in run place-04. The 1.4 column repeats 1.4's release run (release-06) and run timing-02. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and maximum RC, and at the fast corner with minimum RC.
+The 1.4c figures come from the layout of commit 46d0fb3, which the release commit 297de7e builds byte for byte: its sign-off (run signoff-13, recorded in `runs/signoff.csv`), the timing by class and clock arrival (run timing-03) and power at both grades (run power-05). The arrangement of the compact L was chosen in run place-04. The 1.4 column repeats 1.4's release run (release-06) and run timing-02. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and maximum RC, and at the fast corner with minimum RC.
 
 | target | limit | 1.4 | 1.4c |
 |---|---|---|---|
@@ -68,9 +69,10 @@ Power is standard-cell power with the clock trees, on the routed database at the
 
 ## Status
 
-Release 1.4c's layout gives SIGNOFF PASS on its working build (run signoff-13), and the project's own checks pass on it (run records [place-04](runs/place-04.rst), [timing-03](runs/timing-03.rst) and [power-05](runs/power-05.rst)). The release run from a clean checkout of this commit follows.
+Release 1.4c is signed off at 297de7e: the release run gives SIGNOFF PASS, the release bars pass with nothing pending, and the project's own checks and CI pass (run records [place-04](runs/place-04.rst), [timing-03](runs/timing-03.rst), [power-05](runs/power-05.rst) and [release-07](runs/release-07.rst)). This section was last changed with the release's digests, after 297de7e; the later commits change only run records, this README and document wording.
 
 - Closed in 1.4c: release 1.4's references from a clean build of c5df7e0 (abstract, views at sign-off's RC corners, clock arrival by interface and insertion delay, in `releases/1.4`); the outline derived from the cell and macro areas, three arrangements judged at placement and global route and the chosen one frozen in the flow, the goals and the placement check, which fails on 1.4's outline; pins by 1.4's order at the Floorplan's anchors and pitches, checked on the placed design and the abstract; the layout closed at 8.000 ns and met at 8.51 ns with no RTL change; the `s_axis` clock arrival held to 1.4's; the spare reach derived again from the register map's slack; power at both grades within 1.4's limits, with the breakdown against 1.4's; the views, the Liberty arcs against 1.4's and the integration notes with every pin's coordinates. Rows K1 to K5 of the change review are in [doc/design_review.rst](doc/design_review.rst).
+- The release: `make signoff` from a clean checkout of 297de7e with SIGNOFF PASS (its routed DEF byte for byte that of the working build), the release bars with SIGNOFF PASS, CI with 16 of 16 steps in 14.8 minutes, 1.4c's per-layer digests from a clean build of 297de7e, and release 1.4 rebuilt equal to its digests.
 
 Closed in earlier releases: 1.0's RTL, model, testbench, constraints, flow and sign-off; 1.1's clip status bits, spare cells and RC-corner views; 1.2's `VERSION` register as a metal-only ECO; 1.3's power recovery, the fold of 1.1 and 1.2 into the sources and the drop-in against 1.2; 1.4's 125 MHz grade. Their records are in runs/ and in their release commits.
 
