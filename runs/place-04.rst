@@ -101,3 +101,19 @@ stage-picture``, and A with ``SPARES_OFF=1 ARRANGEMENT=A OUTLINE_LEGS="772.32 58
 boxes given above in ``CONGESTION_REGIONS``. C was run on an uncommitted tree before commit 03fab56, with
 ``u_ob`` abutting ``u_pp0``'s gap and the south stretch in the southwest corner, and its congestion map
 was not kept. B's first full layout is commit 7fbb70f.
+
+The frozen outline
+------------------
+
+The legs of B stand in ``flow/floorplan.tcl``, the die area in the sign-off configuration's goals and
+both legs, the notch and at least 65% in ``make check-place``. On release 1.4's placed build (its
+rebuild from c5df7e0), ``make check-place-1.4-bad`` gave::
+
+    FAIL west leg is 991.68 um wide, planned 861.60 um
+    FAIL south leg is 619.92 um high, planned 521.64 um
+    FAIL box is 1983.36 x 1239.84 um, planned 1853.28 x 1141.56 um
+    utilization at the start of placement: 52.87% of 1790784 um2
+    FAIL utilization 52.87% at the start of placement, planned at least 65%
+    FAIL u_ob stands 425.39 um west of u_pp0, planned 180.00 um
+    check: 5 violations
+    placement check on 1.4: rejected on the legs, the box and the utilization, see build/checks/place_1.4.log
