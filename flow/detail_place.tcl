@@ -36,7 +36,7 @@ if {[llength $left] > 0} {
 # Spare clusters at the register map go into the gaps that the legal placement leaves. Spare flops have
 # a tied clock, so they come after the check for untimed paths.
 set spare_part register
-if {![info exists ::env(SPARES_OFF)]} { source flow/spares.tcl }
+source flow/spares.tcl
 check_placement
 
 estimate_parasitics -placement

@@ -39,7 +39,6 @@ set notch_width 991.68
 set notch_height 619.92
 set west_leg 861.60
 set south_leg 521.64
-if {[info exists ::env(OUTLINE_LEGS)]} { lassign $::env(OUTLINE_LEGS) west_leg south_leg }
 set margin_x 9.6
 set margin_y 7.56
 set width [expr {$west_leg + $notch_width}]

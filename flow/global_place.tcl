@@ -7,7 +7,7 @@ repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 
 # spare clusters on a grid, fixed ahead of placement
 set spare_part grid
-if {![info exists ::env(SPARES_OFF)]} { source flow/spares.tcl }
+source flow/spares.tcl
 
 # A denser placement keeps the wires of the butterfly and its clock short: 0.70 took 2% off the
 # workload's power against 0.60, at a setup slack still above 0.2 ns (run place-03).

@@ -19,9 +19,6 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 # core edges at the notch
 set notch_x [expr {$inner_x - $x0}]
 set notch_y [expr {$inner_y - $y0}]
-set arrangement B
-if {[info exists ::env(ARRANGEMENT)]} { set arrangement $::env(ARRANGEMENT) }
-puts "macros: arrangement $arrangement"
 
 # memories by wrapper instance
 set srams {}
@@ -67,25 +64,13 @@ place_sram [dict get $srams u_kb] $kernel_x [expr {$y1 - $kernel_height}] R0
 
 set sample_width [lindex [master_size [dict get $srams u_pp0]] 0]
 lassign [master_size [dict get $srams u_ob]] output_width output_height
-switch $arrangement {
-    A {
-        # output buffer in the southwest corner, pins north
-        place_sram [dict get $srams u_ob] $x0 $y0 MX
-        # sample buffers along the south edge of the east half, pins north
-        place_sram [dict get $srams u_pp1] [expr {$x1 - $sample_width}] $y0 MX
-        place_sram [dict get $srams u_pp0] [expr {$x1 - 2 * $sample_width - $bank_gap}] $y0 MX
-    }
-    B {
-        # Sample buffers in the southeast corner, and the output buffer west of them beyond the south edge's
-        # pin stretch, all pins north. The stretch takes the clock pins towards the middle of the L.
-        set south_stretch 180.0
-        place_sram [dict get $srams u_pp1] [expr {$x1 - $sample_width}] $y0 MX
-        place_sram [dict get $srams u_pp0] [expr {$x1 - 2 * $sample_width - $bank_gap}] $y0 MX
-        set output_x [expr {0.48 * floor(($x1 - 2 * $sample_width - $bank_gap - $south_stretch - $output_width) / 0.48)}]
-        place_sram [dict get $srams u_ob] $output_x $y0 MX
-    }
-    default { error "macros: no arrangement $arrangement" }
-}
+# Sample buffers in the southeast corner, and the output buffer west of them beyond the south edge's
+# pin stretch, all pins north. The stretch takes the clock pins towards the middle of the L.
+set south_stretch 180.0
+place_sram [dict get $srams u_pp1] [expr {$x1 - $sample_width}] $y0 MX
+place_sram [dict get $srams u_pp0] [expr {$x1 - 2 * $sample_width - $bank_gap}] $y0 MX
+set output_x [expr {0.48 * floor(($x1 - 2 * $sample_width - $bank_gap - $south_stretch - $output_width) / 0.48)}]
+place_sram [dict get $srams u_ob] $output_x $y0 MX
 
 # keep-outs
 cut_rows -halo_width_x $halo -halo_width_y $halo

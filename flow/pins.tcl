@@ -18,13 +18,8 @@ foreach point [[$block getDieAreaPolygon] getPoints] {
 # stretch starts at its anchor and steps by its pitch, in 1.4's order (Floorplan, section Pins).
 set released releases/1.4/rbw_filter.lef
 set released_inner {991.68 619.92}
-set arrangement B
-if {[info exists ::env(ARRANGEMENT)]} { set arrangement $::env(ARRANGEMENT) }
 # edge: anchor of the first pin (x on the south edge, y on the west edge) and pitch, in um
-set stretches [dict get {
-    A {south {726.24 1.44} west {289.80 0.84}}
-    B {south {828.48 1.44} west {190.26 0.84}}
-} $arrangement]
+set stretches {south {828.48 1.44} west {190.26 0.84}}
 
 # the first rectangle of each signal pin, on its layer; the supply pins are the grid's
 set stream [open $released]
