@@ -43,6 +43,6 @@ rebuild-03,release 1.4's digests from a clean build of c5df7e0 and releases 1.0 
 place-04,arrangements A B and C of the compact L at placement and global route,46d0fb3,10_global_route,0.422,0.000,0.288,1,,,
 timing-03,the 1.4c layout timed by class at 8.000 and 8.51 ns with its clock arrival and spare budget,46d0fb3,routed layout timed by class at 8.000 and 8.51 ns,0.283,0.000,0.075,,,,
 power-05,power of the 1.4c layout at both clocks against 1.4's breakdown,46d0fb3,routed netlist runs of both case sets,,,,,,,
-signoff-13,sign-off of the 1.4c layout with its figures recorded,46d0fb3,sign-off,0.283,0.000,0.075,0,0,424140,28243
-signoff-14,release run of 1.4c: make signoff from a clean checkout,297de7e,sign-off,0.283,0.000,0.075,0,0,424140,28243
-release-07,release bars of 1.4c on the build of signoff-14 and its digests,297de7e,sign-off --release,0.283,0.000,0.075,0,0,424140,28243
+signoff-13,sign-off of the 1.4c layout with its figures recorded,46d0fb3,sign-off,0.283,0.000,0.075,0,0,424141,28243
+signoff-14,release run of 1.4c: make signoff from a clean checkout,297de7e,sign-off,0.283,0.000,0.075,0,0,424141,28243
+release-07,release bars of 1.4c on the build of signoff-14 and its digests,297de7e,sign-off --release,0.283,0.000,0.075,0,0,424141,28243

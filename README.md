@@ -38,7 +38,7 @@ The 1.4c figures come from the layout of commit 46d0fb3, which the release commi
 | die area | at most 2,490,000 um2 (locked); 1.4c: 2,115,630 um2 held by the goals | 2,459,049 um2 | 2,115,630 um2 |
 | main clock `clk` at 125 MHz | 8.000 ns (goal on sign-off's `period_clk_ns`; the locked bar is 8.51 ns), setup uncertainty 0.26 ns | setup +0.323 ns slow, +2.366 ns fast, TNS 0 | setup +0.283 ns slow, +2.342 ns fast, TNS 0 |
 | main clock `clk` at 117.5 MHz | 8.51 ns | setup +0.832 ns slow, +2.876 ns fast | setup +0.793 ns slow, +2.853 ns fast (timing-03) |
-| scan shift | 25 MHz on both clocks | setup +14.703 ns slow, +18.068 ns fast | setup +15.299 ns slow, +18.268 ns fast |
+| scan shift | 25 MHz on both clocks | setup +14.703 ns slow, +18.068 ns fast | setup +14.952 ns slow, +18.060 ns fast (sign-off's figure, which counts the recovery of `rst_n`); setup checks alone +15.299 and +18.268 ns |
 | hold, both modes | met at slow and fast, uncertainty 50 ps | +0.294 ns slow, +0.063 ns fast | +0.266 ns slow, +0.075 ns fast |
 | hold at the SRAM inputs | met at both corners, every macro and pin group | +0.326 ns slow, +0.064 ns fast | +0.316 ns slow, +0.075 ns fast (timing-03) |
 | port budgets | 3.4 ns in, 4.25 ns to and from the detector, 11 ns on the register port, in ns at both grades | met | met (sign-off `sdc`, `slack`) |
@@ -55,7 +55,7 @@ The 1.4c figures come from the layout of commit 46d0fb3, which the release commi
 | `s_axis` clock arrival | mean within 25 ps of 1.4's at slow and fast, earliest and latest within 50 ps | 1.7376 / 0.7252 ns | 1.7436 / 0.7276 ns (+6.0 / +2.4 ps), earliest and latest within 24.2 ps |
 | other port registers' arrival | reported beside 1.4's | `m_axis` 1.7455 / 0.7275 ns, register port 0.7683 / 0.3325 ns | `m_axis` 1.6446 / 0.6728 ns, register port 0.7734 / 0.3300 ns |
 | insertion delay | reported | `clk` 1.451 to 1.807 / 0.610 to 0.754 ns, `cfg_clk` 0.728 to 0.803 / 0.308 to 0.347 ns | `clk` 1.453 to 1.791 / 0.604 to 0.737 ns, `cfg_clk` 0.738 to 0.795 / 0.307 to 0.340 ns |
-| cells | at most 40,000, the locked ceiling | 28,237 placed, 20,029 logic cells | 28,243 placed, 20,029 logic cells, 424,140 um2 |
+| cells | at most 40,000, the locked ceiling | 28,237 placed, 20,029 logic cells | 28,243 placed, 20,029 logic cells, 424,141 um2 |
 | static IR drop | 3% per rail, judged at 125 MHz | 0.021% | 0.028% (VSS), 0.026% (VDD) |
 | top layer | TopMetal1, nothing on TopMetal2 | met | met (sign-off `routing`, own TopMetal2 check) |
 | DRC (main and extra rules), LVS, antennas, router | clean | 0, 0, 0, 0 | 0, 0, 0, 0 |
