@@ -7,7 +7,9 @@ The notch lies outside the die, so it holds no row, cell, pin, wire or grid shap
 Routing blockages on every layer cover the notch as well, half a micron off its edges.
 The engine sits between two columns of working banks in the west leg, with the kernel bank above it.
 The output buffer and the two sample buffers stand in a row along the south edge, and the input path lies in the south leg below the notch.
-This is the compact outline of release 1.4c. Releases 1.0 to 1.4 used a box 1.6 times as wide as high with the output buffer in the southwest corner, and they are built from their own release commits.
+This is the layout of release 1.4c, which the sources build.
+Releases 1.0 to 1.4 used a box 1.6 times as wide as high with the output buffer in the southwest corner, and they are built from their own release commits.
+The sections from Release 1.0 on record how the floorplan came to be.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,7 @@ This is the compact outline of release 1.4c. Releases 1.0 to 1.4 used a box 1.6 
    * - utilization at the start of placement
      - 65.2%
 
-The cell and macro figures are those of the synthesized netlist of the current RTL.
+The cell and macro areas are those of the synthesized netlist, as the floorplan stage reports them in run signoff-14.
 The box meets the specification's die-area goal of at most 2,490,000 um2 and its compact-outline bound of at most 2,150,000 um2.
 
 
@@ -42,12 +44,40 @@ Outline
 The notch keeps release 1.4's size and corner, because the chip keeps the downconverter where it was.
 The west leg's width W and the south leg's height S are the floorplan's choice, and they are fixed in ``flow/floorplan.tcl``.
 With the margins, the L core has an area of (W + 972.48)(S + 604.80) - 614,762 um2, since the notch takes 991.68 x 619.92 um out of the core's box.
-The cells after scan replacement and the macros fill at least 65% of it at the start of placement.
+The cells after scan replacement and the macros take 946,797 um2 and must fill at least 65% of it at the start of placement, so the L core may be at most 1,456,611 um2.
 The cell area is that of the synthesized netlist with every flop counted as ``sg13g2_sdfrbpq_1`` (63.5 um2 against 49.0 um2 for ``sg13g2_dfrbpq_1``).
 S is a whole number of row pairs (7.56 um) so that the notch's south edge falls on a row boundary, and W a whole number of sites (0.48 um).
 
-The height S + 619.92 um has a floor that the macro arrangement sets, and at that floor 65% gives the widest west leg (section Release 1.4c).
-The outline was fixed once, from the arrangement chosen there, and the placement check holds both legs, the notch and the utilization.
+The arrangement of the macros sets the least height of the box, and at that height 65% gives the widest west leg.
+Two arrangements were worked out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - arrangement
+     - macros
+     - least height
+     - widest west leg at 65%
+   * - A
+     - release 1.4's: ``u_ob`` in the southwest corner under the west column, the sample buffers in the south leg
+     - 1,202.04 um
+     - 772.32 um (box 1,764.00 x 1,202.04 um)
+   * - B
+     - ``u_ob`` on the south edge beside the sample buffers, under the engine and the west end of the east column
+     - 1,141.56 um
+     - 865.92 um (box 1,857.60 x 1,141.56 um)
+
+In A the west column's two turned banks and their gap (853.28 um), the halo under them (10 um), a strip of at least 60 um for ``stream_out`` and the output stream pins, ``u_ob`` with its pin channel (259.77 um) and the margins (15.12 um) add up to 1,198.17 um, which rounds up to 1,202.04 um.
+In B the strip no longer lies under a column, so the east column over ``u_ob``'s east end and its channel set 1,138.17 um, which rounds up to 1,141.56 um.
+The widest west leg follows from the core formula at that height. In B, with S = 521.64 um, W + 972.48 um may be at most (1,456,611 + 614,762) / 1,126.44 = 1,838.87 um, so W may be at most 866.39 um, and the last whole site below that is 865.92 um.
+
+B is the layout.
+At A's west leg of 772.32 um the engine between the columns' channels is 435.56 um wide, and ``u_kb`` with its halos takes 436.64 um of it, so the rows under the channels beside ``u_kb`` have no room for a spare cluster within the reach (section Spare cells), and the spare grid finds no pitch that covers them.
+B gives the engine 525 um between the channels.
+Its west leg is 861.60 um, nine sites (4.32 um) under the widest that 65% allows, which gives 65.24% and leaves 0.24 points of utilization in hand against a synthesis that comes out a little larger.
+Placed and globally routed, the two did not differ in timing or routing by enough to decide (section Release 1.4c).
+The legs stand in ``flow/floorplan.tcl``, in the sign-off configuration as the die area (2,115,630 um2, minimum and maximum) and in the placement check (``make check-place``), which was seen to fail on release 1.4's outline (run place-04).
 
 The margins leave room for the pins at the die edge.
 The block has no supply ring, because its TopMetal1 straps are its supply pins.
@@ -110,10 +140,10 @@ The floorplan script finds each macro as the one instance of a block master unde
      - north
 
 Each pair of working banks has one bank in each column, so every pass reads across the engine and writes back across it.
-``u_kb`` faces the engine from above and ``u_ob`` from below, under the west column and the engine.
+``u_kb`` faces the engine from above and ``u_ob`` from below, across the engine from the west column's edge to under the east column.
 The sample buffers stand 20 um apart in the southeast corner, and ``u_ob`` leaves 180 um between itself and ``u_pp0`` for the south edge's pins.
 That puts ``u_ob`` at x = 124.80 um and leaves a strip of the south leg 105 um wide west of it for the output stream.
-The east column stands over the east end of ``u_ob`` and its pin channel, which sets the outline's height (section Release 1.4c).
+The east column stands over the east end of ``u_ob`` and its pin channel, which sets the outline's height (section Outline).
 The sample buffers' read data crosses the south leg to the engine through a register at the buffers and another at the engine.
 Macros stand flush with the core edges, so that no thin row is left beside them.
 
@@ -130,6 +160,10 @@ The output buffer has 86 live signals on its edge.
 Those signals leave the pins across the channel and then run along it towards their logic, on the two layers parallel to the edge (Metal2 and Metal4 beside a turned bank, Metal3 and Metal5 beside the others) at a pitch of 0.42 to 0.48 um.
 With about half the tracks free of the rails' via stacks and the tie cells' stubs, 86 wires need 86 x 0.48 um / 2 / 0.5 = 41 um, so the channel is 40 um.
 The 10 um halo on the other edges leaves room for wires to turn around the corners and for the rails to end.
+
+Each SRAM read-data pin drives one cell, a flop or a buffer.
+After global placement that cell is moved next to its pin, one row outside the halo on the pin edge, and the legalizer settles it, because the wire to it counts in the memory's own output load and in the read path.
+The global placement stage of run signoff-14 placed 256 such cells.
 
 
 Pins
@@ -161,7 +195,7 @@ The input stream pins therefore end 0.21 um (the Metal2 spacing) below the notch
 The input stream pins face the downconverter's outputs, so they move with the inner corner, by (-130.08, -98.28) um against release 1.4, and the abstract's pins on the notch edge equal 1.4's after that move.
 The other stretches do not fit where 1.4 has them (its 101 south-edge pins span 405 um), so each has an anchor and a pitch, chosen to sit clear of the macros' halos.
 The south stretch spans 144 um and leaves 8 um to each halo, and the west stretch spans 30 um in the strip west of ``u_ob``, below the west column.
-``make check-pins`` checks every pin against this table and 1.4's order.
+``make check-pins`` checks every pin of the placed design against this table and 1.4's order, and the project's checks hold the abstract to it as well.
 Every port but the two clocks gets a buffer next to its pin, ``test_mode`` included, which its constant in the functional mode would otherwise leave out.
 The clock ports get theirs from the clock trees.
 
@@ -184,7 +218,7 @@ Power grid
      - the macros' Metal4 bars ``VDD!``, ``VDDARRAY!`` and ``VSS!`` below, TopMetal1 above
    * - TopMetal1
      - 4 um straps at a 60 um pitch, VDD and VSS alternating, over the whole L core
-     - the block's supply pins
+     - the block's supply pins (30 for VDD, 31 for VSS)
    * - TopMetal2
      - none
      - the chip's grid, which reaches the TopMetal1 straps from above
@@ -193,47 +227,88 @@ On the turned working banks the Metal4 bars run east to west, along Metal5, so n
 The TopMetal1 straps cross them instead and reach them through stacked vias, about four straps over each bank.
 ``VDDARRAY!`` joins VDD.
 The grid is checked for unconnected pins when it is built, and the flow stops on one.
-Sign-off's static analysis feeds each rail over all of its TopMetal1 pin shapes, as the chip grid on TopMetal2 would, and reads a drop of 0.039% (0.46 mV) at the workload's 8.7 mW in run signoff-07.
-Fed only at the two ends of each strap, as by a chip grid that ran along the block's north and south edges alone, the same analysis reads 0.06% (0.78 mV), so the drop stays far inside the specification's 3% for any pitch of the chip grid.
+
+Sign-off's static analysis feeds each rail over all of its TopMetal1 pin shapes, as the chip grid on TopMetal2 would, at the power of the 125 MHz workload (``power_mw``, 8.203 mW).
+It reads a worst drop of 0.026% (0.317 mV) on VDD and 0.028% (0.336 mV) on VSS, against the specification's 3% per rail (runs signoff-13 and signoff-14, which agree).
 
 
 Clocks
 ======
 
-``clk`` and ``cfg_clk`` enter on the south edge, below the notch's inner corner, from where the trees reach the engine, the input path and the output buffer over similar distances.
+``clk`` and ``cfg_clk`` enter on the south edge, next to each other at x = 864.48 and 865.92 um on the south stretch, just east of the notch's inner corner and so towards the middle of the L.
 The placer puts the register bridge beside these pins, so the ``cfg_clk`` tree and the register port's paths stay short.
-Every gate of the design is an explicit ``sg13g2_slgcp_1`` from the RTL, and 2,786 of the 2,923 flops (95%) lie behind one.
+Every gate of the design is an explicit ``sg13g2_slgcp_1`` from the RTL, 111 on ``clk`` and 3 on ``cfg_clk`` (run figures-01).
 Each memory wrapper gates its macro's clock with a gate of its own, so the nine SRAM clock pins (two on ``u_ob``) are leaves of the tree like the flops.
+
+The project's gating check finds 2,970 of the 2,984 flops (99.5%) behind a gate, against the specification's 90% (the release run signoff-14, recorded in release-07).
+The other 14 take their clock straight from the port: the synchronizer stages, the reset synchronizers, the register bridge's request flag and the input stream's three beat flags.
+The 75 spare flops have a tied clock and are not counted (section Spare cells).
 
 
 Clock trees
 ===========
 
-The trees are built after detailed placement, from each clock port through the clock gates to the flops and the SRAM clock pins.
-IHP's Liberty limits every net to a fanout of 8, clock nets included, so no leaf buffer drives more than eight sinks.
-The skew is bounded at 0.25 ns, because the port budgets count from the registers' mean clock arrival and the registers at the ports must stay near it.
+The trees are built after detailed placement (``flow/clock_tree.tcl``), from each clock port through the clock gates to the flops and the SRAM clock pins.
+IHP's Liberty limits every net to a fanout of 8, clock nets included, so the tree builder clusters at most eight sinks on a leaf buffer.
+The leaf buffers are ``sg13g2_buf_2`` and a cluster spans at most 80 um, which drives the eight sinks within sign-off's slew limit at less clock power than the builder's own choice (section Release 1.3).
+The builder's skew bound is 0.25 ns, because the port budgets count from the registers' mean clock arrival and the registers at the ports must stay near it.
+The leaf buffer, the cluster span and the skew bound are passed to the builder by ``tools/clock_tree_hook.tcl``.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure
+   * - figure (run figures-01)
      - ``clk``
      - ``cfg_clk``
-   * - sinks (flops and SRAM clock pins)
-     - 2,898
-     - 89
-   * - buffers
-     - 641
-     - 19
-   * - levels from the port to a sink
-     - 8 to 10
+   * - sinks
+     - 2,904 (2,895 flops, 9 SRAM clock pins)
+     - 89 flops
+   * - buffers and inverters, root delay cells included
+     - 969
+     - 31
+   * - clock gates
+     - 111
      - 3
-   * - mean arrival at the registers, slow corner
-     - 1.47 ns
-     - 0.50 ns
+   * - levels from the port to a sink, buffers and gates
+     - 7 to 12
+     - 5 to 6
+   * - mean arrival at the sinks, slow corner, maximum RC
+     - 1.696 ns
+     - 0.771 ns
+   * - mean arrival at the sinks, fast corner, minimum RC
+     - 0.700 ns
+     - 0.328 ns
 
-Sign-off reads 0.132 ns of skew between registers that share a path, 0.067 ns between the registers at the ports and their clock's mean, and at most 64 ps of slew at a register's clock pin at the typical corner.
+Sign-off reads these figures of the trees (run signoff-14, ``report.json``, equal in signoff-13):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - figure
+     - value
+     - what it is
+   * - ``clock_skew_ns``
+     - 0.212 ns
+     - the spread of ``clk``'s arrival over its 2,895 register clock pins at the slow corner, 1.579 to 1.791 ns
+   * - ``port_skew_ns``
+     - 0.117 ns
+     - the farthest that a register on a port path lies from its clock's mean arrival, ``clk`` at the slow corner (limit 0.5 ns)
+   * - ``clock_slew_ps``
+     - 101 ps
+     - the largest slew at a register's clock pin, typical corner (limit 150 ps)
+
+The downconverter in the notch was timed against release 1.4's capture of its stream, so the tree stage aims ``clk`` at 1.4's mean arrival at the ``s_axis`` registers, 1.7376 ns at the slow corner with maximum RC, and ``cfg_clk`` at that of the register port's registers, 0.7683 ns (``releases/1.4/clock_arrival_slow.txt``).
+Once the tree stands, a ``sg13g2_buf_16`` beside the clock pin takes over the root wire, and further delay cells go in between the pin and it until the mean arrival at the port registers reaches the aim.
+The sizes of the last cells, or one cell fewer, are then chosen for the mean nearest below the aim, and the leaf buffers of the port registers close the rest one size at a time, each step moving the mean by a few picoseconds, until the mean is within 3 ps of the aim or no step brings it nearer.
+The stage's estimate of the wires misses the extracted layout by some tens of picoseconds, so ``make gds`` measures the routed layout at sign-off's maximum RC (``scripts/clock_arrival.tcl``).
+A miss of more than 8 ps goes back to the tree stage as an offset on its aim (``scripts/clock_offsets.py``), and the stages from the tree on run again, in four passes at most.
+``flow/clock_offsets.tcl`` holds the offsets that a clean build starts from, zero for this layout.
+
+In run signoff-14 one pass sufficed.
+``clk`` has one delay cell at its root (``sg13g2_buf_8``) and took ten one-size steps on its leaf buffers, ``cfg_clk`` two cells (``sg13g2_buf_16`` and ``sg13g2_buf_2``) and nine steps, and the routed layout puts the ``s_axis`` registers' mean at 1.7436 ns (+6.0 ps) and the register port's at 0.7734 ns (+5.1 ps).
+``make check-clock-arrival`` holds the ``s_axis`` registers' mean within 25 ps of 1.4's and their earliest and latest within 50 ps, at slow and fast, against ``releases/1.4``, and reports the other interfaces beside 1.4's (run timing-03).
 
 Once the trees stand, the constraints are read again so that every port delay refers to the register nearest the mean arrival.
 ``scan_en`` has a delay on each of the two clocks, and the first line of a second reading would replace the other clock's, so both are removed before it.
@@ -244,26 +319,30 @@ Timing repair
 
 Setup and hold are repaired in one session with both corners loaded: the slow corner (``slow_1p08V_125C``) and the fast one (``fast_1p32V_m40C`` for the cells, ``fast_1p32V_m55C`` for the SRAMs, which have no -40 C view).
 Hold into the SRAMs binds at the slow corner, where their input hold time is 0.92 to 1.04 ns against 0.36 to 0.40 ns at the fast one.
-Hold is therefore repaired at both corners and with margin.
+Hold is therefore repaired at both corners and with margin, and the margin rises at global route because the extracted wires take hold from the SRAM inputs that the global routes promised.
+
+After the repairs on the global routes, cells on paths with slack are downsized to save power while 0.35 ns of setup slack is kept against the global routes, and hold is repaired again after them.
+The margin dates from release 1.3, where 0.2 ns left a path short at sign-off's maximum RC (section Release 1.3).
+All repairs work against the functional constraints, so ``clk`` is timed at 8.000 ns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 30 24 18 28
 
    * - stage
      - setup margin
      - hold margin
-     - hold buffers added
-   * - clock tree
+     - hold buffers after the stage
+   * - clock tree (``flow/clock_tree.tcl``)
      - 0.10 ns
      - 0.10 ns
-     - 193
-   * - global route
-     - 0.05 ns
-     - 0.15 ns
-     - 434
+     - 227
+   * - global route (``flow/global_route.tcl``)
+     - 0.05 ns, then 0.35 ns kept by the power recovery
+     - 0.15 ns, twice
+     - 710 (483 added)
 
-The extracted wires took about 0.1 ns of hold from the SRAM inputs that the global routes had promised, which is why the margin rises at global route.
+The hold buffers are counted by name in each stage's database (run figures-01), and detailed routing adds none.
 The functional constraints leave ``scan_en`` free, so the shift paths from each flop to the next one's scan input are repaired with the rest.
 ``scan_en`` itself is buffered as a tree of fanout 8 by the electrical repair of the placement stage, like any other net of high fanout.
 
@@ -274,52 +353,51 @@ Routing
 Signals are routed on Metal2 to Metal5.
 Metal1 holds the rails, TopMetal1 the supply straps, and TopMetal2 is left to the chip.
 
-The global router keeps part of each layer's capacity in reserve for the detailed router: half of Metal2, which carries the pin access of every row, half of Metal3, which carries the turns out of the macro channels, and 15% of Metal4 and Metal5.
-With 35% to 45% of Metal2 available, one or two routing cell edges overflowed by a track, in the dechirp's multipliers (near x 1,224 um, y 450 um) and in the engine (near x 479 um, y 594 um), and with half of it no edge overflows.
-The routes then use 21% of Metal2's capacity and 13 to 26% of the other layers'.
-Any overflow stops the flow, after the first global route and after the incremental route that follows the repair.
+Global placement aims at a density of 0.70, which keeps the butterfly's wires and its clock branches short, and weighs routability with timing.
+It swells cells where the routes' demand exceeds 0.9 of the capacity (``flow/global_place.tcl``), because at 65% the dechirp's lookup logic in the south leg packed tighter than the detailed router can fill (section Release 1.4c).
 
-Antennas are repaired on the global routes with 30% in hand below the kit's ratios, and the detailed router cures the rest as it routes.
-Before detailed routing, 600 pF of decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are inserted where the grid's static drop is highest, and the rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8``.
-Decap cells placed after routing can break the Metal1 spacing rule M1.b beside some neighbours, but placed ahead of the router they pass the kit's main and extra rules (run route-05).
-Global placement weighs routability as well as timing, which cleared a single track of overflow in the dechirp's multipliers near x 1,160 um, y 435 um.
-
-The detailed route of run signoff-07 has 1,361,345 um of wire and 191,493 vias, with no violation by sign-off's router check and no antenna violation.
-Any marker that the router leaves stops the flow.
-
-
-Final layout and views
-======================
-
-The routed database is saved as ``final.odb``, ``final.def`` and ``final.spef`` (nominal extraction).
-The GDS is streamed from the DEF by KLayout's Python module with the kit's layer map, and the layouts of the kit's cells and SRAMs take the place of their abstracts.
-The LEF files are named with their full paths, because a reader that looks for them beside the DEF leaves the vias out with only a warning, and the stream script stops if any kind of via of the DEF is missing from the GDS.
-Pins are drawn on datatype 2 of their metal with their labels on datatype 25, as the kit's LVS expects.
+The global router keeps part of each layer's capacity in reserve for the detailed router (``flow/global_route.tcl``): half of Metal2, which carries the pin access of every row, half of Metal3, which carries the turns out of the macro channels, and 15% of Metal4 and Metal5.
+After the first global route, and again after the incremental route that follows the repair, up to four gcell edges one track over the reserve are left to detailed routing, whose markers stop the flow.
+More edges, or an edge more than one track over, stop the flow at global route.
+In this layout one edge is one track over after the first routes, on Metal3, and one horizontal edge after the repair, in the south leg at (1,216.8, 403.2) to (1,224.0, 410.4) um, 21 wires on 20 tracks (run figures-01).
+The tightest area of the first routes, (648.0, 576.0) to (676.8, 604.8) um in the engine, comes to 101% of what detailed routing can fill.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 20 32 32
 
-   * - view
-     - content
-   * - ``rbw_filter.gds``
-     - the merged layout
-   * - ``rbw_filter.lef``
-     - abstract with the L outline as a polygon on the overlap layer, obstructions on the L alone on every layer up to TopMetal1 with an opening on Metal2 from each input stream pin to the notch edge, supply pins on the TopMetal1 straps
-   * - ``rbw_filter_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing views, each written in a session with only its own corner loaded
-   * - ``rbw_filter.v``, ``rbw_filter_power.v``
-     - netlist without and with supply pins
-   * - ``rbw_filter.spef``
-     - extracted parasitics
-   * - ``rbw_filter_func.sdc``, ``rbw_filter_shift.sdc``
-     - constraints of both modes with the port delays resolved against the built trees
-   * - ``clock_insertion.txt``
-     - insertion delay of both clocks at each corner
+   * - layer
+     - reserve
+     - first global routes, share of the capacity left (figures-01)
+     - detailed-route wire, ``wire_length_*_um`` (signoff-14)
+   * - Metal2
+     - 50%
+     - 27.9%
+     - 272,794 um
+   * - Metal3
+     - 50%
+     - 34.3%
+     - 448,960 um
+   * - Metal4
+     - 15%
+     - 27.0%
+     - 305,317 um
+   * - Metal5
+     - 15%
+     - 18.6%
+     - 327,048 um
+   * - all
+     -
+     - 24.8%
+     - 1,354,120 um
 
-The timing views are written from the functional constraints without their ``set_driving_cell`` lines, because a timer may count a driving cell into every arc of the view while the parent counts its own.
-With several corners loaded, the fast view would take the slow corner's clock-to-output delays and hide hold misses at the top.
-``make views`` writes them under ``build/views``.
+Sign-off counts 202,278 vias on the signal nets of the detailed route (``vias``), with no violation by its router check and no antenna violation (run signoff-14).
+
+Antennas are repaired on the global routes with 30% in hand below the kit's ratios, and the detailed router cures the rest as it routes.
+Before detailed routing, 600 pF of decap cells are inserted where the grid's static drop is highest: 14,818 ``sg13g2_decap_8`` and 4,131 ``sg13g2_decap_4``, 18,949 cells at the capacitances of the kit's SPICE models at the typical corner (run figures-01).
+The rows are then filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` (12,586 cells).
+Decap cells placed after routing can break the Metal1 spacing rule M1.b beside some neighbours, but placed ahead of the router they pass the kit's main and extra rules (run route-05).
+Any marker that the router leaves stops the flow.
 
 
 Scan chains
@@ -338,11 +416,12 @@ After global placement the flops are traced to their clock port through the cloc
      - flops
    * - 0 to 6
      - ``clk``
-     - 412 or 413 each, in seven stripes of equal count from west to east
+     - 413 or 414 each, 2,895 in all, in seven stripes of equal count from west to east
    * - 7
      - ``cfg_clk``
      - 89
 
+The chains hold 2,984 flops, and the 75 spare flops stand on none (run signoff-14, the scan check on the routed layout).
 Each chain runs north through the west half of its stripe and back south through the east half, so both of its ends lie near the scan pins on the south edge.
 No chain ends on the first stage of a synchronizer: where the order would end on one, the last other flop of the chain moves to the end.
 The old tie of ``scan_out`` is removed when the port joins its chain's last flop.
@@ -351,20 +430,21 @@ The old tie of ``scan_out`` is removed when the port joins its chain's last flop
 Spare cells
 ===========
 
-From release 1.1 the block carries spare cells for later changes that touch only the metal layers.
-They stand in clusters on a regular grid over the whole standard-cell area, which covers the engine between the bank columns, the input path in the east leg and the output stream and register port in the southwest.
+The block carries spare cells for later changes that touch only the metal layers.
+They stand in clusters on a regular grid over the whole standard-cell area, which covers the engine between the bank columns, the input path in the south leg, the register bridge and the port buffers below the inner corner, and the output stream west of ``u_ob``.
+One more cluster stands at the register map.
 Each cluster holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_mux2_1`` and one ``sg13g2_sdfrbpq_1``.
 Their inputs are tied through three ``sg13g2_tielo`` and one ``sg13g2_tiehi`` of the same cluster, with the flop's ``RESET_B`` high and every other input low, and no tie drives more than six pins against the library's fanout limit of 8.
 Their outputs are left open, and every spare cell is dont_touch.
-Cells and tie nets are named after their grid point as ``spare_<column>_<row>_<kind><n>`` (for example ``spare_3_6_nor1`` and its tie net ``spare_3_6_low0``), so ``get_cells spare_*`` finds them.
+Cells and tie nets are named after their grid point as ``spare_<column>_<row>_<kind><n>`` (for example ``spare_3_6_nor1`` and its tie net ``spare_3_6_low0``), the cluster at the register map as ``spare_register_0``, so ``get_cells spare_*`` finds them.
+
+Reach
+-----
 
 The pitch follows from how far a fix may reach at the slow corner.
 The weakest spare output is the rising output of ``sg13g2_nor2_1``.
 Its wire is taken at the worst values of Metal2 to Metal4 in the platform's wire RC, 2.54 ohm/um (Metal2) and 0.183 fF/um (Metal3), and ends on one input pin of 2.9 fF.
 The spare's own input is driven by a cell of the same strength over the same length, so its input slew equals its output slew.
-The spare's cell and wire together are allowed 0.5 ns, a little over half of release 1.0's worst setup slack (0.856 ns).
-The NOR2 meets that budget up to 140 um, which is the reach.
-The library's slew limit of 2.51 ns would allow about 940 um, so the delay budget decides.
 
 .. list-table::
    :header-rows: 1
@@ -392,210 +472,13 @@ The library's slew limit of 2.51 ns would allow about 940 um, so the delay budge
      - 0.429 ns
 
 Delays are the worst of both inputs and both edges in the slow Liberty, with the wire's Elmore delay added (under 6 ps at 140 um).
+The NOR2's delay is 0.084 ns plus 2.95 ps per um of wire.
 The inverter, the multiplexer and the flop add about half as much delay per unit of load as the NOR2 (4.4 to 4.5 ns/pF against 9.1 ns/pF), so a wire of the same length costs them less.
+The library's slew limit of 2.51 ns would allow about 940 um, so the delay budget decides.
 
-``flow/spares.tcl`` takes the cell area from the database as the rows less the macros with their halos, the hard placement blockages and the notch.
-A grid point that falls on a macro, a channel or the notch moves to the nearest row within half a pitch, or is dropped.
-Each cluster is centred on the free stretch nearest its grid point that takes the flop, and is packed within 16 um either side over three rows, a window that grows where the rows are full.
-Free sites are used first, and decap cells are removed only under the spare cells.
-The pitch is the largest, in steps of 1 um from the reach down, at which every point of the cell area lies within the reach of a spare of every kind, measured from the placed cells in Manhattan distance.
-Distances are taken straight across macros and channels, not around them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - figure
-     - value
-   * - pitch
-     - 119 um
-   * - clusters
-     - 103
-   * - cells
-     - 1,236 (206 of each gate and inverter, 103 multiplexers, 103 flops, 309 ``sg13g2_tielo``, 103 ``sg13g2_tiehi``)
-   * - cell area
-     - 15,511 um2 (0.9% of the L core)
-   * - farthest point of the cell area from a spare of each kind
-     - 132.3 um
-   * - decap cells removed under spare cells
-     - 249 (230 ``sg13g2_decap_8``, 19 ``sg13g2_decap_4``), 8.5 pF
-
-The figures come from the script on the routed database of release 1.0 with its filler removed.
-
-The project's checks count the spares apart.
-The scan check reports the spare flops, which stand on no chain, and fails if a chain passes through one or if any other scan flop is on no chain.
-The gated-flop share leaves out spare flops as long as their clock pin is tied.
-The four-state reset check reports how many spare cells the netlist holds and does not check them, and it fails on a spare cell with a pin on a net outside its own cluster.
-A fix that takes a spare cell into use keeps its name, because a renamed cell counts as removed and added and breaks the base layers of a metal-only change.
-The fix's stage lists the spares that it used instead, and every check takes that list (``USED_SPARES``): a listed spare counts as logic in the scan, gating and reset checks, and the spare reach is measured over the unused spares only.
-
-
-Release 1.3
-===========
-
-Release 1.3 lays the folded sources out anew with the stages below, changed as follows for power and
-for the drop-in at the chip. The figures are those of run place-03 and the release run release-05.
-
-Pins
-----
-
-``flow/pins.tcl`` reads release 1.2's released abstract (``releases/1.2/rbw_filter.lef``) and places
-each of the 172 signal pins on its layer with its first rectangle, so pins, pin order and pin shapes are
-1.2's. The stage fails if any signal port is left without a pin.
-
-Placement and spares
---------------------
-
-Global placement aims at a density of 0.70, up from 0.60, which keeps the butterfly's wires and its
-clock branches shorter (2% of the workload's power in run power-03). The setup slack after routing
-stays above 0.2 ns at sign-off.
-
-The grid of spare clusters is planned and placed ahead of global placement, on the empty rows, and
-its cells are fixed, so the placer flows round them and every point of the rows stays within the reach
-of a spare of each kind (84 clusters on a pitch of 138 um). After legal placement, clusters are added at
-the register map: for every bit of the register read data whose read select and nearest cell of the
-held address's decoder have no cluster within 110 um of both, a cluster goes halfway between them.
-Ten were added in the release layout. ``make spare-sites`` checks that each of the 32 bits has a
-cluster within the 140 um reach of both its select and the decoder, and fails at a reach of 100 um on the
-same layout. Release 1.2 had no such cluster for bit 8 (section ECO of release 1.2).
-
-Clock trees
------------
-
-The tree builder takes ``sg13g2_buf_2`` for the leaf buffers and clusters of at most 80 um. The
-leaves drive up to eight flops at a slew of up to 160 ps at the slow corner, within sign-off's limits.
-
-The chip balanced its tree and the stream interfaces against 1.2's clock arrival at the port registers,
-which is 1.750 ns (``clk``) and 0.767 ns (``cfg_clk``) at the slow corner with maximum RC. After the
-tree is built, each clock gets delay at its root until the mean arrival at its port registers reaches
-that figure. The first cell stands beside the clock pin and drives the root wire, further cells go
-between the pin and it, and the sizes of the last cells are chosen for the mean nearest below the aim.
-The leaf buffers of the port registers then close the rest, one size at a time, each step moving the
-mean by a few picoseconds. The stage's estimate of the wires misses the extracted layout by tens of
-picoseconds, so the routed layout is measured at sign-off's maximum RC (``scripts/clock_arrival.tcl``),
-and a miss over 8 ps goes back to the tree stage as an offset on its aim for another pass, four passes at
-most (``scripts/clock_offsets.py``). The offsets that the release layout needed are committed in
-``flow/clock_offsets.tcl``, so a clean build meets them in one pass. ``make check-clock-arrival``
-compared the mean, earliest and latest arrival at the port registers of both clocks at the slow and
-the fast corner with 1.2's and failed beyond 25 ps (from release 1.4 it compares with 1.3's).
-
-The register bridge's hold and read gates open only while its unit gate is open too, so from 1.3 they
-take ``cfg_clk`` directly. One gate less ahead of the register port's registers lets ``cfg_clk`` arrive
-early enough to be delayed to 1.2's arrival.
-
-Repair
-------
-
-Before detailed routing, cells on paths with slack are downsized while 0.35 ns of setup slack is kept
-against the global routes (``repair_timing -recover_power``), and hold is repaired again after it. A
-margin of 0.2 ns left one path 16 ps short at sign-off's maximum RC. Global routing leaves up to four
-gcell edges that are one track over the reserve to detailed routing, whose markers stop the flow.
-
-
-Release 1.4
-===========
-
-Release 1.4 closes the same floorplan, pins, spare grid and stages at 125 MHz, with the changes below.
-The figures are those of run timing-02.
-
-The functional constraints carry ``clk`` at 8.000 ns, so synthesis, every repair and the power recovery
-before detailed routing work against the new period. Recovery still keeps 0.35 ns of setup slack
-against the global routes, now of 8.000 ns, and with that alone every path class of release 1.3's
-baseline meets 8.000 ns at sign-off's slow corner.
-
-After global placement, the one cell that each SRAM read-data pin drives, a flop or a buffer, is moved
-next to its pin, one row outside the macro's halo on the pin edge, and the legalizer settles it. The
-nets on the memories' outputs then total 1.72 pF in the nominal-RC parasitics, against 2.79 pF in
-release 1.3, which keeps the SRAM power estimates below 1.3's and gives the read paths a little setup. The cells behind
-them are placed by the timing-driven placer as before.
-
-The clock tree stage aims at release 1.3's mean arrival at the port registers, 1.743 ns (``clk``) and
-0.765 ns (``cfg_clk``) at the slow corner with maximum RC, and ``make check-clock-arrival`` compares with
-1.3's arrival files in ``releases/1.3``. The pass method of release 1.3 is unchanged.
-
-
-Release 1.4c
-============
-
-Release 1.4c lays release 1.4's sources out anew in a compact L around the same notch, with the same
-stages and settings but for the changes below. The arrangements were judged at placement and global
-route in run place-04.
-
-Outline and arrangement
------------------------
-
-The cells after scan replacement and the macros take 946,797 um2, so 65% allows an L core of at most
-1,456,611 um2. With the core formula of section Outline, each height of the box gives the widest west
-leg that 65% allows, and the arrangement of the macros sets the least height.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 20 20
-
-   * - arrangement
-     - macros
-     - least height
-     - widest west leg at 65%
-   * - A
-     - release 1.4's: ``u_ob`` in the southwest corner under the west column, the sample buffers in the south leg
-     - 1,202.04 um
-     - 772.32 um (box 1,764.00 x 1,202.04 um)
-   * - B
-     - ``u_ob`` on the south edge beside the sample buffers, under the east end of the engine and the east column
-     - 1,141.56 um
-     - 866.40 um (box 1,858.08 x 1,141.56 um)
-
-In A the west column's two turned banks and their gap (853.28 um), the halo under them (10 um), a strip
-of at least 60 um for ``stream_out`` and the output stream pins, ``u_ob`` with its pin channel (259.77 um)
-and the margins (15.12 um) add up to 1,198.17 um, which rounds up to 1,202.04 um. In B the strip is no
-longer under a column, so the east column over ``u_ob``'s east end and its channel set 1,138.17 um, which
-rounds up to 1,141.56 um. A third sketch, C, took B's macros into A's outline, to separate the shape of
-the L from the arrangement.
-
-At a west leg of 772.32 um the engine between the columns' channels is 435.56 um wide, and ``u_kb`` with
-its halos takes 436.64 um of it. A and C therefore leave the rows under the columns' channels beside
-``u_kb`` with no room for a spare cluster within 140 um, and the spare grid finds no pitch that covers
-them. At global route the three were within 0.03 ns of each other at the slow corner and routed with at
-most three gcell edges one track over the reserve. B gives the engine 525 um between the channels, places
-the spare grid at a pitch of 131 um, and was chosen. Its west leg is 861.60 um, 4.8 um under the widest
-that 65% allows, which leaves 0.24 points of utilization in hand against a synthesis that comes out a
-little larger. The legs of 861.60 um and 521.64 um are frozen in ``flow/floorplan.tcl``, in the sign-off
-configuration as the die area (2,115,630 um2, minimum and maximum) and in the placement check, which was
-seen to fail on release 1.4's outline.
-
-Pins and clock trees
---------------------
-
-The first full layout of B had the south stretch in the southwest corner, west of ``u_ob``. From there
-the tree reached the ``s_axis`` registers at 1.766 ns at the slow corner with no delay at its root, 28.4 ps
-after release 1.4's mean, and 14 levels deep. With ``u_ob`` moved west to leave the stretch between
-``u_ob`` and ``u_pp0``, ``clk`` enters below the inner corner. The tree is then 11 levels deep, and one
-delay cell at the root brings the ``s_axis`` registers to 1.4's mean within 6 ps in one pass.
-
-The downconverter was timed against release 1.4's capture of its stream, so the tree stage aims ``clk``
-at 1.4's mean arrival at the ``s_axis`` registers, 1.7376 ns at the slow corner with maximum RC, and
-``cfg_clk`` at that of the register port's registers, 0.7683 ns. The pass method of release 1.3 is
-unchanged. ``make check-clock-arrival`` holds the ``s_axis`` registers' mean within 25 ps of 1.4's and
-their earliest and latest within 50 ps, at slow and fast (``releases/1.4``), and reports the other
-interfaces beside 1.4's.
-
-Placement
----------
-
-At 65% the dechirp's lookup logic in the south leg packed to 94% of what the detailed router can fill,
-and the global route left five gcell edges one track over the reserve, one more than the flow lets
-through. Global placement now swells cells where the routes' demand exceeds 0.9 of the capacity
-(``-routability_target_rc_metric 0.9``), and the same placement then routed with at most one such edge.
-
-Spare reach
------------
-
-The reach of 140 um came from a budget of 0.5 ns, a little over half of release 1.0's worst setup slack,
-for a spare NOR2 and its wire (section Spare cells). Metal changes of this block have landed in the
-register map and its control and status bits (releases 1.1 and 1.2), so the budget is now taken from
-the setup slack at 8.000 ns of the paths launched or captured by the register map's registers
-(``u_reg_file`` and ``u_reg_bridge``), with the same share of 0.5 / 0.856, and the NOR2's delay of
-0.084 ns plus 2.95 ps per um of wire from the table of that section.
+The metal changes of this block have landed in the register map and its control and status bits (releases 1.1 and 1.2), so the spare's cell and wire are allowed a share of the setup slack at 8.000 ns of the paths that the register map's registers (``u_reg_file`` and ``u_reg_bridge``) launch or capture.
+The share is 0.5 / 0.856, the budget of 0.5 ns that release 1.0 gave a spare against its worst setup slack (section Release 1.0).
+The reach is then (budget - 0.084 ns) / 2.95 ps per um, at most 140 um, the reach for which the grid is built.
 
 .. list-table::
    :header-rows: 1
@@ -622,12 +505,54 @@ the setup slack at 8.000 ns of the paths launched or captured by the register ma
      - 0.274 ns
      - 64 um
 
-The register map allows far more than the ceiling, so the reach stays 140 um. ``make spare-budget``
-derives it again from the routed layout and fails if the register map's slack allows less than the
-reach. A metal change on the engine's sequencing or on the input stream's first stages could not take
-a spare at full reach: their own slack allows 28 and 64 um. The grid holds 74 clusters on a pitch of
-131 um, one more cluster stands at the register map, and together they serve all 32 read data bits
-within 140 um of both the read select and the decoder (900 cells, 11,295 um2).
+The slacks are those of ``make spare-budget`` on the routed layout at the slow corner with maximum RC (run signoff-14, equal in timing-03).
+The register map allows far more than the ceiling, so the reach is 140 um, and ``make spare-budget`` fails if the register map's slack allows less than the reach (it fails at a reach of 150 um, run timing-03).
+A metal change on the engine's sequencing or on the input stream's first stages could not take a spare at full reach, since their own slack allows 28 and 64 um.
+
+Placement
+---------
+
+``flow/spares.tcl`` places the grid ahead of global placement, on the empty rows, as fixed cells that the placer flows round.
+It takes the cell area from the database as the rows less the macros with their halos, the hard placement blockages and the notch.
+A grid point that falls on a macro, a channel or the notch moves to the nearest row within half a pitch, or is dropped.
+Each cluster is centred on the free stretch nearest its grid point that takes the flop, and is packed within 16 um either side over three rows, a window that grows where the rows are full.
+The pitch is the largest, in steps of 1 um from the reach down, at which every point of the cell area lies within the reach of a spare of every kind, measured from the placed cells in Manhattan distance.
+Distances are taken straight across macros and channels, not around them.
+A row that is still out of reach at a pitch under half the reach lies beyond every grid point, and the script stops and names it.
+
+After legal placement, clusters are added at the register map.
+A change there joins a bit's read select to the held address's decoder, so every bit of the register read data whose read select and nearest decoder cell have no cluster within 110 um of both gets a cluster halfway between them.
+``make spare-sites`` checks that each of the 32 bits has a cluster within the reach of both its select and the decoder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - figure (run signoff-14)
+     - value
+   * - pitch
+     - 131 um
+   * - clusters
+     - 74 on the grid, 1 at the register map
+   * - cells
+     - 900 (150 of each gate and inverter, 75 multiplexers, 75 flops, 225 ``sg13g2_tielo``, 75 ``sg13g2_tiehi``)
+   * - cell area
+     - 11,295 um2 (0.8% of the L core)
+   * - farthest row point from a spare of each kind (``make spare-reach``)
+     - 135.7 um, from a NAND2, at (334.6, 238.1) um
+   * - read data bits served at the register map (``make spare-sites``)
+     - 32 of 32, the farthest (bit 27, by ``spare_7_3``) 58.5 um from its select and 113.3 um from the decoder
+
+The grid, the cells and the area are those that the global and detailed placement stages report.
+``make spare-reach`` samples every row at 5 um steps from the cells' origins on the routed layout, while the placement stages measure the same distance exactly from the cells' centres and read 138.3 um.
+Both are within the reach.
+
+The project's checks count the spares apart.
+The scan check reports the spare flops, which stand on no chain, and fails if a chain passes through one or if any other scan flop is on no chain.
+The gated-flop share leaves out spare flops as long as their clock pin is tied.
+The four-state reset check reports how many spare cells the netlist holds and does not check them, and it fails on a spare cell with a pin on a net outside its own cluster.
+A fix that takes a spare cell into use keeps its name, because a renamed cell counts as removed and added and breaks the base layers of a metal-only change.
+The fix's stage lists the spares that it used instead, and every check takes that list (``USED_SPARES``): a listed spare counts as logic in the scan, gating and reset checks, and the spare reach is measured over the unused spares only.
 
 
 Layout stages
@@ -658,35 +583,140 @@ Each stage reads the database of the one before and saves its own database and D
      - ``flow/power_grid.tcl``
      - supply connections and grid
    * - ``6_global_place``
-     - ``flow/global_place.tcl``
-     - tie cells at their loads, timing-driven global placement, first cell of each SRAM output at its pin
+     - ``flow/global_place.tcl``, ``flow/spares.tcl``
+     - tie cells at their loads, spare grid, global placement, first cell of each SRAM output at its pin
    * - ``7_scan_stitch``
      - ``flow/scan_stitch.tcl``
      - scan chains
    * - ``8_detail_place``
-     - ``flow/detail_place.tcl``
-     - port buffers, electrical repair, legal placement, timing report, netlist
+     - ``flow/detail_place.tcl``, ``flow/spares.tcl``
+     - port buffers, electrical repair, legal placement, untimed-path check, spare clusters at the register map, timing report, netlist
    * - ``9_clock_tree``
      - ``flow/clock_tree.tcl``
-     - clock trees, constraints read again, setup and hold repair
+     - clock trees, delay at the roots and leaf sizes for the arrival aim, constraints read again, setup and hold repair
    * - ``10_global_route``
      - ``flow/global_route.tcl``
-     - global routes, repair on them, antenna repair
+     - global routes, repair and power recovery on them, antenna repair
    * - ``11_detail_route``
      - ``flow/detail_route.tcl``
-     - filler, detailed routes, netlist, extracted parasitics
+     - decap, filler, detailed routes, netlist, extracted parasitics
 
-``make gds`` copies the last stage to ``final.odb``, ``final.def`` and ``final.spef`` and streams ``final.gds``, ``make picture`` draws ``final.png`` and ``make views`` writes the hand-off views of release 1.0. ``make signoff`` runs the sign-off command on this layout and the placement check, and then builds and signs off the ECO of release 1.1 (section ECO of release 1.1).
-The flow stops on a constraint that prints a complaint when read, such as a pattern that matches nothing, on a path left untimed, on an illegal placement, on an unconnected supply pin, on global-route overflow and on a router or antenna violation.
+``make gds`` runs the stages and the clock arrival passes (section Clock trees), copies the last stage to ``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` and streams ``final.gds``.
+``make picture`` draws ``final.png`` and copies it to ``doc/layout.png``, the README's picture, ``make views`` writes the hand-off views of this layout (section Final layout and views), and ``make layout-figures`` reports the clock trees, the cells by role at each stage from legal placement on, and the global routes' overflow and demand.
+``make signoff`` builds the GDS and the views, runs the whole sign-off (``signoff run signoff/rbw_filter.toml -j 8 --out build/signoff/full``), and then the placement check (``make check-place``) and the project's own checks (``make checks``).
+Every step runs, and the target fails at the end if any of them failed.
+The release bars are judged afterwards on the same build by ``signoff run signoff/rbw_filter.toml --release``.
+
+The flow stops on a constraint that prints a complaint when read, such as a pattern that matches nothing, on a path left untimed, on an illegal placement, on an unconnected supply pin, on global-route overflow beyond what section Routing allows and on a router or antenna violation.
 ``scripts/check_place.py`` then holds the placed design to this document: the L outline and its utilization, the empty notch, halos and channels, macro orientation and pin edges, pin edges by interface, scan flops and chains, and the routing and grid layers.
+
+
+Final layout and views
+======================
+
+The routed database is saved as ``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` (nominal extraction).
+The GDS is streamed from the DEF by KLayout's Python module with the kit's layer map, and the layouts of the kit's cells and SRAMs take the place of their abstracts.
+The LEF files are named with their full paths, because a reader that looks for them beside the DEF leaves the vias out with only a warning, and the stream script stops if any kind of via of the DEF is missing from the GDS.
+Pins are drawn on datatype 2 of their metal with their labels on datatype 25, as the kit's LVS expects.
+
+``make views`` writes the hand-off views under ``build/views``.
+The parasitics come from one extraction of the routed DEF at nominal RC, whose capacitances are scaled by 1.12 for maximum RC and by 0.88 for minimum RC with the resistances kept, and each corner is timed at its own RC: slow at maximum, typical at nominal and fast at minimum, the RC corners at which sign-off times the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - view
+     - content
+   * - ``rbw_filter.gds``
+     - the merged layout
+   * - ``rbw_filter.lef``
+     - abstract with the L outline as a polygon on the overlap layer, obstructions on the L alone on every layer up to TopMetal1 with an opening on Metal2 from each input stream pin to the notch edge, supply pins on the TopMetal1 straps, nothing on TopMetal2
+   * - ``rbw_filter_geometry.lef``
+     - the abstract without its antenna lines: pins, outline and obstructions alone
+   * - ``rbw_filter_slow.lib``, ``rbw_filter_typical.lib``, ``rbw_filter_fast.lib``
+     - timing views, each written in a session with only its own corner loaded, at that corner's RC
+   * - ``rbw_filter.v``, ``rbw_filter_power.v``
+     - netlist without and with supply pins
+   * - ``rbw_filter_max.spef``, ``rbw_filter.spef``, ``rbw_filter_min.spef``
+     - extracted parasitics at maximum, nominal and minimum RC
+   * - ``rbw_filter_func.sdc``, ``rbw_filter_shift.sdc``
+     - constraints of both modes with the port delays resolved against the built trees, slow at maximum RC and fast at minimum
+   * - ``clock_insertion.txt``
+     - insertion delay of both clocks at the slow, typical and fast corners, each at its RC
+
+The timing views are written from the functional constraints, with ``clk`` at 8.000 ns, without their ``set_driving_cell`` lines, because a timer may count a driving cell into every arc of the view while the parent counts its own.
+With several corners loaded, the fast view would take the slow corner's clock-to-output delays and hide hold misses at the top.
+
+
+Release 1.0
+===========
+
+Release 1.0 is commit 32697fa, signed off in run signoff-07 with its release bars in run release-02, which repeat the figures of runs signoff-06 and release-01 on the same layout.
+Its box was 1.6 times as wide as high, 1,983.36 x 1,239.84 um (2,459,049 um2), and the notch was its northeast quarter (x > 991.68 um and y > 619.92 um).
+Releases 1.1 to 1.4 kept this outline.
+The floorplan script sized the box from the synthesized netlist for 53% at the start of placement.
+The height for 53%, 1,236.4 um, was rounded up to two rows, 1,239.84 um, which gave 52.7% of an L core of 1,790,784 um2.
+The west column set a floor of 1,202.04 um on the height, as it does for arrangement A (section Outline).
+The output buffer stood in the southwest corner under the west column, and the sample buffers and the input path in the east half of the south leg.
+
+The input stream pins started 20 um east of the inner corner, 1.92 um apart.
+The output stream stood on the west edge between the output buffer's channel and the west column, and the register port, clocks, resets and test pins on the south edge between ``u_ob`` and ``u_pp0``, where the pin placer ordered them for the shortest wires.
+Release 1.3 froze the pins at 1.2's places (section Release 1.3).
+The views of 1.0 were written at nominal RC, and release 1.1 wrote them at sign-off's RC corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure (runs release-01 and release-02)
+     - value
+   * - flops behind clock gates
+     - 2,964 of 2,978
+   * - ``clock_skew_ns``, ``port_skew_ns``, ``clock_slew_ps``
+     - 0.192 ns, 0.126 ns, 62 ps
+   * - static IR drop, at sign-off's ``power_mw`` of 8.74 mW
+     - 0.039% (0.46 mV)
+   * - ``wire_length_um``
+     - 1.36135e+06
+
+A second analysis of the static drop in run signoff-02, on this outline before the release, fed each TopMetal1 strap at its two ends only, as a chip grid that ran along the block's north and south edges alone would.
+It read 0.06% (0.78 mV), so the drop stayed far inside the specification's 3% for any pitch of the chip grid.
+That analysis was not repeated on later layouts.
+
+The reach of the spare cells was derived for release 1.1 on this layout.
+The spare's cell and wire were allowed 0.5 ns, a little over half of 1.0's worst setup slack of 0.856 ns (run signoff-07), and the NOR2 meets that budget up to 140 um (section Spare cells).
+The ECO of release 1.1 placed the first grid on the routed database of 1.0 with its filler removed (run signoff-08):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - pitch
+     - 119 um
+   * - clusters
+     - 103
+   * - cells
+     - 1,236 (206 of each gate and inverter, 103 multiplexers, 103 flops, 309 ``sg13g2_tielo``, 103 ``sg13g2_tiehi``)
+   * - cell area
+     - 15,511 um2 (0.9% of the L core)
+   * - farthest point of the cell area from a spare of each kind
+     - 132.3 um
+   * - decap cells removed under spare cells
+     - 249 (230 ``sg13g2_decap_8``, 19 ``sg13g2_decap_4``), 8.5 pF
 
 
 ECO of release 1.1
 ==================
 
-This section and the next describe the ECOs of releases 1.1 and 1.2 as they were built, with the make rules, patch folders and configurations of their release commits (README, section Releases). Their scripts stay in ``flow/`` and ``scripts/`` as the method of the next metal change on the routed layout of 1.3.
+This section and the next describe the metal changes of releases 1.1 and 1.2 as they were built.
+Their make rules (``make eco``, ``make eco-views``, ``make eco-equivalence``, ``make version-plan`` and the others), patch folders (``eco/``, ``eco_version/``), build folders and sign-off configurations are those of their release commits, 06c1e90 for 1.1 and 7ce5c7c for 1.2 (README, section Releases), and the head has none of them.
+Their scripts stay in ``flow/`` and ``scripts/`` as the method of the next metal change.
+The figures of 1.1 come from run eco-01 and its release run signoff-08 (release bars release-03), those of 1.2 from run eco-02 and its release run signoff-09 (release bars release-04).
 
-Release 1.1 takes the clip status bits into the routed database of release 1.0 by a scripted ECO, so that pins, outline, the place of every cell and the clock tree of 1.0 stay.
+Release 1.1 (commit 06c1e90) takes the clip status bits into the routed database of release 1.0 by a scripted ECO, so that pins, outline, the place of every cell and the clock tree of 1.0 stay.
 ``make eco`` applies the patches in ``eco/`` to a copy of the sources under ``build/eco/src``, synthesizes the patched RTL with 1.0's script and constraints, and runs the stages below on ``11_detail_route`` of release 1.0.
 
 .. list-table::
@@ -762,7 +792,7 @@ The stage has no timing repair step.
 The routed ECO met setup and hold in both modes at both corners at sign-off with no repair, and the hold slack of every path it touched stayed within the comparison's bound, so no buffer was added to an existing path.
 A repair would add its buffers as new cells and route their nets by the same held-net step.
 
-The figures come from the ECO stage of the release run of 1.1, and sign-off's ``frozen`` check compares the result with the 1.0 database.
+The figures come from the ECO stage of run signoff-08, and sign-off's ``frozen`` check compares the result with the 1.0 database.
 
 Patch computation
 -----------------
@@ -879,7 +909,7 @@ The method has these limits:
 ECO of release 1.2
 ==================
 
-Release 1.2 adds the read-only ``VERSION`` register (Interface, section Registers) to the routed database of release 1.1 with spare cells and wiring alone.
+Release 1.2 (commit 7ce5c7c, runs eco-02, signoff-09 and release-04) adds the read-only ``VERSION`` register (Interface, section Registers) to the routed database of release 1.1 with spare cells and wiring alone.
 No cell is added, removed, moved or resized, every filler and decap cell keeps its place, and only Metal1 to Metal3 with Via1 and Via2 change.
 The stage has its own patches (``eco_version/``, applied after those of 1.1), make rules (``eco_version/version.mk``), build folder (``build/version``) and sign-off configuration (``signoff/rbw_filter_version.toml``), so that the rules of 1.1 still build 1.1 exactly as released.
 
@@ -956,4 +986,81 @@ A marker on a changed net fails the stage, except where a branch touches its own
 When the access to a branch's old pin leaves a marker, the next round joins the next nearest pin, for at most four rounds (two were needed: the pin of ``u_reg_file.host_kb_addr[0]`` gave a Metal1 spacing marker and ``_18417_/A`` routed clean).
 The splice writes the 13 new routes in place of their nets and adds the three branches to their nets' old wires, and ``flow/version_final.tcl`` reads the result, checks the antenna rules (no violation), and writes the database, netlist and parasitics.
 
-The stage takes about 90 s.
+The stage takes about 90 s (run eco-02).
+
+
+Release 1.3
+===========
+
+Release 1.3 (commit 8d1b2cc) laid the folded sources out anew in 1.0's outline, changed as follows for power and for the drop-in at the chip.
+The figures are those of runs place-03 and power-03 and of the release run signoff-10 with its release bars release-05.
+
+``flow/pins.tcl`` read release 1.2's abstract (``releases/1.2/rbw_filter.lef``) and placed each of the 172 signal pins on its layer with its first rectangle, so pins, pin order and pin shapes were 1.2's.
+The stage fails if any signal port is left without a pin, as it still does.
+
+Global placement went from a density of 0.60 to 0.70, which kept the butterfly's wires and its clock branches shorter (2% of the workload's power in run power-03).
+The leaf buffers became ``sg13g2_buf_2`` on clusters of at most 80 um, which drive up to eight flops within sign-off's slew limits at less clock power than the builder's own choice (run power-03).
+Before detailed routing, cells on paths with slack were downsized while 0.35 ns of setup slack was kept against the global routes, and hold was repaired again after them, because a margin of 0.2 ns had left a path short at sign-off's maximum RC.
+Global routing from then on left up to four gcell edges one track over the reserve to detailed routing.
+These settings stand in the current flow (sections Clock trees, Timing repair and Routing).
+
+The grid of spare clusters was planned and fixed ahead of global placement from this release on (84 clusters on a pitch of 138 um), and the clusters at the register map were added after legal placement, ten in the release layout.
+Release 1.2 had had no cluster within the reach of both the decoder and the bit 8 select (section ECO of release 1.2), and ``make spare-sites``, which checks that every bit has one, failed at a reach of 100 um on the same layout.
+
+The chip had balanced its tree and the stream interfaces against 1.2's clock arrival at the port registers, 1.750 ns (``clk``) and 0.767 ns (``cfg_clk``) at the slow corner with maximum RC.
+Release 1.3 therefore aimed each clock's mean arrival at its port registers at 1.2's, with the delay at the roots, the leaf sizes and the passes on the routed layout that section Clock trees describes, and committed the offsets that its layout needed in ``flow/clock_offsets.tcl``.
+``make check-clock-arrival`` compared the mean, earliest and latest arrival at the port registers of both clocks, at the slow and the fast corner, with 1.2's and failed beyond 25 ps.
+
+The register bridge's hold and read gates open only while its unit gate is open too, so from 1.3 they take ``cfg_clk`` directly.
+One gate less ahead of the register port's registers lets ``cfg_clk`` arrive early enough to be delayed to 1.2's arrival.
+
+
+Release 1.4
+===========
+
+Release 1.4 (commit c5df7e0, runs timing-02, signoff-12 and release-06) closed the same outline, pins, spare grid and stages at 125 MHz.
+The functional constraints carry ``clk`` at 8.000 ns from this release on, so synthesis, every repair and the power recovery work against the new period, and with that alone every path class of release 1.3's baseline met 8.000 ns at sign-off's slow corner.
+
+The first cell behind each SRAM read-data pin was moved next to its pin from this release on (section Halos and channels).
+The nets on the memories' outputs then totalled 1.716 pF in the nominal-RC parasitics, against 2.786 pF in release 1.3, which kept the SRAM power estimates below 1.3's and gave the read paths a little setup (run timing-02).
+
+The clock tree stage aimed at release 1.3's mean arrival at the port registers, 1.743 ns (``clk``) and 0.765 ns (``cfg_clk``) at the slow corner with maximum RC, and ``make check-clock-arrival`` compared with 1.3's arrival files in ``releases/1.3``.
+
+
+Release 1.4c
+============
+
+Release 1.4c (commit 297de7e) lays release 1.4's sources out anew in the compact L of the main sections.
+Its layout is that of commit 46d0fb3, which the release commit builds byte for byte.
+The arrangements were judged in run place-04, the layout was timed in run timing-03 and its power measured in run power-05, and it was signed off in runs signoff-13 and signoff-14, the latter the release run, with its release bars in run release-07.
+
+Arrangement study
+-----------------
+
+Arrangements A and B of section Outline were placed and globally routed, with a third sketch, C, that took B's macros into A's outline to separate the shape of the L from the arrangement.
+A and C stopped in global placement, because the spare grid's pitch search found no pitch that covered the rows under the channels beside ``u_kb``, and the spare script has stopped with that message since.
+They were then judged without their spare grids.
+At global route the three were within 0.03 ns of each other at the slow corner and routed with at most three gcell edges one track over the reserve, so timing did not decide, and B was chosen for the reasons in section Outline, which also derives its legs.
+The flow at the head builds B alone, and run place-04 names the commits and settings with which A and C were built.
+
+Pins and clock trees
+--------------------
+
+The first full layout of B had the south stretch in the southwest corner, west of ``u_ob``.
+From there the tree reached the ``s_axis`` registers at 1.766 ns at the slow corner with no delay at its root, 28.4 ps after release 1.4's mean, and 14 levels deep, and the clock pass, which can only add delay, could not bring it back.
+With ``u_ob`` moved west to leave the stretch between ``u_ob`` and ``u_pp0``, ``clk`` enters below the inner corner.
+The tree is then 11 levels deep by run place-04's count, and one delay cell at the root brings the ``s_axis`` registers to 1.4's mean within 6 ps in one pass.
+From this release the tree stage aims at 1.4's arrival at the ``s_axis`` and register port registers alone, and ``make check-clock-arrival`` judges the ``s_axis`` registers and reports the others (section Clock trees).
+
+Placement
+---------
+
+At 65% the dechirp's lookup logic in the south leg packed to 94% of what the detailed router can fill, and the global route left five gcell edges one track over the reserve, one more than the flow lets through.
+Global placement has since swelled cells where the routes' demand exceeds 0.9 of the capacity, and the same placement then routed with at most one such edge.
+
+Spare reach
+-----------
+
+Up to release 1.4 the reach of 140 um came from a budget of 0.5 ns, a little over half of release 1.0's worst setup slack (section Release 1.0).
+Release 1.4c takes the budget from the setup slack of the register map's paths with the same share, because the metal changes of this block have landed there (section Spare cells).
+The register map keeps the reach at 140 um, while the engine's sequencing and the input stream's first stages would allow a spare only 28 and 64 um of wire, which ``make spare-budget`` reports beside it.
