@@ -275,3 +275,49 @@ check-place-1.4-bad:
 		&& grep -q '^FAIL utilization 5[0-9.]*% at the start of placement' $(OLD_OUTLINE_LOG) \
 		|| { echo "placement check on 1.4: not rejected on the legs, the box and the utilization, see $(OLD_OUTLINE_LOG)"; exit 1; }; \
 	echo "placement check on 1.4: rejected on the legs, the box and the utilization, see $(OLD_OUTLINE_LOG)"
+
+# Make targets, commands and file names that the README and the documents give must exist at the head.
+# One that exists only at an earlier release may stand in a section or table row that names that
+# release's commit, and check-doc-refs-history looks it up there. That part needs the repository's
+# history, so it stays out of CI.
+DOC_REFS_DIR := $(CHECKS_DIR)/doc_refs
+DOC_REFS_DOCUMENTS := README.md $(sort $(wildcard doc/*.rst))
+CHECK_DOC_REFS = $(PYTHON_EXE) scripts/check_doc_refs.py -v --readme README.md --work $(DOC_REFS_DIR)
+
+.PHONY: check-doc-refs check-doc-refs-history check-doc-refs-bad
+
+define doc_refs_verdict
+grep -E '^(FAIL |doc refs)' $(1) || tail -5 $(1); echo "every reference and how it was judged: $(1)"
+endef
+
+check-doc-refs:
+	@mkdir -p $(DOC_REFS_DIR)
+	@$(CHECK_DOC_REFS) $(DOC_REFS_DOCUMENTS) > $(DOC_REFS_DIR)/head.log 2>&1; status=$$?; \
+	$(call doc_refs_verdict,$(DOC_REFS_DIR)/head.log); exit $$status
+
+check-doc-refs-history:
+	@mkdir -p $(DOC_REFS_DIR)
+	@$(CHECK_DOC_REFS) --history $(DOC_REFS_DOCUMENTS) > $(DOC_REFS_DIR)/history.log 2>&1; status=$$?; \
+	$(call doc_refs_verdict,$(DOC_REFS_DIR)/history.log); exit $$status
+
+# A copy of the Interface with a made-up target, path and build result in a section that names no
+# release commit, and a make command that does not parse, must fail on all four.
+BAD_DOC_TARGET := views-nominal
+BAD_DOC_PATH := flow/fill.tcl
+BAD_DOC_RESULT := build/views/$(TOP)_nominal.lib
+BAD_DOC := $(DOC_REFS_DIR)/bad/interface.rst
+BAD_DOC_LOG := $(DOC_REFS_DIR)/bad.log
+
+check-doc-refs-bad:
+	@rm -rf $(dir $(BAD_DOC)) && mkdir -p $(dir $(BAD_DOC))
+	@{ cat doc/interface.rst; printf '\n\nNominal views\n=============\n\n%s\n' \
+		'``make $(BAD_DOC_TARGET)`` writes ``$(BAD_DOC_RESULT)`` with ``$(BAD_DOC_PATH)``, and ``make -k views`` goes on after a failure.'; \
+	} > $(BAD_DOC)
+	@$(CHECK_DOC_REFS) $(BAD_DOC) > $(BAD_DOC_LOG) 2>&1; status=$$?; \
+	grep -E '^(FAIL |doc refs)' $(BAD_DOC_LOG); \
+	[ $$status -ne 0 ] && grep -q '^FAIL .*: make $(BAD_DOC_TARGET): no rule for $(BAD_DOC_TARGET) at the head' $(BAD_DOC_LOG) \
+		&& grep -q '^FAIL .*: path $(BAD_DOC_PATH): $(BAD_DOC_PATH) is not in the head' $(BAD_DOC_LOG) \
+		&& grep -q '^FAIL .*: build result $(BAD_DOC_RESULT): $(BAD_DOC_RESULT) is written by no rule at the head' $(BAD_DOC_LOG) \
+		&& grep -q '^FAIL .*`make -k views`: unclassified' $(BAD_DOC_LOG) \
+		|| { echo "doc refs: the check did not reject the made-up target, path and build result and the unparsed command, see $(BAD_DOC_LOG)"; exit 1; }; \
+	echo "doc refs: rejected a made-up target, path and build result and a make command that does not parse, see $(BAD_DOC_LOG)"
