@@ -326,13 +326,13 @@ The first part of the release writes the 125 MHz case set and measures the timin
      - Limits of 3% over 1.3's idle and quarter-rate figures lie inside the spread between layouts, so meeting them would be chance.
      - serious
      - At 117.5 MHz idle and quarter rate are held to 1.3's targets (0.509 and 3.139 mW) and the workload to 9.364 mW, 0.224 mW over 1.3's target, which the handheld gives up for one layout serving both grades.
-     - ``make power`` at both grades (in ``make checks``), ``make power-against-1.3``, run power-04
+     - ``make power`` at both grades (in ``make checks``), ``make power-against-1.3`` of release 1.4 (commit c5df7e0), run power-04
      - passes: at 117.5 MHz 9.112, 0.350 and 2.918 mW, SRAM 4.055, 0.001 and 0.181 mW; at 125 MHz 9.711, 0.369 and 3.108 mW with both ratios, and sign-off's ``power_mw`` 8.159 mW
    * - J4
      - SRAM input hold is about 0.85 ns at slow against 0.34 ns at fast, so a driver upsized for setup or a later bank clock can leave hold met at fast and missed at slow.
      - serious
      - Hold is repaired at both corners, slow first on every SRAM input, keeping each repaired path's setup margin, and a bank's clock moves only with its input hold at slow and its read path checked. The baseline gives the hold at every SRAM input of 1.3 at both corners.
-     - ``make baseline`` (run timing-01), ``make timing-classes`` (run timing-02), sign-off ``slack``
+     - ``make baseline`` after ``make rebuild-release RELEASE=1.3`` (run timing-01), ``make timing-classes`` (run timing-02), sign-off ``slack``
      - passes: worst SRAM input hold +0.326 ns slow and +0.064 ns fast, every macro and pin group positive, no bank clock moved, setup +0.323 ns
    * - J5
      - The ``clips`` run's clear trials take a write slot at least 100 cycles ahead, at the phase of both clocks at which a write was calibrated, and drive their first clipped sample 300 cycles before that slot's write edge. The slot lies at most one repeat of both clocks' edges beyond the 100 cycles: 2,500 cycles at 8.51 ns, where the runs passed by where their slots fell, and 25 at 8.000 ns, where the first trial always starts late, so ``clips`` and with it sign-off's bench, gate runs, coverage and mutants fail at 125 MHz on either case set.
@@ -380,7 +380,7 @@ Rows K1 to K5 are its findings, and the status column gives the runs of the 1.4c
      - The plan said that ``VERSION`` names the function's release, but 1.3 and 1.4 each kept the function at the ports and still changed it, and the Interface defines bits 7:0 as the minor release.
      - serious
      - ``VERSION`` is defined as the release of the RTL; the README's release table maps 1.4c to RTL 1.4, and the Interface and the integration notes say that the register cannot tell 1.4 from 1.4c.
-     - the Interface, section Registers; the integration notes, section Release 1.4c; the README, section Releases
+     - the Interface, section Registers; the integration notes, sections Pins and Changes from release 1.4; the README, section Releases
      - done: documents only, the RTL is 1.4's
    * - K5
      - The spares' 140 um reach came from a 0.5 ns budget (a NOR2 driving 140 um takes 0.497 ns) set at a little over half of 1.0's 0.856 ns slack; 1.4's worst slack at 8.000 ns is 0.323 ns, and a denser layout adds none, so a metal ECO through a spare at full reach can fail timing.

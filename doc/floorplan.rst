@@ -280,7 +280,7 @@ The leaf buffer, the cluster span and the skew bound are passed to the builder b
      - 0.700 ns
      - 0.328 ns
 
-Sign-off reads these figures of the trees (run signoff-14, ``report.json``, equal in signoff-13):
+Sign-off reads these figures of the trees (run signoff-14, equal in signoff-13):
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +368,8 @@ The tightest area of the first routes, (648.0, 576.0) to (676.8, 604.8) um in th
 
    * - layer
      - reserve
-     - first global routes, share of the capacity left (figures-01)
-     - detailed-route wire, ``wire_length_*_um`` (signoff-14)
+     - demand of the first global routes, share of the capacity outside the reserve (figures-01)
+     - detailed-route wire (signoff-14)
    * - Metal2
      - 50%
      - 27.9%
@@ -677,8 +677,8 @@ The views of 1.0 were written at nominal RC, and release 1.1 wrote them at sign-
      - 0.192 ns, 0.126 ns, 62 ps
    * - static IR drop, at sign-off's ``power_mw`` of 8.74 mW
      - 0.039% (0.46 mV)
-   * - ``wire_length_um``
-     - 1.36135e+06
+   * - wire length after detailed routing
+     - 1.36135 x 10^6 um
 
 A second analysis of the static drop in run signoff-02, on this outline before the release, fed each TopMetal1 strap at its two ends only, as a chip grid that ran along the block's north and south edges alone would.
 It read 0.06% (0.78 mV), so the drop stayed far inside the specification's 3% for any pitch of the chip grid.
@@ -1038,8 +1038,8 @@ Arrangement study
 -----------------
 
 Arrangements A and B of section Outline were placed and globally routed, with a third sketch, C, that took B's macros into A's outline to separate the shape of the L from the arrangement.
-A and C stopped in global placement, because the spare grid's pitch search found no pitch that covered the rows under the channels beside ``u_kb``, and the spare script has stopped with that message since.
-They were then judged without their spare grids.
+In A and C the spare grid's pitch search found no pitch that covered the rows under the channels beside ``u_kb`` and went on stepping down without end, so both were judged without their spare grids.
+The spare script has stopped with a message on such rows since.
 At global route the three were within 0.03 ns of each other at the slow corner and routed with at most three gcell edges one track over the reserve, so timing did not decide, and B was chosen for the reasons in section Outline, which also derives its legs.
 The flow at the head builds B alone, and run place-04 names the commits and settings with which A and C were built.
 

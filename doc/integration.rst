@@ -185,7 +185,7 @@ Between registers the spread is smaller, as sign-off's figures show (runs signof
 
    * - figure
      - value
-     - as sign-off defines it
+     - what it measures, read from sign-off's timing of the layout
    * - ``clock_skew_ns``
      - 0.212 ns
      - The spread of ``clk``'s arrival over its 2,895 register clock pins at the slow corner, 1.579 to 1.791 ns.
@@ -848,7 +848,7 @@ Integration must reload every view but the LEF.
 The insertion delay of ``cfg_clk`` is 0.736 to 0.777 ns at slow and 0.301 to 0.324 ns at fast, within 1 ps of 1.0's.
 The figures for the 1.0 layout come from the same scripts run on it (run views-02), and those of 1.1 from the views of the release run release-03.
 
-The block carries 103 clusters of spare cells on a 119 um grid over the whole standard-cell area, named ``spare_<column>_<row>_<kind><n>`` (Floorplan, sections Spare cells and ECO of release 1.1).
+The block carries 103 clusters of spare cells on a 119 um grid over the whole standard-cell area, named ``spare_<column>_<row>_<kind><n>`` (Floorplan, sections Spare cells, Release 1.0 and ECO of release 1.1).
 Each holds two NAND2, two NOR2, two inverters, a multiplexer and a scan flop, with tied inputs and open outputs, for changes that touch only the metal layers.
 Every point of the cell rows lies within 136 um of a spare of each kind.
 The spare flops stand on no scan chain and their clocks are tied.

@@ -932,7 +932,7 @@ The outline is an L, a box whose northeast corner, the notch, is the downconvert
 The first estimate of the plan was an L-shaped core in a 2,048 x 1,280 um box, with the notch at x > 1,024 um and y > 640 um, filled to 53% at the start of placement.
 The outline fixed at RTL freeze served releases 1.0 to 1.4.
 Release 1.4c is laid out for a chip that keeps the same downconverter in the same place but gives the block less area, so the notch keeps its size and place and the two legs of the L become narrower.
-The Floorplan derives both legs from the arrangement of the macros and the 65% target (section Release 1.4c).
+The Floorplan derives both legs from the arrangement of the macros and the 65% target (section Outline).
 
 .. list-table::
    :header-rows: 1
@@ -974,4 +974,4 @@ The outline of release 1.4c is frozen at the box above, because the chip places 
 Its sign-off configuration holds the die area at that box, at least and at most, and the placement check holds both leg sizes, the notch's size and place and a starting utilization of at least 65%.
 The notch's inner corner moves by (-130.08, -98.28) um against release 1.4.
 Every pin stays on its edge and in release 1.4's order along it, and the input stream pins keep their offset from the inner corner, so they face the downconverter's outputs as before.
-The Integration notes give every pin's place (section Release 1.4c).
+The Integration notes give every pin's place (section Pins) and its move against release 1.4 (section Changes from release 1.4).

@@ -14,7 +14,7 @@ report_cts -out_file $::env(REPORTS_DIR)/clock_tree.rpt
 
 # The downconverter in the notch was timed against release 1.4's capture of its stream, so clk gets delay
 # at its root until the mean arrival at the s_axis registers reaches 1.4's at the slow corner, and
-# cfg_clk until that at the register port's registers does (Floorplan, section Clock tree). This stage's
+# cfg_clk until that at the register port's registers does (Floorplan, section Clock trees). This stage's
 # estimate misses the extracted layout by some tens of picoseconds, so the routed layout is measured at
 # sign-off's RC and the miss comes back here as an offset on the aim (clock_offsets.tcl) until the two agree.
 source flow/port_arrival.tcl

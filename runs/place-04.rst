@@ -3,7 +3,7 @@ place-04: arrangements of the compact L of release 1.4c
 
 Release 1.4c needs a starting utilization of at least 65% in an L around the unchanged notch, with a
 box of at most 2,150,000 um2 and its legs fixed once, early. Two arrangements were sketched from the
-cell and macro areas (Floorplan, section Release 1.4c) and judged at placement and global route, with a
+cell and macro areas (Floorplan, section Outline) and judged at placement and global route, with a
 third sketch to separate the L's shape from the arrangement.
 
 =====  ================================================  ==========================  ===========

@@ -162,15 +162,16 @@ $(CONGESTION_DIR)/global_route.guide: $(LAYOUT_DIR)/10_global_route.odb scripts/
 	@mkdir -p $(@D)
 	@DATABASE=$< GUIDE_OUT=$(abspath $@) $(QUERY) scripts/congestion_guides.tcl > $(@D)/guides.log 2>&1 || { tail -5 $(@D)/guides.log; exit 1; }
 
-$(CONGESTION_DIR)/demand.txt: $(CONGESTION_DIR)/global_route.guide $(LAYOUT_DIR)/10_global_route.def scripts/congestion_map.py
+# The stage writes its DEF beside the database, which is the rule's target.
+$(CONGESTION_DIR)/demand.txt: $(CONGESTION_DIR)/global_route.guide $(LAYOUT_DIR)/10_global_route.odb scripts/congestion_map.py
 	@python3 scripts/congestion_map.py $< --def $(LAYOUT_DIR)/10_global_route.def $(addprefix --region ,$(CONGESTION_REGIONS)) \
 		--picture $(CONGESTION_DIR)/demand_{layer}.png > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
 
 # a picture of the cells at global route, without wires
-stage-picture: $(LAYOUT_DIR)/10_global_route.def scripts/stage_picture.tcl
+stage-picture: $(LAYOUT_DIR)/10_global_route.odb scripts/stage_picture.tcl
 	@mkdir -p $(CONGESTION_DIR)
-	@STAGE_DEF=$< PICTURE_OUT=$(CONGESTION_DIR)/placement.png $(PICTURE) scripts/stage_picture.tcl > $(CONGESTION_DIR)/picture.log 2>&1 \
+	@STAGE_DEF=$(LAYOUT_DIR)/10_global_route.def PICTURE_OUT=$(CONGESTION_DIR)/placement.png $(PICTURE) scripts/stage_picture.tcl > $(CONGESTION_DIR)/picture.log 2>&1 \
 		|| { tail -5 $(CONGESTION_DIR)/picture.log; exit 1; }
 	@echo "picture: $(CONGESTION_DIR)/placement.png"

@@ -155,7 +155,7 @@ $(CHECKED_STAGES:%=check-reset-%): check-reset-%: $(CHECK_LAYOUT_DIR)/%.odb
 SPARE_REACH_UM := 140
 
 # The reach must stay within what the setup slack of the register map's paths at 8.000 ns allows a
-# spare's delay (Floorplan, section Release 1.4c).
+# spare's delay (Floorplan, section Spare cells).
 spare-budget: $(CHECK_LAYOUT_DIR)/final.odb $(BUILD)/views/$(TOP)_max.spef scripts/spare_budget.tcl constraints/func.sdc
 	@mkdir -p $(CHECKS_DIR)
 	@DATABASE=$< PARASITICS=$(BUILD)/views/$(TOP)_max.spef BUDGET_OUT=$(CHECKS_DIR)/spare_budget.txt $(QUERY) scripts/spare_budget.tcl \

@@ -97,7 +97,7 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/8_detail_place.def --out $(BUILD)/signoff/early
 
 # Every step runs even after a failure, so the log shows them all; the last line counts them.
-CI_STEPS := lock signoff-function bench bench-125 traces check-clear-lead-bad check-traces-miss-bad model-float model-cases model-rtl place check-place check-pins check-pins-bad equivalence signoff-early
+CI_STEPS := lock check-doc-refs check-doc-refs-bad signoff-function bench bench-125 traces check-clear-lead-bad check-traces-miss-bad model-float model-cases model-rtl place check-place check-pins check-pins-bad equivalence signoff-early
 
 ci:
 	@passed=0; failed=0; failures=""; \

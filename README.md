@@ -79,7 +79,7 @@ Closed in earlier releases: 1.0's RTL, model, testbench, constraints, flow and s
 Open or not checked:
 
 - The worst path is still the sequencer's `source_b` into a partial product, at +0.283 ns, 38 ps closer than in 1.4; the baseline's candidates for it (copies of `source_b` and `b_bank_2`) were not applied, since no path fails.
-- A metal change on the engine's sequencing or on the input stream's first stages could not take a spare at the full reach of 140 um: their own setup slack at 8.000 ns allows 28 and 64 um (Floorplan, section Release 1.4c). The reach is derived from the register map's paths, where the changes of 1.1 and 1.2 landed.
+- A metal change on the engine's sequencing or on the input stream's first stages could not take a spare at the full reach of 140 um: their own setup slack at 8.000 ns allows 28 and 64 um (Floorplan, section Spare cells). The reach is derived from the register map's paths, where the changes of 1.1 and 1.2 landed.
 - Arrangements A and C were judged without their spare grids, which could not be placed in them, and C was run on an uncommitted tree (run place-04). Each arrangement was built once, so differences of about 0.1 ns at global route are not put down to the arrangement.
 - At 117.5 MHz the workload is 0.085 mW over 1.4's (9.196 against 9.112 mW), all of it in the power of the wires and pins that the cells drive, within the 0.06 to 0.1 mW that layouts differing only in placement spread; 0.168 mW of the handheld's limit is left.
 - The `m_axis` registers' clock arrival is 101 ps earlier than 1.4's at slow and 55 ps at fast, since they sit near the tree's root; only `s_axis` is held to 1.4's, and the chip times the detector stream again at its moved pins.
