@@ -69,10 +69,13 @@ Power is standard-cell power with the clock trees, on the routed database at the
 
 ## Status
 
-Release 1.4c is signed off at 297de7e: the release run gives SIGNOFF PASS, the release bars pass with nothing pending, and the project's own checks and CI pass (run records [place-04](runs/place-04.rst), [timing-03](runs/timing-03.rst), [power-05](runs/power-05.rst) and [release-07](runs/release-07.rst)). This section was last changed with the release's digests, after 297de7e; the later commits change only run records, this README and document wording.
+Release 1.4c is signed off at 297de7e: the release run gives SIGNOFF PASS, the release bars pass with nothing pending, and the project's own checks and CI pass (run records [place-04](runs/place-04.rst), [timing-03](runs/timing-03.rst), [power-05](runs/power-05.rst) and [release-07](runs/release-07.rst)).
+The head is release 1.4c with no mask change, so it carries no new release number. Since 297de7e it changes only the documents, the flow's switches of the arrangement study, two make rules of the floorplan judging targets and the project's report and check targets. A clean build of the head gives a GDS equal to `releases/1.4c.digests` on all 37 entries and views equal to the release run's but for the SPEF date line, and `make signoff` there gives SIGNOFF PASS with every project check passing (run [figures-01](runs/figures-01.rst)).
 
-- Closed in 1.4c: release 1.4's references from a clean build of c5df7e0 (abstract, views at sign-off's RC corners, clock arrival by interface and insertion delay, in `releases/1.4`); the outline derived from the cell and macro areas, three arrangements judged at placement and global route and the chosen one frozen in the flow, the goals and the placement check, which fails on 1.4's outline; pins by 1.4's order at the Floorplan's anchors and pitches, checked on the placed design and the abstract; the layout closed at 8.000 ns and met at 8.51 ns with no RTL change; the `s_axis` clock arrival held to 1.4's; the spare reach derived again from the register map's slack; power at both grades within 1.4's limits, with the breakdown against 1.4's; the views, the Liberty arcs against 1.4's and the integration notes with every pin's coordinates. Rows K1 to K5 of the change review are in [doc/design_review.rst](doc/design_review.rst).
+- Closed at the head: the Floorplan and the Integration notes describe the 1.4c layout in their main sections, each figure a derivation or a measurement naming its run, with what a chip that held 1.4 must change in a section of its own and the earlier releases after the reference as history; the flow builds arrangement B and its outline alone; `make layout-figures` measures the clock trees, the cells by role at each stage and the global routes' overflow and demand; `make check-doc-refs` (CI) holds every make target, file and build result that the README and the documents give to the head, or to the release commit that its section names, and `make check-doc-refs-history` checks the latter at those commits.
+- Found while reading the documents against their runs, and mended: the README's 1.4c shift-mode setup was the setup checks alone (+15.299 ns) beside 1.4's sign-off figure, which counts recovery (1.4c: +14.952 ns); the cell area of runs signoff-13, signoff-14 and release-07 is 424,141 um2, not 424,140; the widest west leg that 65% allows in arrangement B is 865.92 um, not 866.40 um, at which utilization is 64.9993% (Floorplan, section Outline); `make congestion-map` and `make stage-picture` waited on a DEF that no rule makes; the design review's rows J3 and J4 named a target of release 1.4's commit and one that needs the 1.3 rebuild; the Floorplan's clock tree table, skew and slew, hold-buffer counts, overflow places, wire length, IR drop and spare grid, the Integration notes' box, insertion delay, skew, chain lengths, decap, IR drop and power were release 1.0's; the ends-fed IR analysis is from run signoff-02, not signoff-07; release 1.4's slow-view minimum period is 7.679 ns (7.6785), not 7.678.
 - The release: `make signoff` from a clean checkout of 297de7e with SIGNOFF PASS (its routed DEF byte for byte that of the working build), the release bars with SIGNOFF PASS, CI with 16 of 16 steps in 14.8 minutes, 1.4c's per-layer digests from a clean build of 297de7e, and release 1.4 rebuilt equal to its digests.
+- Closed in 1.4c: release 1.4's references from a clean build of c5df7e0 (abstract, views at sign-off's RC corners, clock arrival by interface and insertion delay, in `releases/1.4`); the outline derived from the cell and macro areas, three arrangements judged at placement and global route and the chosen one frozen in the flow, the goals and the placement check, which fails on 1.4's outline; pins by 1.4's order at the Floorplan's anchors and pitches, checked on the placed design and the abstract; the layout closed at 8.000 ns and met at 8.51 ns with no RTL change; the `s_axis` clock arrival held to 1.4's; the spare reach derived again from the register map's slack; power at both grades within 1.4's limits, with the breakdown against 1.4's; the views, the Liberty arcs against 1.4's and the integration notes with every pin's coordinates. Rows K1 to K5 of the change review are in [doc/design_review.rst](doc/design_review.rst).
 
 Closed in earlier releases: 1.0's RTL, model, testbench, constraints, flow and sign-off; 1.1's clip status bits, spare cells and RC-corner views; 1.2's `VERSION` register as a metal-only ECO; 1.3's power recovery, the fold of 1.1 and 1.2 into the sources and the drop-in against 1.2; 1.4's 125 MHz grade. Their records are in runs/ and in their release commits.
 
@@ -93,6 +96,10 @@ Open or not checked:
 - One coverage gap remains: a kernel access abandoned after a configuration reset (`reg_file.sv`, two lines).
 - The timing-view check does not compare minimum period, pulse width, pin capacitances or removal arcs, and the typical view and the `shift` mode have no comparison. The views hold no period, so the check cannot tell at which period they were written. The abstract check reads the DEF, not the GDS.
 - From 1.1: "a block later lost to an overrun" cannot occur here and is not tested, and a w1c write meeting a `SATURATED` set is not tested at an exact edge.
+- Figures of earlier releases that no run record gives were taken out of the documents and not measured again: 1.0's clock tree table and hold-buffer counts, its reserve trials and overflow places, and its via count (Floorplan, section Release 1.0); 1.3's 0.2 ns recovery margin's shortfall and leaf slew (Floorplan, section Release 1.3); the `clk` pin's load in 1.0's views (Integration notes). The 1.1 spare grid's pitch, area, farthest point and decap split stand as written in 1.1's release and were not checked again.
+- Sign-off's help names `clock_skew_ns`, `port_skew_ns` and `clock_slew_ps` without defining them; the documents give what each measures as read from sign-off's own timing of the layout (Floorplan, section Clock trees; Integration notes, section Clocks).
+- The documents' reference check reads inline literals, code blocks, table cells, links and includes, not prose, and checks that a target exists, not what the text says it does. A made-up reference in a section that names a release commit passes the CI part and is caught only by `make check-doc-refs-history`, which needs the history. Targets whose dry run would call make again are looked up in make's database rather than dry-run.
+- The Floorplan's count of clock tree levels (7 to 12 on `clk`, buffers and gates, run figures-01) and run place-04's count of 11 levels for the same tree count differently; neither is judged.
 
 ## Building and testing
 
@@ -101,7 +108,7 @@ The project needs the installed `signoff` command (the sign-off), the synthesis,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the lock, bench, coverage and mutants of the 125 MHz set through sign-off, every bench run of both case sets and the port traces of the RTL at both clocks in the simulator, the stop of the clear trials with too short a lead, the model checks with both case sets, the flow through placement with its floorplan, scan and pin plan checks and the pin check's rejection of a moved and a swapped pin, equivalence of the placed netlist and the early sign-off |
+| `make ci` | the test command: the lock, bench, coverage and mutants of the 125 MHz set through sign-off, every bench run of both case sets and the port traces of the RTL at both clocks in the simulator, the stop of the clear trials with too short a lead, the model checks with both case sets, the flow through placement with its floorplan, scan and pin plan checks and the pin check's rejection of a moved and a swapped pin, equivalence of the placed netlist and the early sign-off, and the documents' references |
 | `make bench`, `make bench-125`, `make traces` | every bench run in the project's simulator, of the 117.5 MHz set at 8.51 ns or the 125 MHz set at 8.000 ns; the port traces of the RTL against the references of both sets |
 | `make signoff-function-117` | sign-off's bench, coverage, mutants and gate runs on the 117.5 MHz set at 8.51 ns (`GRADE_WITHOUT=run` leaves a run out, for figures only) |
 | `make traces-reference-125 REFERENCE_RUNS=clips` | writes the named runs' port trace references again from the RTL; the other runs keep theirs |
@@ -112,6 +119,8 @@ The project needs the installed `signoff` command (the sign-off), the synthesis,
 | `make signoff` | everything from a clean checkout: the layout, its views, the whole sign-off and the project's own checks |
 | `make checks` | the project's own checks: scan shift, four-state reset, gated-flop share, TopMetal2, spare reach, budget and sites, power, port traces of the routed netlist at both clocks, view timing and its nominal-RC rejection, abstract, Liberty against 1.4, the abstract's outline and pin plan, clock arrival against 1.4, the trace comparison's rejection of a wrong listed miss |
 | `make check-place`, `make check-pins` | the placed design against the frozen outline, macros, keep-outs, scan and layers; every pin against the Floorplan's anchors and pitches and 1.4's order (`make check-place-1.4-bad` shows the first failing on 1.4's build) |
+| `make layout-figures` | the clock trees at slow and fast, the cells by role at each stage from legal placement, decap, and the global routes' overflow and demand by layer, for the Floorplan and the integration notes |
+| `make check-doc-refs`, `make check-doc-refs-history` | every make target, file and build result that the README and the documents give, at the head (CI, with `make check-doc-refs-bad` showing it reject made-up ones) and at the release commits that sections name (needs the history) |
 | `make pin-table`, `make clock-insertion-delta` | every pin's coordinates beside 1.4's for the integration notes; each clock's insertion delay beside 1.4's |
 | `make power`, `make power-breakdown`, `make power-against-1.4` | the three power figures of each grade with their limits; the breakdown by unit, group, component, clock network, gate, register and memory access at 117.5 MHz; both beside 1.4's breakdown (`make power-breakdown-1.4` first) |
 | `make rebuild-release RELEASE=1.4` | an earlier release rebuilt from its commit and compared with its digests |
