@@ -189,6 +189,7 @@ Input stream
 The downconverter sends the decimated IQ stream without backpressure, so the port has no ``tready``.
 A beat is a rising ``clk`` edge at which ``s_axis_tvalid`` is high, and ``s_axis_tdata`` and ``s_axis_tuser`` are read only at beats.
 Beats may come in consecutive cycles, and the long-term rate must not exceed one beat per 15.67 cycles (7.5 MS/s) on the 117.5 MHz grade and one beat per 15.625 cycles (8.0 MS/s) on the 125 MHz grade.
+Only evenly spaced beats at no more than that rate are sure to lose nothing: input that a faster burst overruns is lost as the Specification gives in the section Overrun and loss.
 
 A beat is taken while the main domain is out of reset and ``CTRL.ENABLE`` is 1, at the edges that the Specification gives in the section Resets.
 Any other beat is dropped and leaves no trace.
@@ -241,6 +242,7 @@ The host may keep ``reg_req`` high for as long as it likes after ``reg_ack`` has
 After a configuration reset the host must let ``reg_req`` be sampled low before a request is taken, as the Specification gives in the section Resets.
 
 ``reg_rdata`` keeps the data of the last read until the next read returns, and a write leaves it unchanged.
+A read whose acknowledge a configuration reset cuts may already have loaded ``reg_rdata``.
 It is undefined until the first read after power-up.
 Reads have no side effect.
 
@@ -374,7 +376,7 @@ A write that clears ``ENABLE`` and sets ``FLUSH`` gives one flush.
    * - 0
      - ``OVERRUN``
      - w1c
-     - A block was lost. Sticky.
+     - A block or an overlap write was lost. Sticky.
    * - 1
      - ``QUEUE_FULL``
      - w1c

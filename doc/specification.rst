@@ -245,7 +245,7 @@ Only F1 adds without a product, because all its twiddles are exactly 1.
 Every other pass with m = 0 multiplies by the table value tr'[0], which is not exactly 1, and that includes I1.
 The forward passes halve every result and the inverse passes do not scale.
 After F9, A[k] is the k-th bin of the DFT of x divided by 512, in natural order.
-An all-``0x00007FFF`` kernel therefore sends each new sample back as output, scaled by 1 - 2\ :sup:`-15` and rounded.
+An all-``0x00007FFF`` kernel therefore returns each new sample scaled by 1 - 2\ :sup:`-15`, to within the rounding of the 19 passes (about 60 LSB), as long as no inverse pass clips, which samples near full scale can cause.
 
 The memories take part in the passes as follows.
 
@@ -324,7 +324,8 @@ At 7.5 MS/s a block of 384 new samples arrives every 384 x 117.5 / 7.5 = 6,016 c
 On the 125 MHz grade at 8.0 MS/s it arrives every 384 x 125 / 8.0 = 6,000 cycles, which leaves at least 300.
 The output latency must be at most 6,000 cycles, measured from the transfer of a block's last input beat to the transfer of its first output with ``m_axis_tready`` held high.
 The testbench reports the largest latency of its workload run as ``FIGURE block_cycles N``, and the exact processing time and latency are the RTL's as measured there.
-At ``COEF_WIDTH`` 18 the RTL takes 5,618 cycles from taking a block to the end of its I9 with ``u_ob`` free, frees the sample buffer 515 cycles after taking the block, and delivers a block's first output 5,632 cycles after its last input beat in both the ``workload`` and the ``quarter`` run.
+At ``COEF_WIDTH`` 18 the RTL takes 5,618 cycles from taking a block to the end of its I9 with ``u_ob`` free, and delivers a block's first output 5,632 cycles after its last input beat in both the ``workload`` and the ``quarter`` run.
+It frees the sample buffer 515 cycles after taking the block, so that a sample written to it 518 or more cycles after the take (the edge at which ``ENGINE_BUSY`` rises) finds it free, while one due 517 cycles after finds it busy.
 
 The overlap of block n + 1 is written into the buffer of block n - 1 from new sample 256 of block n on, which arrives 257 beats after block n - 1 closed (at least 4,026 cycles at 7.5 MS/s and 4,015 at 8.0 MS/s on the 125 MHz grade).
 Block n - 1 frees its buffer at most 520 cycles after it is taken, so without a stall the overlap writes find their buffer free.
@@ -360,7 +361,10 @@ This is the case for a flush just after a block closed full, for example at the 
 The idle timeout is set by ``IDLE_TIMEOUT`` (N, in ``clk`` cycles, 0 for off).
 It is timed in ``block_writer``, at the end of the dechirp pipeline, which delays every beat by the same number of cycles and so passes the gaps of the input stream on unchanged.
 After each sample, a counter counts the following cycles in which no sample reaches the writer.
-When it reaches N, and at least one sample was written since the last flush, an idle flush is pending, once for that gap.
+When it reaches N, and at least one sample reached the writer since the last flush, a dropped sample of a lost block included, an idle flush is pending, once for that gap.
+The count restarts from 0 at each sample and stands still while ``IDLE_TIMEOUT`` is 0, so N = 5,000 written after a gap of 70,000 cycles with N = 0 makes the idle flush pending 5,000 cycles later, not at once.
+An N written at or below the count already reached makes the idle flush pending at the next cycle.
+Writing 0 keeps an idle flush that is already pending, and it takes effect as given below.
 At the port this means that the beat taken at edge t is followed by no beat at edges t + 1 to t + N + 1, and a beat at edge t + N + 1 or earlier always leaves the block open.
 A pending idle flush takes effect in the first cycle in which no sample and no flush marker reaches the writer, the engine is idle and no closed block waits.
 A sample that reaches the writer before that cancels it, and the open block continues with its overlap as if no gap had occurred.
@@ -383,7 +387,12 @@ The next kept block is zero-overlap and carries the loss mark, so its first outp
 The mark waits through flushes without samples and changes of ``ENABLE`` until a kept block carries it, and only a main reset clears it.
 
 A skipped overlap write is lost input too, because the next block cannot be filtered across its start.
-It sets ``STATUS.OVERRUN``, and the next kept block is zero-overlap and carries the loss mark.
+It sets ``STATUS.OVERRUN``.
+If its block then closes full, the next kept block is zero-overlap and carries the loss mark.
+A block closed by a flush needs no overlap, so it passes on no mark.
+
+``OVERRUN`` is set once for a lost block, when its first sample finds the buffer not free, and again at each skipped overlap write.
+A w1c write in the middle of a lost block therefore leaves the bit clear.
 
 
 Clip status
@@ -776,8 +785,9 @@ A request, acknowledge or ready level that reaches its synchronizer within one `
 A reset that reaches every flop of its domain within one ``clk`` period puts the whole domain into reset within one cycle, and the release is taken by the two-flop synchronizers, whose outputs are timed for recovery and removal.
 The functional constraints carry 8.000 ns from release 1.4, and the 117.5 MHz grade is the same layout timed at 8.51 ns.
 
-The access of a register transfer lands on the second ``clk`` edge after the bridge raises its request level, which it does two ``cfg_clk`` edges after it samples ``reg_req`` high, so 50 ns plus one to two ``clk`` periods after that sample.
-Counted from the first ``clk`` edge after the sample, that is the seventh or eighth edge at 8.51 ns and the eighth or ninth at 8.000 ns, by the phase of the two clocks.
+The access of a register transfer lands on the third ``clk`` edge after the bridge raises its request level: the synchronizer's two flops take the level at the first two of them, and the registers are loaded at the next.
+The bridge raises the level two ``cfg_clk`` edges after it samples ``reg_req`` high, so the access lands 50 ns plus two to three ``clk`` periods after that sample.
+Counted from the first ``clk`` edge after the sample, that is the eighth or ninth edge at 8.51 ns and the ninth or tenth at 8.000 ns, by the phase of the two clocks, and one edge later where the synchronizer takes the level only at the second edge, as above.
 
 
 Power
