@@ -135,7 +135,7 @@ These faults were found while the specification, the RTL and the tests were writ
    * - D1
      - A detector stall of about 9,100 to 11,000 cycles at 7.5 MS/s makes the writer skip the overlap writes of one block. That block was filtered with zero overlap and carried no mark, so the detector could not see the error.
      - serious
-     - A skipped overlap write counts as lost input. It sets ``OVERRUN``, and if its block closes full, the next kept block carries the loss mark.
+     - A skipped overlap write sets ``OVERRUN``. If its block closes full, the skip counts as lost input and the next kept block carries the loss mark.
      - ``stall`` (a 10,000-cycle stall)
      - passes
    * - D2

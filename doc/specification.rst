@@ -386,9 +386,8 @@ Its new samples, up to 384 or fewer if a flush ends it, are dropped, ``STATUS.OV
 The next kept block is zero-overlap and carries the loss mark, so its first output is sent with ``m_axis_tuser[1]`` = 1.
 The mark waits through flushes without samples and changes of ``ENABLE`` until a kept block carries it, and only a main reset clears it.
 
-A skipped overlap write is lost input too, because the next block cannot be filtered across its start.
-It sets ``STATUS.OVERRUN``.
-If its block then closes full, the next kept block is zero-overlap and carries the loss mark.
+A skipped overlap write sets ``STATUS.OVERRUN``.
+If its block then closes full, the skip is lost input too, because the next block cannot be filtered across its start, and the next kept block is zero-overlap and carries the loss mark.
 A block closed by a flush needs no overlap, so it passes on no mark.
 
 ``OVERRUN`` is set once for a lost block, when its first sample finds the buffer not free, and again at each skipped overlap write.
