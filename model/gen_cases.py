@@ -4,6 +4,9 @@
     python3 model/gen_cases.py [--width W] [--out DIR] [--runs NAME,...]
                                [--clk-ns 8.51] [--cfg-ns 25] [--rate 7.5]
 
+The runs default to the twelve of the locked set; the runs of EXTRA_RUNS are
+written with --runs into a folder of their own (tests/extra).
+
 The clock pair and the full input rate (MS/s) set every clock-dependent figure of
 the scenarios; the defaults write the 117.5 MHz set, and --clk-ns 8 --rate 8 the
 125 MHz set.
@@ -88,6 +91,8 @@ from rbw_model import (Access, Reset, Stimulus, Simulation, Timing, AFTER_CFG_RE
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RUNS = ["workload", "idle", "quarter", "regs", "resets", "sweeps", "arm", "kernel", "stall",
         "fullscale", "queue", "clips"]
+# runs beside the twelve of the locked set, whose cases stand in tests/extra and tests/extra/125mhz
+EXTRA_RUNS = ["lossflush"]
 
 
 
@@ -1465,6 +1470,72 @@ def run_clips(width):
     return run
 
 
+# runs beside the locked set, written to their own folder
+
+def lose_block(run, segment, keep):
+    """Beats at the full rate into a detector stall that loses a block, ended keep beats into the
+    lost block; returns the cycle of the last beat and the stall's last cycle."""
+    begin = len(run.stim.beats)
+    count = 6 * model.NEW
+    run.stream(segment, count, jitter=3, starts=sweep_starts(count, first=30))
+    stall = output_start(run, segment)
+    run.stim.stalls.append((stall, stall + 13999))
+    stim = run.variant(0)
+    stim.beats = sorted((c, 0 if w is None else w, u) for c, w, u in stim.beats)
+    stim.end = stim.beats[-1][0] + 30000
+    lost = [cycle for cycle, text in run.simulate(stim).log if text == "block lost" and cycle > segment]
+    if not lost:
+        raise model.ModelError(f"{run.name}: the stall at {stall} loses no block")
+    first = lost[0] - CALIBRATED.dechirp_latency
+    index = next(k for k in range(begin, len(run.stim.beats)) if run.stim.beats[k][0] == first)
+    del run.stim.beats[index + keep:]
+    return run.stim.beats[-1][0], stall + 13999
+
+
+def run_lossflush(width):
+    """A flush that meets a lost block, from a FLUSH write and from the idle timeout: the block
+    after it is kept, with the loss mark and zero overlap."""
+    run = Run("lossflush", width, seed=23)
+    cycle = preamble(run, timeout=0)
+    flushes = []
+
+    # a FLUSH write 120 beats into a lost block, then two full blocks once the engine has drained
+    last, stall_end = lose_block(run, cycle + 300, 120)
+    flushes.append(last + CALIBRATED.dechirp_latency)
+    run.write(last + 100, ADDR_CTRL, CTRL_ENABLE | CTRL_FLUSH)
+    first = stall_end + 12000
+    last = run.stream(first, 2 * model.NEW, jitter=3, starts=(0, 200))
+    cycle = run.read(last + 200, ADDR_STATUS)
+    cycle = run.write(cycle, ADDR_STATUS, STATUS_OVERRUN)
+    cycle = run.read(cycle, ADDR_STATUS)
+    cycle = run.write(cycle, ADDR_IDLE_TIMEOUT, 1024)
+
+    # the idle timeout 200 beats into a lost block, then two full blocks and a partial one that
+    # the idle timeout closes
+    last, stall_end = lose_block(run, cycle + 300, 200)
+    flushes.append(last + CALIBRATED.dechirp_latency)
+    first = stall_end + 14000
+    last = run.stream(first, 2 * model.NEW + 100, jitter=3, starts=(0, 500))
+    cycle = run.read(last + 14000, ADDR_STATUS)
+    cycle = run.write(cycle, ADDR_STATUS, STATUS_OVERRUN)
+    cycle = run.read(cycle, ADDR_STATUS)
+    run.stim.end = cycle + 100
+
+    def check(result):
+        lost = [cycle for cycle, text in result.log if text == "block lost"]
+        if len(lost) != 2 or not all(cycle < flush for cycle, flush in zip(lost, flushes)):
+            raise model.ModelError(f"lossflush: blocks lost at {lost}, not one before each flush at {flushes}")
+        flushed = [min(cycle for cycle, text in result.log if text.startswith("flush") and cycle > lost_cycle)
+                   for lost_cycle in lost]
+        for flush in flushed:
+            after = [b for b in result.blocks if b.close_cycle > flush]
+            if not after or not (after[0].zero_overlap and after[0].lost_mark):
+                raise model.ModelError(f"lossflush: the block after the flush at {flush} is not kept with "
+                                       "the loss mark and zero overlap")
+    run.post_check = check
+    return run
+
+
 BUILDERS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -1478,6 +1549,7 @@ BUILDERS = {
     "fullscale": run_fullscale,
     "queue": run_queue,
     "clips": run_clips,
+    "lossflush": run_lossflush,
 }
 
 
@@ -1499,6 +1571,8 @@ def main():
         command += f" --width {args.width}"
     if (args.clk_ns, args.cfg_ns, args.rate) != (8.51, 25.0, 7.5):
         command += f" --clk-ns {args.clk_ns:g} --cfg-ns {args.cfg_ns:g} --rate {args.rate:g}"
+    if args.runs != ",".join(RUNS):
+        command += f" --runs {args.runs}"
     out = os.path.abspath(args.out)
     if out != os.path.join(ROOT, "tests", "cases"):
         command += f" --out {args.out}"
