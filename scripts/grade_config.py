@@ -14,6 +14,7 @@ parser.add_argument("--period", type=float, required=True, help="clk period in n
 parser.add_argument("--cases", required=True, help="case folder")
 parser.add_argument("--out", required=True, help="folder of the new description and configuration")
 parser.add_argument("--without", default="", help="runs left out, with commas between them")
+parser.add_argument("--extra-cases", help="case folder of the configuration's further benches")
 arguments = parser.parse_args()
 
 with open(arguments.design) as handle:
@@ -53,9 +54,19 @@ with open(arguments.config) as handle:
 config, count = re.subn(r'^design = ".*"$', f'design = "{design_path}"', config, flags=re.M)
 if count != 1:
     sys.exit(f"grade: {arguments.config} names its design description {count} times, not once")
+
+# the further benches read their runs from the other set's folder of further cases
+extra = len(re.findall(r'^\[\[extra_bench\]\]$', config, flags=re.M))
+if extra:
+    if not arguments.extra_cases or not os.path.isdir(arguments.extra_cases):
+        sys.exit(f"grade: {arguments.config} has further benches, and no case folder for them was given")
+    config, count = re.subn(r'\+cases=[^\s"]+', f"+cases={arguments.extra_cases}", config)
+    if count == 0:
+        sys.exit(f"grade: the further benches of {arguments.config} name no case folder")
 with open(os.path.join(arguments.out, os.path.basename(arguments.config)), "w") as handle:
     handle.write(f"# written by scripts/grade_config.py from {arguments.config}: clk {arguments.period} ns, "
-                 f"cases {arguments.cases}" + (f", without {arguments.without}" if left_out else "") + "\n")
+                 f"cases {arguments.cases}" + (f", without {arguments.without}" if left_out else "")
+                 + (f", further cases {arguments.extra_cases}" if extra else "") + "\n")
     handle.write(config)
 print(f"grade: {design_path} and {arguments.out}/{os.path.basename(arguments.config)}, clk {arguments.period} ns, "
       f"cases {arguments.cases}")

@@ -29,6 +29,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout after global placement"
 
+# runs beside the twelve of the design description, from the further cases of the same set; they
+# count for coverage and mutants
+[[extra_bench]]
+top = "rbw_filter_tb"
+files = ["tb/rbw_filter_tb.sv"]
+plusargs = ["+test=lossflush +cases=tests/extra/125mhz"]
+
 # scan ports in the functional mode
 [[timing.port]]
 name = "scan_*"
