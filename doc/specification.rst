@@ -850,6 +850,8 @@ The testbench runs at the default ``COEF_WIDTH``.
      - Sweeps shorter than 80 samples that overfill the queue, with ``QUEUE_FULL`` and the dropped starts.
    * - ``clips`` (release 1.1)
      - Blocks in which one source alone clips (dechirp output, F1, a later forward pass, a kernel product, an inverse result), a stored kernel component of exactly -32768 with no set, a block in which only the outputs that overlap-save discards clip, a w1c write in IDLE after a block whose last I9 slot clipped, a w1c write of ``INPUT_SATURATED`` at every alignment from two edges before its set to two edges after, and main resets just before and just after a set.
+   * - ``lossflush`` (further cases)
+     - A ``FLUSH`` write 120 beats into a block that a 14,000-cycle detector stall lost, and an idle timeout 200 beats into another, each followed, once the engine has drained, by full blocks that must be kept, the first with the loss mark and zero overlap. ``OVERRUN`` is read and cleared after each part.
 
 From release 1.1 every run also reads ``STATUS`` after each block and compares ``SATURATED`` and ``INPUT_SATURATED`` with the model.
 A set inside the engine is seen at the ports only within a window of edges, so the read after a block falls where the model gives both bits a defined value.
@@ -859,6 +861,10 @@ From release 1.4 the cases come in two sets, which the model's case generator wr
 Only the figures that depend on the clocks differ between them: the beat spacing, the spacing of register transfers and the host's windows after resets (kept in time), the reset steps through a ``clk`` period, the reads inside K passes, the absorbed stall and the access edges of the register port.
 ``workload`` and ``quarter`` run at 8.0 and 2.0 MS/s in the 125 MHz set.
 The testbench's clear trials after the ``clips`` cases drive a clipped sample 300 cycles before the edge of their write, so each takes its write slot at least 400 cycles ahead, and a trial whose first sample would be late stops before it drives anything. Every run of both sets passes at 8.51 and at 8.000 ns.
+
+``lossflush`` is not one of the twelve runs of the design description, which sign-off takes at most, and stands beside them with cases of its own for each set, written by the same generator (``tests/extra`` and ``tests/extra/125mhz``).
+It runs in ``make bench`` and ``make bench-125``, and in sign-off's coverage and mutants as a further bench, but not in its gate runs, nor at a release, nor in the port traces.
+``make check-lossflush-fault`` (CI) runs it with the block writer's flush leaving the loss set (the clearing of the lost flag removed), and requires it to fail on an output beat in both sets: the block after the flush is then lost too, with no ``OVERRUN``.
 
 Sign-off runs these on the RTL and on the netlists, with coverage and mutants, and checks equivalence, crossings, timing, the electrical rules, the power grid and static IR drop (at most 3% per rail), DRC and LVS.
 The project's own scripts cover the rest:

@@ -47,3 +47,4 @@ signoff-13,sign-off of the 1.4c layout with its figures recorded,46d0fb3,sign-of
 signoff-14,release run of 1.4c: make signoff from a clean checkout,297de7e,sign-off,0.283,0.000,0.075,0,0,424141,28243
 release-07,release bars of 1.4c on the build of signoff-14 and its digests,297de7e,sign-off --release,0.283,0.000,0.075,0,0,424141,28243
 figures-01,the head built clean equal to release 1.4c's digests and signed off with the documents' figures,92698d2,sign-off and layout-figures,0.283,0.000,0.075,1,0,424141,28243
+bench-02,lossflush: a flush that meets a lost block; the fault of the lost flag caught in both sets,9fbd5d4,RTL runs,,,,,,,

@@ -70,8 +70,9 @@ Power is standard-cell power with the clock trees, on the routed database at the
 ## Status
 
 Release 1.4c is signed off at 297de7e: the release run gives SIGNOFF PASS, the release bars pass with nothing pending, and the project's own checks and CI pass (run records [place-04](runs/place-04.rst), [timing-03](runs/timing-03.rst), [power-05](runs/power-05.rst) and [release-07](runs/release-07.rst)).
-The head is release 1.4c with no mask change, so it carries no new release number. Since 297de7e it changes only the documents, the flow's switches of the arrangement study, two make rules of the floorplan judging targets and the project's report and check targets. A clean build of the head gives a GDS equal to `releases/1.4c.digests` on all 37 entries and views equal to the release run's but for the SPEF date line, and `make signoff` there gives SIGNOFF PASS with every project check passing, while CI passes with 18 of 18 steps in 13.4 minutes (run [figures-01](runs/figures-01.rst)).
+The head is release 1.4c with no mask change, so it carries no new release number. Since 297de7e it changes only the documents, the flow's switches of the arrangement study, two make rules of the floorplan judging targets, the project's report and check targets, and the further bench run `lossflush` with its cases, its fault check and its place in sign-off's coverage and mutants. A clean build of the head gives a GDS equal to `releases/1.4c.digests` on all 37 entries and views equal to the release run's but for the SPEF date line, and `make signoff` there gives SIGNOFF PASS with every project check passing, while CI passes with 18 of 18 steps in 13.4 minutes (run [figures-01](runs/figures-01.rst)).
 
+- Closed at the head since 25c3574: a flush that meets a lost block, the one case that shows whether the block writer's flush clears the loss, is tested by the further run `lossflush`, with cases of its own for both sets (`tests/extra`, `tests/extra/125mhz`) from the same generator; the twelve locked runs and their cases are unchanged, and so are the RTL and the layout. Removing the clearing of the lost flag on a flush (`rtl/block_writer.sv`, line 161) passed every CI step before; now the run fails on an output beat in both sets, which `make check-lossflush-fault` requires in CI. The run passes on the RTL in both sets, and sign-off's coverage and mutants count it as a further bench in `make signoff-function` and `make signoff-function-117` (run [bench-02](runs/bench-02.rst)).
 - Closed at the head since f3288a1, in the documents alone: the register access lands on the third `clk` edge after the request level rises (Specification, section Speed grades); a skipped overlap write passes the loss mark on only when its block closes full, and when `OVERRUN` is set (section Overrun and loss, and the Interface's `STATUS` table); what the idle timeout counts, and writes of `IDLE_TIMEOUT` during a gap (section Flush); `reg_rdata` after a read whose acknowledge a configuration reset cuts (Interface, section Register port); the sample buffer's release by the edges seen at the ports (section Block schedule); the all-`0x00007FFF` kernel's rounding and clipping (section Transform); which input bursts lose nothing (Interface, section Input stream). The RTL, reference model, testbench, cases, constraints and layout are unchanged.
 - Closed at the head: the Floorplan and the Integration notes describe the 1.4c layout in their main sections, each figure a derivation or a measurement naming its run, with what a chip that held 1.4 must change in a section of its own and the earlier releases after the reference as history; the flow builds arrangement B and its outline alone; `make layout-figures` measures the clock trees, the cells by role at each stage and the global routes' overflow and demand; `make check-doc-refs` (CI) holds every make target, file and build result that the README and the documents give to the head, or to the release commit that its section names, and `make check-doc-refs-history` checks the latter at those commits.
 - Found while reading the documents against their runs, and mended: the README's 1.4c shift-mode setup was the setup checks alone (+15.299 ns) beside 1.4's sign-off figure, which counts recovery (1.4c: +14.952 ns); the cell area of runs signoff-13, signoff-14 and release-07 is 424,141 um2, not 424,140; the widest west leg that 65% allows in arrangement B is 865.92 um, not 866.40 um, at which utilization is 64.9993% (Floorplan, section Outline); `make congestion-map` and `make stage-picture` waited on a DEF that no rule makes; the design review's rows J3 and J4 named a target of release 1.4's commit and one that needs the 1.3 rebuild; the Floorplan's clock tree table, skew and slew, hold-buffer counts, overflow places, wire length, IR drop and spare grid, the Integration notes' box, insertion delay, skew, chain lengths, decap, IR drop and power were release 1.0's; the ends-fed IR analysis is from run signoff-02, not signoff-07; release 1.4's slow-view minimum period is 7.679 ns (7.6785), not 7.678.
@@ -90,6 +91,7 @@ Open or not checked:
 - Every pin but the input stream moved, every Liberty arc moved (up to +722 ps on the scan outputs) and every mask changed, so the chip must take the new abstract, views and masks and time the block again ([doc/integration.rst](doc/integration.rst)). The timing views written at 8.51 ns equal those at 8.000 ns but for one table value each in the slow and fast views, 0.01 ps apart.
 - Outside both grades the testbench keeps weaknesses that the clear-trial fix left alone: its power-on and test-mode reset pulses, its calibration burst and its phase bookkeeping hold only for `clk` periods of about 5.05 to 10.2 ns away from a few exact edge coincidences, and it can meet a repeat of both clocks' edges of at most 3,125 cycles, not the 5,000 it accepts (run bench-01).
 - Power figures come from zero-delay gate runs, so glitches are not counted. The SRAM figures rest on the memories' typical model, which counts a single-port write as a read and a write. The check's limits on nets that stay unknown are fitted to 1.2 plus half a point ([runs/power-02.rst](runs/power-02.rst)). The power breakdown was run at 117.5 MHz only.
+- The further run `lossflush` is not one of sign-off's twelve bench runs, so it is not in the gate runs or in a release's coverage and mutants, and it has no port trace reference; it was not run on the routed netlist. Only the one fault of the block writer named above was tried against it; other one-line faults of the flush and loss logic were not searched. `make check-lossflush-fault` names the fault by its line number and text, and fails plainly if the line moves.
 - The port traces are sampled once a cycle of each clock, `scan_out` is not compared on the netlist (it carries the last flop of each chain there), and input words between beats are compared by a digest of each gap.
 - The rebuild of an earlier release needs the repository's history and runs outside CI, and the placement check on 1.4's outline needs 1.4's build.
 - The chip's fill must be generated again over the whole block, since every mask changes; the block's own fill and density are not checked. The SRAM macros are checked only at their boundary.
@@ -110,8 +112,8 @@ The project needs the installed `signoff` command (the sign-off), the synthesis,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the lock, bench, coverage and mutants of the 125 MHz set through sign-off, every bench run of both case sets and the port traces of the RTL at both clocks in the simulator, the stop of the clear trials with too short a lead, the model checks with both case sets, the flow through placement with its floorplan, scan and pin plan checks and the pin check's rejection of a moved and a swapped pin, equivalence of the placed netlist and the early sign-off, and the documents' references |
-| `make bench`, `make bench-125`, `make traces` | every bench run in the project's simulator, of the 117.5 MHz set at 8.51 ns or the 125 MHz set at 8.000 ns; the port traces of the RTL against the references of both sets |
+| `make ci` | the test command: the lock, bench, coverage and mutants of the 125 MHz set through sign-off, every bench run of both case sets and the port traces of the RTL at both clocks in the simulator, the `lossflush` run's failure with the block writer's flush leaving the loss set, the stop of the clear trials with too short a lead, the model checks with both case sets, the flow through placement with its floorplan, scan and pin plan checks and the pin check's rejection of a moved and a swapped pin, equivalence of the placed netlist and the early sign-off, and the documents' references |
+| `make bench`, `make bench-125`, `make traces` | every bench run in the project's simulator, of the 117.5 MHz set at 8.51 ns or the 125 MHz set at 8.000 ns, the further run `lossflush` included; the port traces of the RTL against the references of both sets |
 | `make signoff-function-117` | sign-off's bench, coverage, mutants and gate runs on the 117.5 MHz set at 8.51 ns (`GRADE_WITHOUT=run` leaves a run out, for figures only) |
 | `make traces-reference-125 REFERENCE_RUNS=clips` | writes the named runs' port trace references again from the RTL; the other runs keep theirs |
 | `make baseline` | release 1.3's routed layout timed at 8.000 ns, by class, after `make rebuild-release RELEASE=1.3` |
