@@ -65,4 +65,18 @@ The failing line of the fault check, in both sets::
 
     BENCH FAIL output beat 1536 is 0cb2f165 last 0 user 3, expected 1222fe5d last 0 user 3
 
+On commit 7103fae, which adds only the documents and this record to 9fbd5d4:
+
+==============================================  ============================================
+run                                             result
+==============================================  ============================================
+``make signoff`` in the working build           SIGNOFF PASS, 30 passed (frozen, rebuilt,
+                                                levels and faults not applicable), and every
+                                                project check passed
+``make compare-release RELEASE=1.4c``           that build's GDS equal to
+``RELEASE_BUILD=build``                         ``releases/1.4c.digests`` on all 37 entries
+``.ci/run`` on a clean clone, ``CI=true``,      19 of 19 steps passed, in about 15 minutes
+empty HOME
+==============================================  ============================================
+
 Not run: the further run on the synthesized or routed netlist, and its port traces.
