@@ -70,7 +70,7 @@ Power is standard-cell power with the clock trees, on the routed database at the
 ## Status
 
 Release 1.4c is signed off at 297de7e: the release run gives SIGNOFF PASS, the release bars pass with nothing pending, and the project's own checks and CI pass (run records [place-04](runs/place-04.rst), [timing-03](runs/timing-03.rst), [power-05](runs/power-05.rst) and [release-07](runs/release-07.rst)).
-The head is release 1.4c with no mask change, so it carries no new release number. Since 297de7e it changes only the documents, the flow's switches of the arrangement study, two make rules of the floorplan judging targets, the project's report and check targets, and the further bench run `lossflush` with its cases, its fault check and its place in sign-off's coverage and mutants. A clean build of the head gives a GDS equal to `releases/1.4c.digests` on all 37 entries and views equal to the release run's but for the SPEF date line, and `make signoff` there gives SIGNOFF PASS with every project check passing, while CI passes with 18 of 18 steps in 13.4 minutes (run [figures-01](runs/figures-01.rst)).
+The head is release 1.4c with no mask change, so it carries no new release number. Since 297de7e it changes only the documents, the flow's switches of the arrangement study, two make rules of the floorplan judging targets, the project's report and check targets, and the further bench run `lossflush` with its cases, its fault check and its place in sign-off's coverage and mutants. A clean build at 92698d2 gave a GDS equal to `releases/1.4c.digests` on all 37 entries and views equal to the release run's but for the SPEF date line, and `make signoff` there gave SIGNOFF PASS with every project check passing, while CI passed with 18 of 18 steps in 13.4 minutes (run [figures-01](runs/figures-01.rst)); at 7103fae the GDS equals the digests, `make signoff` passes and CI passes with 19 of 19 steps (run [bench-02](runs/bench-02.rst)), the views not compared.
 
 - Closed at the head since 25c3574: a flush that meets a lost block, the one case that shows whether the block writer's flush clears the loss, is tested by the further run `lossflush`, with cases of its own for both sets (`tests/extra`, `tests/extra/125mhz`) from the same generator; the twelve locked runs and their cases are unchanged, and so are the RTL and the layout. Removing the clearing of the lost flag on a flush (`rtl/block_writer.sv`, line 161) passed every CI step before; now the run fails on an output beat in both sets, which `make check-lossflush-fault` requires in CI. The run passes on the RTL in both sets, and sign-off's coverage and mutants count it as a further bench in `make signoff-function` and `make signoff-function-117`. At 7103fae `make signoff` gives SIGNOFF PASS with every project check passing, the GDS equals `releases/1.4c.digests` on all 37 entries, and CI passes with 19 of 19 steps in about 15 minutes (run [bench-02](runs/bench-02.rst)).
 - Closed at the head since f3288a1, in the documents alone: the register access lands on the third `clk` edge after the request level rises (Specification, section Speed grades); a skipped overlap write passes the loss mark on only when its block closes full, and when `OVERRUN` is set (section Overrun and loss, and the Interface's `STATUS` table); what the idle timeout counts, and writes of `IDLE_TIMEOUT` during a gap (section Flush); `reg_rdata` after a read whose acknowledge a configuration reset cuts (Interface, section Register port); the sample buffer's release by the edges seen at the ports (section Block schedule); the all-`0x00007FFF` kernel's rounding and clipping (section Transform); which input bursts lose nothing (Interface, section Input stream). The RTL, reference model, testbench, cases, constraints and layout are unchanged.
